@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, simulation, layout and sign-off targets
+# ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := help
+
+BUILD := build
+
+-include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
+-include scripts/checks.mk
+
+help:
+	@echo "make cases | bench | synth | place | signoff-early | ci"
+
+.PHONY: help

@@ -1,0 +1,32 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_64x64.v
+// Simulation model of the two-port 64x64 register file
+// ----------------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  input             wclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             rclk,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  // Masked write replaces the stored bits
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Registered read, old data on a same-address write
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// meq_snapshot_sram.sv
+// Single-port 256x64 SRAM of the snapshot store
+// ----------------------------------------------------------------------------
+
+module meq_snapshot_sram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_sram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// meq_sync.sv
+// Two-flop synchronizer for one bit
+// ----------------------------------------------------------------------------
+
+module meq_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+    q     <= first;
+  end
+
+endmodule
