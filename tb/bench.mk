@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# tb/bench.mk
+# Testbench build and runs in Verilator
+# ----------------------------------------------------------------------------
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_JOBS    := 3
+BENCH_PERIOD  := 0.727
+
+# ----------------------------------------------------------------------------
+# Sources and runs from design.json
+# ----------------------------------------------------------------------------
+
+BENCH_JSON     = python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))'
+BENCH_RTL     := $(shell $(call BENCH_JSON,d["files"]))
+BENCH_FILES   := $(shell $(call BENCH_JSON,d["bench"]["files"]))
+BENCH_TOP     := $(shell $(call BENCH_JSON,[d["bench"]["top"]]))
+BENCH_RUNS    := $(shell $(call BENCH_JSON,[p.partition("=")[2] for p in d["bench"]["plusargs"]]))
+BENCH_MODELS  := models/ICGx1_ASAP7_75t_R.v models/fakeregfile_64x64.v models/fakeram_256x64.v
+BENCH_SOURCES  = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+
+RUN          ?= $(BENCH_RUNS)
+BENCH_ARGS   ?=
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+BENCH_EXE     := $(BENCH_DIR)/obj_dir/$(BENCH_TOP)
+
+$(BENCH_EXE): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal \
+	  --timescale 1ns/100fs --top-module $(BENCH_TOP) \
+	  -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/obj_dir -o $(BENCH_TOP) \
+	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# A run passes when the bench's own last line is BENCH PASS. Verilator's
+# closing report lines start with "- " and are skipped.
+bench: $(BENCH_EXE)
+	@failed=0; \
+	for run in $(RUN); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_EXE) +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-12s PASS %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-12s FAIL %6.2f s\n' $$run $$seconds; \
+	    grep -E '^(MISMATCH|CHECK|Case|Run)' $$log | head -n 8; \
+	    failed=1; \
+	  fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	exit $$failed
+
+bench-clean:
+	rm -rf $(BENCH_DIR)/obj_dir
+
+.PHONY: bench bench-clean
