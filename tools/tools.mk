@@ -11,3 +11,5 @@ EQUIV_TOOL   := eqcheck
 # Thread counts are pinned so that runs repeat exactly
 SYNTH_THREADS  := 4
 LAYOUT_THREADS := 4
+
+-include tools/sim.mk
