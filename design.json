@@ -7,6 +7,7 @@
     "rtl/meq_clock_gate.sv",
     "rtl/meq_window_sram.sv",
     "rtl/meq_snapshot_sram.sv",
+    "rtl/meq_tile_cmul.sv",
     "rtl/meq_tile.sv",
     "rtl/meq_feed.sv",
     "rtl/meq_window_store.sv",
