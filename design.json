@@ -8,6 +8,7 @@
     "rtl/meq_window_sram.sv",
     "rtl/meq_snapshot_sram.sv",
     "rtl/meq_tile_cmul.sv",
+    "rtl/meq_tile_cma.sv",
     "rtl/meq_tile.sv",
     "rtl/meq_feed.sv",
     "rtl/meq_window_store.sv",
