@@ -8,11 +8,14 @@ BENCH_JOBS    := 3
 BENCH_PERIOD  := 0.727
 
 # ----------------------------------------------------------------------------
-# Sources and runs from design.json
+# Sources and runs from the design descriptions
 # ----------------------------------------------------------------------------
 
 BENCH_JSON     = python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))'
-BENCH_RTL     := $(shell $(call BENCH_JSON,d["files"]))
+
+# The tile's sub-units are listed only in the tile's own description
+BENCH_RTL     := $(shell $(call BENCH_JSON,dict.fromkeys(json.load(open("designs/meq_tile.json"))["files"] + d["files"])))
+
 BENCH_FILES   := $(shell $(call BENCH_JSON,d["bench"]["files"]))
 BENCH_TOP     := $(shell $(call BENCH_JSON,[d["bench"]["top"]]))
 BENCH_RUNS    := $(shell $(call BENCH_JSON,[p.partition("=")[2] for p in d["bench"]["plusargs"]]))
