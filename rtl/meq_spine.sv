@@ -1,0 +1,125 @@
+// ----------------------------------------------------------------------------
+// meq_spine.sv
+// Chain input, spine source and chain output registers
+// ----------------------------------------------------------------------------
+
+module meq_spine
+  import meq_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  master,
+  input  logic                  restore_running,
+  input  logic [128*TAPS-1:0]   acc,
+  input  logic                  coef_in_valid,
+  input  logic [CHAIN_BITS-1:0] coef_in_data,
+  output logic [SPINE_BITS-1:0] cin,
+  output logic                  cin_valid,
+  output logic [SPINE_BITS-1:0] spine,
+  output logic                  spine_valid,
+  output logic                  coef_out_valid,
+  output logic [CHAIN_BITS-1:0] coef_out_data
+);
+
+  localparam int COEFS = 4 * TAPS;
+
+  // Centre tap of hxx and hyy at I = 64, everything else zero
+  localparam logic [SPINE_BITS-1:0] COEF_HALF = SPINE_BITS'(64);
+  localparam logic [SPINE_BITS-1:0] RESET_SET = (COEF_HALF << (16 * CENTRE)) | (COEF_HALF << (16 * (3 * TAPS + CENTRE)));
+
+  // Coefficient j = f * TAPS + n at 16j, {Q, I}
+  logic [SPINE_BITS-1:0] cin_q;
+  logic                  cin_vq;
+  logic [SPINE_BITS-1:0] spine_q;
+  logic                  spine_vq;
+  logic [SPINE_BITS-1:0] coef_out_q;
+  logic                  coef_out_vq;
+  logic [SPINE_BITS-1:0] chain_in;
+  logic [SPINE_BITS-1:0] rounded;
+
+  function automatic logic [7:0] round8(input logic [15:0] a);
+    if (a[15:8] == 8'h7F && a[7]) begin
+      return 8'h7F;
+    end
+    return a[15:8] + {7'd0, a[7]};
+  endfunction
+
+  // ==========================================================================
+  // Chain input register
+  // ==========================================================================
+
+  for (genvar f = 0; f < 4; f++) begin : g_chain_filter
+    for (genvar n = 0; n < TAPS; n++) begin : g_chain_tap
+      assign chain_in[16*(f*TAPS + n) +: 16] = coef_in_data[208*f + 16*n +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cin_q  <= '0;
+      cin_vq <= 1'b0;
+    end else begin
+      cin_q  <= chain_in;
+      cin_vq <= coef_in_valid;
+    end
+  end
+
+  assign cin       = cin_q;
+  assign cin_valid = cin_vq;
+
+  // ==========================================================================
+  // Spine source register
+  // ==========================================================================
+
+  for (genvar j = 0; j < COEFS; j++) begin : g_round
+    assign rounded[16*j +: 8]     = round8(acc[32*j +: 16]);
+    assign rounded[16*j + 8 +: 8] = round8(acc[32*j + 16 +: 16]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_q  <= RESET_SET;
+      spine_vq <= 1'b0;
+    end else if (master) begin
+      spine_vq <= 1'b1;
+      if (!restore_running) begin
+        spine_q <= rounded;
+      end
+    end else begin
+      spine_vq <= cin_vq;
+      if (cin_vq) begin
+        spine_q <= cin_q;
+      end
+    end
+  end
+
+  // The trunk from spine_q to the tiles and to coef_out_q is wire only
+  assign spine       = spine_q;
+  assign spine_valid = spine_vq;
+
+  // ==========================================================================
+  // Chain output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_out_q  <= RESET_SET;
+      coef_out_vq <= 1'b0;
+    end else begin
+      coef_out_q  <= spine_q;
+      coef_out_vq <= spine_vq;
+    end
+  end
+
+  always_comb begin
+    coef_out_data = '0;
+    for (int f = 0; f < 4; f++) begin
+      for (int n = 0; n < TAPS; n++) begin
+        coef_out_data[208*f + 16*n +: 16] = coef_out_q[16*(f*TAPS + n) +: 16];
+      end
+    end
+  end
+
+  assign coef_out_valid = coef_out_vq;
+
+endmodule
