@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# meq_slice.sdc
+# Timing constraints of the equalizer slice
+# ----------------------------------------------------------------------------
+
+# Mode is func unless SDC_MODE names scan_shift
+set sdc_mode func
+if {[info exists ::env(SDC_MODE)]} { set sdc_mode $::env(SDC_MODE) }
+if {[info exists ::SDC_MODE]} { set sdc_mode $::SDC_MODE }
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$sdc_mode eq "scan_shift"} {
+  set clk_period 5000
+  set cfg_period 5000
+} else {
+  set clk_period 727
+  set cfg_period 4000
+}
+
+create_clock -name clk     -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have typical views only, so they carry twice the derate
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# ============================================================================
+# Case analysis
+# ============================================================================
+
+if {$sdc_mode eq "func"} {
+  # Scan shift is off in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+if {$sdc_mode eq "func"} {
+
+  # Sample input
+  set_input_delay  {*}$clk_outside -max 290 [get_ports smp_*]
+  set_input_delay  {*}$clk_outside -min 0   [get_ports smp_*]
+
+  # Symbol output
+  set_output_delay {*}$clk_outside -max 290 [get_ports sym_*]
+  set_output_delay {*}$clk_outside -min 0   [get_ports sym_*]
+
+  # Coefficient chain
+  set_input_delay  {*}$clk_outside -max 330 [get_ports coef_in_*]
+  set_input_delay  {*}$clk_outside -min 0   [get_ports coef_in_*]
+  set_output_delay {*}$clk_outside -max 330 [get_ports coef_out_*]
+  set_output_delay {*}$clk_outside -min 0   [get_ports coef_out_*]
+
+  # Register port
+  set reg_inputs  [get_ports reg_* -filter "direction == input"]
+  set reg_outputs [get_ports reg_* -filter "direction == output"]
+  set_input_delay  {*}$cfg_outside -max 2000 $reg_inputs
+  set_input_delay  {*}$cfg_outside -min 0    $reg_inputs
+  set_output_delay {*}$cfg_outside -max 2000 $reg_outputs
+  set_output_delay {*}$cfg_outside -min 0    $reg_outputs
+
+  # Scan ports carry no data in functional operation and take no budget
+  set_input_delay  {*}$clk_outside 0 [get_ports scan_in*]
+  set_output_delay {*}$clk_outside 0 [get_ports scan_out*]
+
+} else {
+
+  # Every data port of the clk side, scan and resets included
+  set clk_inputs  [get_ports {rst_n smp_* coef_in_* scan_en scan_in*}]
+  set clk_outputs [get_ports {sym_* coef_out_* scan_out*}]
+  set cfg_inputs  [get_ports {cfg_rst_n reg_*} -filter "direction == input"]
+  set cfg_outputs [get_ports reg_* -filter "direction == output"]
+
+  set_input_delay  {*}$clk_outside -max 2000 $clk_inputs
+  set_input_delay  {*}$clk_outside -min 0    $clk_inputs
+  set_output_delay {*}$clk_outside -max 2000 $clk_outputs
+  set_output_delay {*}$clk_outside -min 0    $clk_outputs
+  set_input_delay  {*}$cfg_outside -max 2000 $cfg_inputs
+  set_input_delay  {*}$cfg_outside -min 0    $cfg_inputs
+  set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
+  set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
+}
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+if {$sdc_mode eq "func"} {
+  # rst_n only clears the core reset synchronizer, whose release is
+  # retimed to clk, so its assertion is bounded to one clk period
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  # No hold check on the asynchronous assertion of rst_n
+  set_false_path -hold -from [get_ports rst_n]
+
+  # cfg_rst_n only clears the cfg reset synchronizer, so its assertion is
+  # bounded to one cfg_clk period
+  set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+  # No hold check on the asynchronous assertion of cfg_rst_n
+  set_false_path -hold -from [get_ports cfg_rst_n]
+}
+
+# ============================================================================
+# Register port crossings
+# ============================================================================
+
+# Each crossing is bounded to one clk period with the clock latencies left
+# out, which keeps it well inside the two-flop synchronizer's settling time
+set crossing_bound $clk_period
+
+# req_level into the req_s1 synchronizer stage
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks clk]
+# No hold check on the req_level crossing
+set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks clk]
+
+# cmd_* are held from before req_level rises and read only while req_s2 is 1
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
+# No hold check on the cmd_* crossing
+set_false_path -hold -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
+
+# core_ack into the ack_s1 synchronizer stage
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.core_ack_q*] -to [get_clocks cfg_clk]
+# No hold check on the core_ack crossing
+set_false_path -hold -from [get_cells u_reg_port.core_ack_q*] -to [get_clocks cfg_clk]
+
+# core_rdata is held from before core_ack rises and read only once ack_s2 is 1
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
+# No hold check on the core_rdata crossing
+set_false_path -hold -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
