@@ -12,4 +12,45 @@ EQUIV_TOOL   := eqcheck
 SYNTH_THREADS  := 4
 LAYOUT_THREADS := 4
 
+export FLOW_HOME ?= /opt/orfs/flow
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_DIR := $(BUILD)/synth
+
+# Price on the leakier thresholds, which holds the SLVT share of cells
+# at or below 28% at both levels
+SYNTH_LEAK_PRICE_meq_tile  := 0.04
+SYNTH_LEAK_PRICE_meq_slice := 0.04
+
+# RTL files of a design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+TILE_FILES  := $(call design_files,designs/meq_tile.json)
+SLICE_FILES := $(call design_files,design.json)
+
+# Level, design description, constraints, black boxes, RTL files
+define synth_rule
+$(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(2) $(3) $(5)
+	rm -rf $(SYNTH_DIR)/$(1)
+	mkdir -p $(SYNTH_DIR)/$(1)
+	$(SYNTH_TOOL) tools/synth.tcl top $(1) out $(SYNTH_DIR)/$(1) sdc $(3) \
+	  threads $(SYNTH_THREADS) leak_price $(SYNTH_LEAK_PRICE_$(1)) \
+	  boxes "$(4)" files "$(5)" > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; rm -f $$@; exit 1; }
+	grep "FLOW-040" $(SYNTH_DIR)/$(1)/synth.log
+	cat $(SYNTH_DIR)/$(1)/figures.txt
+endef
+
+$(eval $(call synth_rule,meq_tile,designs/meq_tile.json,constraints/meq_tile.sdc,,$(TILE_FILES)))
+$(eval $(call synth_rule,meq_slice,design.json,constraints/meq_slice.sdc,meq_tile,$(SLICE_FILES)))
+
+synth-tile: $(SYNTH_DIR)/meq_tile/synth.v
+synth-slice: $(SYNTH_DIR)/meq_slice/synth.v
+synth: synth-tile synth-slice
+
+.PHONY: synth synth-tile synth-slice
+
 -include tools/sim.mk
