@@ -138,12 +138,13 @@ module meq_singularity
     assign corr_sum[60*l +: 60] = {sum_im, sum_re};
   end
 
+  // A count already past a shortened window ends it at the next product
   assign window_log  = (sing_window > 4'd12) ? 4'd12 : sing_window;
   assign window_last = (13'd1 << window_log) - 13'd1;
 
   assign enabled     = master && sing_enable;
   assign accumulate  = enabled && !reload_req_q && prod_vq;
-  assign window_done = cnt_q == window_last;
+  assign window_done = cnt_q >= window_last;
 
   // ==========================================================================
   // Threshold test
