@@ -103,10 +103,15 @@ module meq_slice_tb;
   int     cfg_compare_from;
   bit     workload_run;
   int     error_limit;
-  int     errors;
-  bit     run_done;
-  bit     watchdog_armed;
+  int     errors = 0;
   longint watchdog_ticks;
+
+  // Process handshakes start from their declared values, which a random
+  // start state of the simulation leaves alone
+  bit     run_done = 1'b0;
+  bit     case_loaded = 1'b0;
+  bit     clk_done = 1'b0;
+  bit     cfg_done = 1'b0;
 
   // Per clk cycle history
   bit     core_in_reset  [CLK_LINES];
@@ -573,7 +578,7 @@ module meq_slice_tb;
   initial begin : watchdog
     longint now;
     now = 0;
-    wait (watchdog_armed);
+    wait (case_loaded);
     wait_until(now, watchdog_ticks);
     if (!run_done) begin
       $display("CHECK watchdog: run %s still going at %0.3f ns", test_name, $realtime);
@@ -585,13 +590,24 @@ module meq_slice_tb;
   // Run
   // --------------------------------------------------------------------------
 
+  // Separate processes instead of fork and join, which one simulator
+  // mis-compiles when it splits the initial block into several functions
+  initial begin : clk_process
+    wait (case_loaded);
+    clk_stream();
+    clk_done = 1'b1;
+  end
+
+  initial begin : cfg_process
+    wait (case_loaded);
+    cfg_stream();
+    cfg_done = 1'b1;
+  end
+
   initial begin : run
     int first_sample;
     int latency;
 
-    errors          = 0;
-    run_done        = 1'b0;
-    watchdog_armed  = 1'b0;
     core_reset_edge = -1;
     core_sync_known = 1'b0;
     cfg_reset_edge  = -1;
@@ -628,12 +644,8 @@ module meq_slice_tb;
 
     // Vectors plus a margin
     watchdog_ticks = longint'(clk_cycles + LATENCY_LIMIT) * period_ticks + 2 * CFG_PERIOD_TICKS;
-    watchdog_armed = 1'b1;
-
-    fork
-      clk_stream();
-      cfg_stream();
-    join
+    case_loaded = 1'b1;
+    wait (clk_done && cfg_done);
 
     if (core_reset_edge < 0)
       report_error("CHECK rst_n never asserted");
