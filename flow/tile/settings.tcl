@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Tile layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ==========================================================================
+# Kit
+# ==========================================================================
+
+set site_name            asap7sc7p5t
+set row_height           0.270
+set site_width           0.054
+set tap_cell             TAPCELL_ASAP7_75t_R
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline from the cell area after the scan swap
+set utilization          0.68
+set aspect_ratio         0.923
+set core_margin          1.08
+set width_step           0.432
+set tap_distance         25
+
+# Signal routing stays within the tile's own layers
+set signal_layers        M2-M6
+set clock_layers         M2-M6
+set top_layer            M6
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+
+set pin_layer            M5
+set pin_track_pitch      0.048
+set pin_track_offset     0.012
+set pin_corner_keepout   2.0
+
+# ==========================================================================
+# Slices
+# ==========================================================================
+
+# Slots take the widest scan flop, so that repair can size a slice register in place
+set slot_sites           31
+set tap_width            0.108
+set window_bits          14
+set coef_bits            16
+set product_bits         56
+set tree_groups          6
+set partial_bits         17
+set sum_bits             15
+set tree2_centre         0.56
+set tree3_centre         0.40
+set tree4_centre         0.31
+set site_tolerance       0.001
+
+# ==========================================================================
+# Grid
+# ==========================================================================
+
+set rail_width           0.018
+set strap_m5_width       0.120
+set strap_m5_spacing     0.072
+set strap_m5_pitch       5.400
+set strap_m5_offset      0.300
+set strap_m6_width       0.288
+set strap_m6_spacing     0.096
+set strap_m6_pitch       5.400
+set strap_m6_offset      0.513
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+set place_density        0.72
+set place_seed           1
+set scan_chains          2
+set scan_column_width    4.0
+set scan_enable_fanout   24
+set scan_enable_buffer   BUFx4_ASAP7_75t_R
