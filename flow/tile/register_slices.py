@@ -137,9 +137,9 @@ def plan(design, settings):
         place(keyed, span(tap, tap), first, -1)
 
     # Group sums under the taps that they add
-    groups = settings["tree_groups"]
     partial = settings["partial_bits"]
     products = 2 * taps
+    groups = math.ceil(products / settings["tree_group_size"])
     for index in range(groups):
         first_tap = (index * products // groups) // 2
         last_tap = ((index + 1) * products // groups - 1) // 2

@@ -48,7 +48,7 @@ set tap_width            0.108
 set window_bits          14
 set coef_bits            16
 set product_bits         56
-set tree_groups          6
+set tree_group_size      4
 set partial_bits         17
 set sum_bits             15
 set tree2_centre         0.56
