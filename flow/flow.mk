@@ -12,6 +12,7 @@ TILE_NETLIST  ?= $(BUILD)/synth/meq_tile/synth.v
 TILE_SDC      ?= constraints/meq_tile.sdc
 TILE_SETTINGS := flow/tile/settings.tcl
 TILE_KIT      := flow/tile/kit.tcl $(TILE_SETTINGS)\#Kit
+TILE_CORNERS  := ss tt ff
 
 TILE_ENV      := TILE_THREADS=$(LAYOUT_THREADS) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
 TILE_RUN      := $(LAYOUT_TOOL) -exit
@@ -24,6 +25,11 @@ TILE_INPUTS_1_2_floorplan := $(TILE_BUILD)/1_1_outline.def $(TILE_SDC) $(TILE_KI
                              flow/tile/grid.tcl flow/tile/register_slices.py \
                              flow/common/def_reader.py flow/common/tcl_settings.py \
                              $(TILE_SETTINGS)\#Slices $(TILE_SETTINGS)\#Grid
+TILE_INPUTS_2_1_global    := $(TILE_BUILD)/1_2_floorplan.def $(TILE_SDC) $(TILE_KIT) \
+                             flow/tile/global_place.tcl flow/tile/scan.tcl $(TILE_SETTINGS)\#Placement
+TILE_INPUTS_2_2_place     := $(TILE_BUILD)/2_1_global.def $(TILE_SDC) $(TILE_KIT) \
+                             flow/tile/detail_place.tcl flow/tile/report.tcl $(TILE_SETTINGS)\#Placement
+TILE_INPUTS_3_views       := $(TILE_BUILD)/2_2_place.def $(TILE_SDC) $(TILE_KIT) flow/tile/views.tcl
 
 # ============================================================================
 # Tile: content stamps
@@ -37,6 +43,9 @@ $(TILE_BUILD)/stamps/%.sha: tile-always
 
 $(TILE_BUILD)/stamps/1_1_outline.sha:   $(TILE_NETLIST)
 $(TILE_BUILD)/stamps/1_2_floorplan.sha: $(TILE_BUILD)/1_1_outline.odb
+$(TILE_BUILD)/stamps/2_1_global.sha:    $(TILE_BUILD)/1_2_floorplan.odb
+$(TILE_BUILD)/stamps/2_2_place.sha:     $(TILE_BUILD)/2_1_global.odb
+$(TILE_BUILD)/stamps/3_views.sha:       $(TILE_BUILD)/2_2_place.odb
 
 # ============================================================================
 # Tile: stages
@@ -55,6 +64,29 @@ $(TILE_BUILD)/1_2_floorplan.odb: $(TILE_BUILD)/stamps/1_2_floorplan.sha
 	  TILE_OUT=$(TILE_BUILD)/1_2_floorplan $(TILE_RUN) flow/tile/grid.tcl \
 	  > $(TILE_BUILD)/logs/1_2_floorplan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/1_2_floorplan.log; exit 1; }
 
+$(TILE_BUILD)/2_1_global.odb: $(TILE_BUILD)/stamps/2_1_global.sha
+	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/1_2_floorplan TILE_OUT=$(TILE_BUILD)/2_1_global \
+	  $(TILE_RUN) flow/tile/global_place.tcl \
+	  > $(TILE_BUILD)/logs/2_1_global.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/2_1_global.log; exit 1; }
+	@grep -E "^scan" $(TILE_BUILD)/logs/2_1_global.log
+
+$(TILE_BUILD)/2_2_place.odb: $(TILE_BUILD)/stamps/2_2_place.sha
+	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/2_1_global TILE_OUT=$(TILE_BUILD)/2_2_place \
+	  $(TILE_RUN) flow/tile/detail_place.tcl \
+	  > $(TILE_BUILD)/logs/2_2_place.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/2_2_place.log; exit 1; }
+	@cat $(TILE_BUILD)/reports/2_2_place.figures
+
+# Each corner is written in a session of its own, so that no view takes
+# another corner's delays
+$(TILE_BUILD)/views/meq_tile.lef: $(TILE_BUILD)/stamps/3_views.sha
+	@rm -f $(addprefix $(TILE_BUILD)/views/meq_tile_,$(addsuffix .lib,$(TILE_CORNERS)))
+	for corner in $(TILE_CORNERS); do \
+	  $(TILE_ENV) SDC_VIEWS=1 TILE_CORNER=$$(echo $$corner | tr a-z A-Z) TILE_IN=$(TILE_BUILD)/2_2_place \
+	    TILE_VIEWS=$(TILE_BUILD)/views $(TILE_RUN) flow/tile/views.tcl \
+	    > $(TILE_BUILD)/logs/3_views_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/3_views_$$corner.log; exit 1; }; \
+	done
+
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 	@test -f $@
 
@@ -63,5 +95,7 @@ $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 # ============================================================================
 
 floorplan-tile: $(TILE_BUILD)/1_2_floorplan.odb
+place-tile: $(TILE_BUILD)/2_2_place.odb
+views-tile: $(TILE_BUILD)/views/meq_tile.lef
 
-.PHONY: tile-always floorplan-tile
+.PHONY: tile-always floorplan-tile place-tile views-tile

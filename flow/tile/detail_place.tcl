@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl
+# Electrical repair, legal placement and placed timing
+# ----------------------------------------------------------------------------
+
+set script_dir [file dirname [info script]]
+source $script_dir/kit.tcl
+
+read_db $::env(TILE_IN).odb
+read_sdc $::env(TILE_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ==========================================================================
+# Repair and legalization
+# ==========================================================================
+
+estimate_parasitics -placement
+repair_design -case_ports
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db  $::env(TILE_OUT).odb
+write_def $::env(TILE_OUT).def
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+estimate_parasitics -placement
+source $script_dir/report.tcl

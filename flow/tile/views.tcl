@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# views.tcl
+# Abstract and one corner's timing view of the placed tile
+# ----------------------------------------------------------------------------
+
+set script_dir [file dirname [info script]]
+source $script_dir/kit.tcl
+
+set views_dir $::env(TILE_VIEWS)
+file mkdir $views_dir
+
+read_db $::env(TILE_IN).odb
+
+# ==========================================================================
+# Constraints without driving cells
+# ==========================================================================
+
+# A driving cell on the clock port would be counted into every arc of the
+# view, and the top adds its own drivers, so those commands are left out
+set source [open $::env(TILE_SDC)]
+set kept {}
+set command {}
+foreach line [split [read $source] \n] {
+  append command $line \n
+  if {[string match {*\\} $line] || ![info complete $command]} {
+    continue
+  }
+  if {![regexp {^\s*set_driving_cell\M} $command]} {
+    append kept $command
+  }
+  set command {}
+}
+close $source
+
+set views_sdc $views_dir/meq_tile_views.sdc
+set sink [open $views_sdc w]
+puts -nonewline $sink $kept
+close $sink
+read_sdc $views_sdc
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+set corner_name [string tolower $corner]
+write_timing_model -library_name meq_tile_$corner_name $views_dir/meq_tile_$corner_name.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/meq_tile.lef
+}
