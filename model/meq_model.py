@@ -229,8 +229,7 @@ class RegisterPortCore:
             return n
         if access:
             n.core_ack = 1
-            if read_value is not None:
-                n.core_rdata = read_value
+            n.core_rdata = 0 if read_value is None else read_value
         elif r.req_s2 == 0 and r.core_ack == 1:
             n.core_ack = 0
         return n

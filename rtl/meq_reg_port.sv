@@ -120,9 +120,12 @@ module meq_reg_port (
     end
   end
 
-  // No reset: loaded only by a read
+  // No reset: every access loads it, a write with zero, so reg_rdata is
+  // never an unknown power-up value once an access has completed
   always_ff @(posedge clk) begin
-    if (access && !cmd_write_q) begin
+    if (access && cmd_write_q) begin
+      core_rdata_q <= '0;
+    end else if (access) begin
       core_rdata_q <= read_data;
     end
   end
