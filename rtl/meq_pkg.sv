@@ -6,7 +6,7 @@
 package meq_pkg;
 
   // Sizing parameter, odd only (7, 9, 11 or 13)
-  localparam int TAPS          = 11;
+  localparam int TAPS          = 13;
   localparam int CENTRE        = (TAPS - 1) / 2;
   localparam int FIRST_SAMPLE  = (13 - TAPS) / 2;
 
