@@ -55,7 +55,7 @@ $(TILE_BUILD)/1_1_outline.odb: $(TILE_BUILD)/stamps/1_1_outline.sha
 	@mkdir -p $(TILE_BUILD)/logs
 	$(TILE_ENV) TILE_OUT=$(TILE_BUILD)/1_1_outline $(TILE_RUN) flow/tile/floorplan.tcl \
 	  > $(TILE_BUILD)/logs/1_1_outline.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/1_1_outline.log; exit 1; }
-	@grep -E "^(outline|scan swap|pins):" $(TILE_BUILD)/logs/1_1_outline.log
+	@grep -aE "^(outline|scan swap|pins):" $(TILE_BUILD)/logs/1_1_outline.log
 
 $(TILE_BUILD)/1_2_floorplan.odb: $(TILE_BUILD)/stamps/1_2_floorplan.sha
 	python3 flow/tile/register_slices.py $(TILE_BUILD)/1_1_outline.def $(TILE_SETTINGS) \
@@ -68,7 +68,7 @@ $(TILE_BUILD)/2_1_global.odb: $(TILE_BUILD)/stamps/2_1_global.sha
 	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/1_2_floorplan TILE_OUT=$(TILE_BUILD)/2_1_global \
 	  $(TILE_RUN) flow/tile/global_place.tcl \
 	  > $(TILE_BUILD)/logs/2_1_global.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/2_1_global.log; exit 1; }
-	@grep -E "^scan" $(TILE_BUILD)/logs/2_1_global.log
+	@grep -aE "^scan" $(TILE_BUILD)/logs/2_1_global.log
 
 $(TILE_BUILD)/2_2_place.odb: $(TILE_BUILD)/stamps/2_2_place.sha
 	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/2_1_global TILE_OUT=$(TILE_BUILD)/2_2_place \
@@ -91,6 +91,13 @@ $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 	@test -f $@
 
 # ============================================================================
+# Tile: floorplan check
+# ============================================================================
+
+check-floorplan-tile: $(TILE_BUILD)/2_2_place.def
+	python3 scripts/check_floorplan.py --def $< --settings $(TILE_SETTINGS)
+
+# ============================================================================
 # Tile: targets
 # ============================================================================
 
@@ -98,4 +105,4 @@ floorplan-tile: $(TILE_BUILD)/1_2_floorplan.odb
 place-tile: $(TILE_BUILD)/2_2_place.odb
 views-tile: $(TILE_BUILD)/views/meq_tile.lef
 
-.PHONY: tile-always floorplan-tile place-tile views-tile
+.PHONY: tile-always floorplan-tile place-tile views-tile check-floorplan-tile

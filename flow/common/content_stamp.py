@@ -23,7 +23,7 @@ def section(text, title):
                 if RULE.match(line):
                     break
                 body.append(line)
-            return "\n".join(body[:-1] if body and body[-1].startswith("#") else body)
+            return "\n".join(body)
     return None
 
 

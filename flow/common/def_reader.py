@@ -67,9 +67,8 @@ def statements(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "END" and len(words) > 1 and words[1] in SECTIONS:
+            if words[0] == "END" and len(words) == 2 and not tokens:
                 section = None
-                tokens = []
                 continue
             if not tokens and words[0] in SECTIONS and section is None:
                 section = words[0]

@@ -20,18 +20,19 @@ proc bus_range {bus first count} {
   return [lrange [bus_bits $bus] $first [expr {$first + $count - 1}]]
 }
 
-# Spreads the pins evenly between the corner keep-outs, each on an own track
+# Spreads the pins evenly between the corner keep-outs, each on a track of
+# its own; tracks are taken upward so that no pin falls into a keep-out
 proc place_edge {pins y} {
   global die_width pin_layer pin_track_pitch pin_track_offset pin_corner_keepout
   set count [llength $pins]
-  set span  [expr {$die_width - 2 * $pin_corner_keepout}]
+  set span  [expr {$die_width - 2 * $pin_corner_keepout - $pin_track_pitch}]
   set step  [expr {$span / ($count - 1)}]
   if {$step < 2 * $pin_track_pitch} {
     error "pins: $count pins do not fit one edge at two tracks each"
   }
   set index 0
   foreach pin $pins {
-    set track [expr {round(($pin_corner_keepout + $index * $step - $pin_track_offset) / $pin_track_pitch)}]
+    set track [expr {int(ceil(($pin_corner_keepout + $index * $step - $pin_track_offset) / $pin_track_pitch))}]
     set x [expr {$pin_track_offset + $track * $pin_track_pitch}]
     place_pin -pin_name $pin -layer $pin_layer -location [list $x $y] -force_to_die_boundary
     incr index

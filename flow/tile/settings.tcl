@@ -54,7 +54,6 @@ set sum_bits             15
 set tree2_centre         0.56
 set tree3_centre         0.40
 set tree4_centre         0.31
-set site_tolerance       0.001
 
 # ==========================================================================
 # Grid
@@ -80,3 +79,11 @@ set scan_chains          2
 set scan_column_width    4.0
 set scan_enable_fanout   24
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+set utilization_limit    0.80
+set clock_pin_offset     2.0
+set site_tolerance       0.001
