@@ -88,9 +88,12 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$cfg_outside -max 2000 $reg_outputs
   set_output_delay {*}$cfg_outside -min 0    $reg_outputs
 
-  # Scan ports carry no data in functional operation and take no budget
-  set_input_delay  {*}$clk_outside 0 [get_ports scan_in*]
-  set_output_delay {*}$clk_outside 0 [get_ports scan_out*]
+  # Scan ports carry no data in functional operation, so they take the
+  # sample and symbol budget to stay timed like the other edge ports
+  set_input_delay  {*}$clk_outside -max 290 [get_ports scan_in*]
+  set_input_delay  {*}$clk_outside -min 0   [get_ports scan_in*]
+  set_output_delay {*}$clk_outside -max 290 [get_ports scan_out*]
+  set_output_delay {*}$clk_outside -min 0   [get_ports scan_out*]
 
 } else {
 
