@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# meq_slice.toml
+# Sign-off configuration of the equalizer slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/meq_slice.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Implementation
+# ============================================================================
+
+[files]
+synth = "build/synth/meq_slice/synth.v"
+def   = "build/slice/final.def"
+gds   = "build/slice/final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "meq_tile"
+lef   = "build/tile/views/meq_tile.lef"
+gds   = "build/tile/views/meq_tile.gds"
+lib   = { slow = "build/tile/views/meq_tile_ss.lib", typical = "build/tile/views/meq_tile_tt.lib", fast = "build/tile/views/meq_tile_ff.lib" }
+model = ["rtl/meq_tile_cmul.sv", "rtl/meq_tile_cma.sv", "rtl/meq_tile.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/meq_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/meq_slice.sdc"]
+vars = { SDC_MODE = "scan_shift" }
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Scan ports carry no data in functional operation and take the sample
+# budget, and the clocks and resets take only the common driver
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.req_level"]
+gated_by = ["scan_en"]
+reason   = "request level of the register port into the req_s1 and req_s2 pair on clk"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.core_ack"]
+gated_by = ["scan_en"]
+reason   = "acknowledge of the core into the ack_s1 and ack_s2 pair on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.cmd_write", "u_reg_port.cmd_addr", "u_reg_port.cmd_wdata"]
+reason = "command held from before req_level rises and read by the core only while req_s2 is 1"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.core_rdata"]
+reason = "read data held from before core_ack rises and loaded into rdata_hold only once ack_s2 is 1"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each cleared into its own two-flop reset synchronizer"
+
+# ============================================================================
+# Inserted logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and their chains stitched during layout"
