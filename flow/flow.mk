@@ -4,6 +4,111 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Slice: inputs
+# ============================================================================
+
+SLICE_BUILD      := $(BUILD)/slice
+SLICE_THREADS    := 4
+SLICE_SDC        := constraints/meq_slice.sdc
+SLICE_PLATFORM   := $(FLOW_HOME)/platforms/asap7
+SLICE_VIEWER     := openroad
+
+# Synthesis netlist once it exists, else the trial netlist
+SLICE_NETLIST    := $(firstword $(wildcard $(BUILD)/synth/meq_slice/synth.v) \
+                                $(SLICE_BUILD)/trial/synth.v)
+
+# Hardened tile views once they exist, else the provisional ones
+SLICE_TILE_VIEWS := $(if $(wildcard $(BUILD)/tile/views/meq_tile.lef), \
+                         $(BUILD)/tile/views,$(SLICE_BUILD)/tile_stub)
+SLICE_TILE_FILES := $(addprefix $(strip $(SLICE_TILE_VIEWS))/, \
+                      meq_tile.lef meq_tile_ss.lib)
+
+SLICE_LEFS       := $(SLICE_TILE_VIEWS)/meq_tile.lef \
+                    $(SLICE_PLATFORM)/lef/fakeregfile_64x64.lef \
+                    $(SLICE_PLATFORM)/lef/fakeram_256x64.lef \
+                    $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SLICE_ENV        := SLICE_BUILD=$(SLICE_BUILD) SLICE_NETLIST=$(SLICE_NETLIST) \
+                    SLICE_TILE_VIEWS=$(strip $(SLICE_TILE_VIEWS)) SLICE_SDC=$(SLICE_SDC) \
+                    SLICE_THREADS=$(SLICE_THREADS)
+SLICE_RUN        := $(SLICE_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(SLICE_THREADS) -exit
+
+SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_TILE_FILES) $(SLICE_SDC) \
+                          flow/slice/common.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl \
+                          flow/slice/scan_swap.tcl flow/slice/floorplan.py flow/slice/pins.py
+SLICE_PLACE_INPUTS     := $(SLICE_BUILD)/floorplan.def $(SLICE_TILE_FILES) $(SLICE_SDC) \
+                          flow/slice/common.tcl flow/slice/place.tcl flow/slice/scan_stitch.tcl \
+                          flow/slice/reports.tcl flow/slice/congestion.tcl \
+                          flow/slice/congestion.py $(SLICE_BUILD)/regions.tcl
+
+# ============================================================================
+# Slice: content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the sums of its inputs change, so a stage
+# is redone on new content and never on a new date alone
+define slice_stamp
+$(SLICE_BUILD)/$(1).sum: slice-always $(2)
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo "$(SLICE_ENV)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call slice_stamp,floorplan,$(SLICE_FLOORPLAN_INPUTS)))
+$(eval $(call slice_stamp,place,$(SLICE_PLACE_INPUTS)))
+
+# ============================================================================
+# Slice: provisional tile views
+# ============================================================================
+
+$(SLICE_BUILD)/tile_stub/meq_tile.lef $(SLICE_BUILD)/tile_stub/meq_tile_ss.lib: \
+    flow/slice/tile_stub.py rtl/meq_pkg.sv
+	python3 flow/slice/tile_stub.py --package rtl/meq_pkg.sv --out $(SLICE_BUILD)/tile_stub
+
+# ============================================================================
+# Slice: stages
+# ============================================================================
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.sum
+	python3 flow/slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SLICE_LEFS) \
+	  --out $(SLICE_BUILD)/plan.tcl --report $(SLICE_BUILD)/sizes.txt \
+	  --regions $(SLICE_BUILD)/regions.tcl
+	python3 flow/slice/pins.py --plan $(SLICE_BUILD)/plan.tcl --netlist $(SLICE_NETLIST) \
+	  --out $(SLICE_BUILD)/pins.tcl
+	$(SLICE_RUN) flow/slice/floorplan.tcl > $(SLICE_BUILD)/floorplan.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/floorplan.log; exit 1; }
+
+$(SLICE_BUILD)/floorplan.def: $(SLICE_BUILD)/floorplan.odb
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.sum
+	$(SLICE_RUN) flow/slice/place.tcl > $(SLICE_BUILD)/place.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/place.log; exit 1; }
+	python3 flow/slice/congestion.py --plan $(SLICE_BUILD)/plan.tcl \
+	  --report $(SLICE_BUILD)/reports/congestion.rpt --out $(SLICE_BUILD)/reports/congestion.txt
+
+$(SLICE_BUILD)/place.def: $(SLICE_BUILD)/place.odb
+
+# ============================================================================
+# Slice: picture and supply sources
+# ============================================================================
+
+doc/figures/slice_placement.png: $(SLICE_BUILD)/place.def flow/slice/picture.tcl
+	mkdir -p $(@D)
+	SLICE_DEF=$(SLICE_BUILD)/place.def SLICE_IMAGE=$@ $(SLICE_ENV) QT_QPA_PLATFORM=offscreen \
+	  $(SLICE_VIEWER) -no_init -no_splash -threads $(SLICE_THREADS) -exit flow/slice/picture.tcl \
+	  > $(SLICE_BUILD)/picture.log 2>&1
+
+signoff/meq_slice.bumps.toml: $(SLICE_BUILD)/floorplan.def flow/slice/bumps.py
+	python3 flow/slice/bumps.py --def $(SLICE_BUILD)/floorplan.def --out $@
+
+floorplan-slice: $(SLICE_BUILD)/floorplan.odb
+place-slice: $(SLICE_BUILD)/place.odb
+figure-slice: doc/figures/slice_placement.png
+bumps-slice: signoff/meq_slice.bumps.toml
+
+.PHONY: slice-always floorplan-slice place-slice figure-slice bumps-slice
+
+# ============================================================================
 # Tile: inputs
 # ============================================================================
 
