@@ -195,6 +195,11 @@ $(TILE_BUILD)/views/meq_tile.lef: $(TILE_BUILD)/stamps/3_views.sha
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 	@test -f $@
 
+doc/figures/meq_tile_place.png: $(TILE_BUILD)/2_2_place.def flow/tile/picture.tcl
+	@mkdir -p $(@D)
+	TILE_IN=$(TILE_BUILD)/2_2_place.def TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/tile/picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1
+
 # ============================================================================
 # Tile: floorplan check
 # ============================================================================
@@ -209,5 +214,6 @@ check-floorplan-tile: $(TILE_BUILD)/2_2_place.def
 floorplan-tile: $(TILE_BUILD)/1_2_floorplan.odb
 place-tile: $(TILE_BUILD)/2_2_place.odb
 views-tile: $(TILE_BUILD)/views/meq_tile.lef
+figure-tile: doc/figures/meq_tile_place.png
 
-.PHONY: tile-always floorplan-tile place-tile views-tile check-floorplan-tile
+.PHONY: tile-always floorplan-tile place-tile views-tile figure-tile check-floorplan-tile

@@ -16,7 +16,8 @@ read_db $::env(TILE_IN).odb
 # ==========================================================================
 
 # A driving cell on the clock port would be counted into every arc of the
-# view, and the top adds its own drivers, so those commands are left out
+# view, so top-level set_driving_cell commands are dropped here and the
+# flow sets SDC_VIEWS for constraints that guard their own
 set source [open $::env(TILE_SDC)]
 set kept {}
 set command {}
