@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/slice/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/meq_slice.sdc"
     ]

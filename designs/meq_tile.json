@@ -66,7 +66,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/tile/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/meq_tile.sdc"
     ]
