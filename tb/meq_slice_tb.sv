@@ -12,14 +12,14 @@ module meq_slice_tb;
   // Vector files
   // --------------------------------------------------------------------------
 
-  localparam int CLK_LINES        = 4096;
-  localparam int CFG_LINES        = 1024;
-  localparam int INFO_LINES       = 64;
+  localparam int     CLK_LINES        = 4096;
+  localparam int     CFG_LINES        = 1024;
+  localparam int     INFO_LINES       = 64;
 
-  localparam int STIM_CLK_BITS    = 1396;
-  localparam int EXPECT_CLK_BITS  = 964;
-  localparam int STIM_CFG_BITS    = 44;
-  localparam int EXPECT_CFG_BITS  = 36;
+  localparam int     STIM_CLK_BITS    = 1396;
+  localparam int     EXPECT_CLK_BITS  = 964;
+  localparam int     STIM_CFG_BITS    = 44;
+  localparam int     EXPECT_CFG_BITS  = 36;
 
   // Time base in ticks of 100 fs
   localparam longint TICKS_PER_NS     = 10000;
@@ -28,8 +28,8 @@ module meq_slice_tb;
   localparam longint CFG_HALF_TICKS   = 20000;
 
   // Sample capture to tile error register
-  localparam int ERROR_DEPTH      = 8;
-  localparam int LATENCY_LIMIT    = 64;
+  localparam int     ERROR_DEPTH      = 8;
+  localparam int     LATENCY_LIMIT    = 64;
 
   // --------------------------------------------------------------------------
   // Design under test
