@@ -8,6 +8,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 import traceback
 from pathlib import Path
 
@@ -115,20 +116,24 @@ def check_cells_in_core(report, design, sizes):
     report.check("keep-out: cells inside the core", outside)
 
 
-def check_routing_layers(report, design, settings):
-    top = layer_index(settings["top_layer"])
+def check_routing_layers(report, design, signal_top, supply_top, settings=None):
     problems = []
-    for name in ("signal_layers", "clock_layers"):
-        low, high = settings[name].split("-")
-        if layer_index(high) > top:
-            problems.append(f"{name} {settings[name]} reach above {settings['top_layer']}")
-    for layer in sorted(design.net_layers | design.special_layers):
-        if layer_index(layer) > top:
-            problems.append(f"wires on {layer}")
+    if settings:
+        for name in ("signal_layers", "clock_layers"):
+            low, high = settings[name].split("-")
+            if layer_index(high) > layer_index(signal_top):
+                problems.append(f"{name} {settings[name]} reach above {signal_top}")
+    for layer in sorted(design.net_layers):
+        if layer_index(layer) > layer_index(signal_top):
+            problems.append(f"signal wires on {layer}")
+    for layer in sorted(design.special_layers):
+        if layer_index(layer) > layer_index(supply_top):
+            problems.append(f"supply wires on {layer}")
     for pin in design.pins.values():
-        if pin.layer and layer_index(pin.layer) > top:
+        top = supply_top if pin.use in ("POWER", "GROUND") else signal_top
+        if pin.layer and layer_index(pin.layer) > layer_index(top):
             problems.append(f"pin {pin.name} on {pin.layer}")
-    report.check("routing layers", problems, f"up to {settings['top_layer']}")
+    report.check("routing layers", problems, f"signals up to {signal_top}, supplies up to {supply_top}")
 
 
 # ==========================================================================
@@ -227,7 +232,7 @@ def check_register_sites(report, design, settings):
 # Slice rules
 # ==========================================================================
 
-def check_slice_macros(report, design, sizes, arguments):
+def check_slice_macros(report, design, sizes, max_channel):
     tiles = sorted((c for c in design.components.values() if c.master == "meq_tile"), key=lambda c: c.x)
     memories = [c for c in design.components.values() if c.master.startswith(("fakeram", "fakeregfile"))]
 
@@ -251,45 +256,71 @@ def check_slice_macros(report, design, sizes, arguments):
     for west, east in zip(tiles, tiles[1:]):
         channel = (east.x - west.x - width) / design.units
         widest = max(widest, channel)
-        if channel < 0 or channel > arguments.max_channel:
+        if channel < 0 or channel > max_channel:
             problems.append(f"channel {west.name} to {east.name} is {channel:.2f} um")
-    report.check("tile channels", problems, f"widest {widest:.2f} um, limit {arguments.max_channel} um")
+    report.check("tile channels", problems, f"widest {widest:.2f} um, limit {max_channel} um")
 
 
 # ==========================================================================
 # Main
 # ==========================================================================
 
+def check_level(report, level, def_file, settings_file, lefs, max_channel):
+    print(f"{level} {def_file}")
+    try:
+        sizes = macro_sizes(lefs)
+        settings = read_settings(settings_file)
+        design = read_def(def_file)
+        if not design.components or not design.rows:
+            raise ValueError(f"{def_file} has no components or rows")
+
+        check_placed(report, design)
+        if level == "tile":
+            check_utilization(report, design, sizes, settings)
+        check_cells_in_core(report, design, sizes)
+        if level == "tile":
+            check_routing_layers(report, design, settings["top_layer"], settings["top_layer"], settings)
+        else:
+            limits = tomllib.loads((ROOT / "signoff" / "meq_slice.limits.toml").read_text())["routing"]
+            check_routing_layers(report, design, limits["top_layer"], limits["top_supply_layer"])
+        if level == "tile":
+            check_tile_pins(report, design, settings)
+            check_register_sites(report, design, settings)
+        else:
+            check_slice_macros(report, design, sizes, max_channel)
+    except Exception as error:  # a check that cannot run fails
+        traceback.print_exc()
+        report.check(f"{level} run", [f"{type(error).__name__}: {error}"])
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Checks the floorplan rules of a placed DEF.")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser = argparse.ArgumentParser(
+        description="Checks the floorplan rules of a placed DEF. Without --def it checks the placed "
+                    "tile and the placed slice in the build folder.")
+    parser.add_argument("--def", dest="def_file", help="placed or routed DEF")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "tile" / "settings.tcl"))
     parser.add_argument("--level", choices=("tile", "slice"), default="tile")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell and macro sizes")
     parser.add_argument("--max-channel", type=float, default=10.0, help="widest channel between tiles in um")
     arguments = parser.parse_args()
 
-    report = Report()
-    try:
-        lefs = arguments.lef or [os.path.join(os.environ["FLOW_HOME"], path) for path in KIT_LEFS]
-        sizes = macro_sizes(lefs)
-        settings = read_settings(arguments.settings)
-        design = read_def(arguments.def_file)
-        if not design.components or not design.rows:
-            raise ValueError(f"{arguments.def_file} has no components or rows")
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    kit = [os.path.join(flow_home, path) for path in KIT_LEFS]
+    tile_views = ROOT / "build" / "tile" / "views" / "meq_tile.lef"
+    tile_lef = tile_views if tile_views.is_file() else ROOT / "build" / "slice" / "tile_stub" / "meq_tile.lef"
+    memories = [os.path.join(flow_home, "platforms/asap7/lef", name)
+                for name in ("fakeregfile_64x64.lef", "fakeram_256x64.lef")]
 
-        check_placed(report, design)
-        check_utilization(report, design, sizes, settings) if arguments.level == "tile" else None
-        check_cells_in_core(report, design, sizes)
-        check_routing_layers(report, design, settings)
-        if arguments.level == "tile":
-            check_tile_pins(report, design, settings)
-            check_register_sites(report, design, settings)
-        else:
-            check_slice_macros(report, design, sizes, arguments)
-    except Exception as error:  # a check that cannot run fails
-        traceback.print_exc()
-        report.check("run", [f"{type(error).__name__}: {error}"])
+    if arguments.def_file:
+        runs = [(arguments.level, arguments.def_file)]
+    else:
+        runs = [("tile", str(ROOT / "build" / "tile" / "2_2_place.def")),
+                ("slice", str(ROOT / "build" / "slice" / "place.def"))]
+
+    report = Report()
+    for level, def_file in runs:
+        lefs = arguments.lef or (kit if level == "tile" else kit + [str(tile_lef)] + memories)
+        check_level(report, level, def_file, arguments.settings, lefs, arguments.max_channel)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
