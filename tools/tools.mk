@@ -21,9 +21,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR := $(BUILD)/synth
 
 # Price on the leakier thresholds, which holds the SLVT share of cells
-# at or below 28% at both levels
-SYNTH_LEAK_PRICE_meq_tile  := 0.04
-SYNTH_LEAK_PRICE_meq_slice := 0.04
+# well below 28% at both levels, because timing repair in layout adds more
+SYNTH_LEAK_PRICE_meq_tile  := 0.07
+SYNTH_LEAK_PRICE_meq_slice := 0.07
+
+# Setup uncertainty on clk during synthesis only, in ps: the specification's
+# 22 ps plus the share that placement, wires and scan flops took at the
+# first placement of each level
+SYNTH_SETUP_meq_tile  := 90
+SYNTH_SETUP_meq_slice := 110
 
 # RTL files of a design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -38,6 +44,7 @@ $(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(2) $(3) $(5)
 	mkdir -p $(SYNTH_DIR)/$(1)
 	$(SYNTH_TOOL) tools/synth.tcl top $(1) out $(SYNTH_DIR)/$(1) sdc $(3) \
 	  threads $(SYNTH_THREADS) leak_price $(SYNTH_LEAK_PRICE_$(1)) \
+	  setup_uncertainty $(SYNTH_SETUP_$(1)) \
 	  boxes "$(4)" files "$(5)" > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; rm -f $$@; exit 1; }
 	grep "FLOW-040" $(SYNTH_DIR)/$(1)/synth.log
