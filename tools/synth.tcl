@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Words: top, output folder, SDC, threads, black boxes, RTL files
-set options [dict merge {boxes {} leak_price 0.04} [dict create {*}$argv]]
+set options [dict merge {boxes {} leak_price 0.04 setup_uncertainty {}} [dict create {*}$argv]]
 set top     [dict get $options top]
 set out     [dict get $options out]
 set sdc     [dict get $options sdc]
@@ -74,6 +74,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # is built, so the tree is taken as ideal here rather than charged to ports
 foreach clock [all_clocks] {
   set_clock_latency 0 $clock
+}
+
+# Synthesis alone builds against a larger setup uncertainty on clk, so that
+# wires, scan flops and legalization in layout find their time left over
+set setup_uncertainty [dict get $options setup_uncertainty]
+if {$setup_uncertainty ne {}} {
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 }
 
 # ============================================================================
