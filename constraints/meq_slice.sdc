@@ -64,6 +64,16 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# Chain 16 holds the cfg_clk registers, and chains 0 to 15 the clk ones
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_scan_in  {*}[get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set cfg_scan_in  [get_ports {scan_in[16]}]
+set cfg_scan_out [get_ports {scan_out[16]}]
+
 if {$sdc_mode eq "func"} {
 
   # Sample input
@@ -90,18 +100,22 @@ if {$sdc_mode eq "func"} {
 
   # Scan ports carry no data in functional operation, so they take the
   # sample and symbol budget to stay timed like the other edge ports
-  set_input_delay  {*}$clk_outside -max 290 [get_ports scan_in*]
-  set_input_delay  {*}$clk_outside -min 0   [get_ports scan_in*]
-  set_output_delay {*}$clk_outside -max 290 [get_ports scan_out*]
-  set_output_delay {*}$clk_outside -min 0   [get_ports scan_out*]
+  set_input_delay  {*}$clk_outside -max 290 $clk_scan_in
+  set_input_delay  {*}$clk_outside -min 0   $clk_scan_in
+  set_output_delay {*}$clk_outside -max 290 $clk_scan_out
+  set_output_delay {*}$clk_outside -min 0   $clk_scan_out
+  set_input_delay  {*}$cfg_outside -max 290 $cfg_scan_in
+  set_input_delay  {*}$cfg_outside -min 0   $cfg_scan_in
+  set_output_delay {*}$cfg_outside -max 290 $cfg_scan_out
+  set_output_delay {*}$cfg_outside -min 0   $cfg_scan_out
 
 } else {
 
   # Every data port of the clk side, scan and resets included
-  set clk_inputs  [get_ports {rst_n smp_* coef_in_* scan_en scan_in*}]
-  set clk_outputs [get_ports {sym_* coef_out_* scan_out*}]
-  set cfg_inputs  [get_ports {cfg_rst_n reg_*} -filter "direction == input"]
-  set cfg_outputs [get_ports reg_* -filter "direction == output"]
+  set clk_inputs  [concat [get_ports {rst_n smp_* coef_in_* scan_en}] $clk_scan_in]
+  set clk_outputs [concat [get_ports {sym_* coef_out_*}] $clk_scan_out]
+  set cfg_inputs  [concat [get_ports {cfg_rst_n reg_*} -filter "direction == input"] $cfg_scan_in]
+  set cfg_outputs [concat [get_ports reg_* -filter "direction == output"] $cfg_scan_out]
 
   set_input_delay  {*}$clk_outside -max 2000 $clk_inputs
   set_input_delay  {*}$clk_outside -min 0    $clk_inputs
