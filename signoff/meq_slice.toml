@@ -66,26 +66,27 @@ load_ff   = 3
 # Crossings
 # ============================================================================
 
+# Registers go by their instance names, which carry the synthesized cell's tag
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_reg_port.req_level"]
+from     = ["u_reg_port.req_level_q*"]
 gated_by = ["scan_en"]
 reason   = "request level of the register port into the req_s1 and req_s2 pair on clk"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_reg_port.core_ack"]
+from     = ["u_reg_port.core_ack_q*"]
 gated_by = ["scan_en"]
 reason   = "acknowledge of the core into the ack_s1 and ack_s2 pair on cfg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.cmd_write", "u_reg_port.cmd_addr", "u_reg_port.cmd_wdata"]
+from   = ["u_reg_port.cmd_write_q*", "u_reg_port.cmd_addr_q*", "u_reg_port.cmd_wdata_q*"]
 reason = "command held from before req_level rises and read by the core only while req_s2 is 1"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.core_rdata"]
+from   = ["u_reg_port.core_rdata_q*"]
 reason = "read data held from before core_ack rises and loaded into rdata_hold only once ack_s2 is 1"
 
 [[crossing]]
