@@ -22,8 +22,8 @@ SYNTH_DIR := $(BUILD)/synth
 
 # Price on the leakier thresholds, which holds the SLVT share of cells
 # well below 28% at both levels, because timing repair in layout adds more
-SYNTH_LEAK_PRICE_meq_tile  := 0.07
-SYNTH_LEAK_PRICE_meq_slice := 0.07
+SYNTH_LEAK_PRICE_meq_tile  := 0.15
+SYNTH_LEAK_PRICE_meq_slice := 0.15
 
 # Setup uncertainty on clk during synthesis only, in ps: the specification's
 # 22 ps plus the share that placement, wires and scan flops took at the
