@@ -98,15 +98,16 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$cfg_outside -max 2000 $reg_outputs
   set_output_delay {*}$cfg_outside -min 0    $reg_outputs
 
-  # Scan ports carry no data in functional operation, so they take the
-  # sample and symbol budget to stay timed like the other edge ports
-  set_input_delay  {*}$clk_outside -max 290 $clk_scan_in
+  # Scan ports carry no data in functional operation. Chains 0 to 15 pass
+  # straight through from tile pins that launch at 40% of the period, so
+  # the ports keep 100 ps and leave the rest to the route to the edge.
+  set_input_delay  {*}$clk_outside -max 100 $clk_scan_in
   set_input_delay  {*}$clk_outside -min 0   $clk_scan_in
-  set_output_delay {*}$clk_outside -max 290 $clk_scan_out
+  set_output_delay {*}$clk_outside -max 100 $clk_scan_out
   set_output_delay {*}$clk_outside -min 0   $clk_scan_out
-  set_input_delay  {*}$cfg_outside -max 290 $cfg_scan_in
+  set_input_delay  {*}$cfg_outside -max 100 $cfg_scan_in
   set_input_delay  {*}$cfg_outside -min 0   $cfg_scan_in
-  set_output_delay {*}$cfg_outside -max 290 $cfg_scan_out
+  set_output_delay {*}$cfg_outside -max 100 $cfg_scan_out
   set_output_delay {*}$cfg_outside -min 0   $cfg_scan_out
 
 } else {

@@ -52,13 +52,14 @@ vars = { SDC_MODE = "scan_shift" }
 # Port budgets
 # ============================================================================
 
-# Scan ports carry no data in functional operation and take the sample
-# budget, and the clocks and resets take only the common driver
+# Scan ports carry no data in functional operation and pass through from
+# the tiles, so they keep 100 ps; the clocks and resets take only the
+# common driver
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.290]
-output_ns = [0.0, 0.290]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3
 
