@@ -3,7 +3,7 @@
 # Sign-off configuration of the equalizer slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/meq_slice.limits.toml"
+include = ["signoff/meq_slice.limits.toml", "signoff/meq_slice.bumps.toml"]
 design  = "design.json"
 
 # ============================================================================
