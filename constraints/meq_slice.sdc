@@ -136,13 +136,13 @@ if {$sdc_mode eq "func"} {
   # rst_n only clears the core reset synchronizer, whose release is
   # retimed to clk, so its assertion is bounded to one clk period
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-  # No hold check on the asynchronous assertion of rst_n
+  # An asynchronous assertion has no hold requirement against clk
   set_false_path -hold -from [get_ports rst_n]
 
   # cfg_rst_n only clears the cfg reset synchronizer, so its assertion is
   # bounded to one cfg_clk period
   set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
-  # No hold check on the asynchronous assertion of cfg_rst_n
+  # An asynchronous assertion has no hold requirement against cfg_clk
   set_false_path -hold -from [get_ports cfg_rst_n]
 }
 
@@ -156,20 +156,20 @@ set crossing_bound $clk_period
 
 # req_level into the req_s1 synchronizer stage
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.req_level_q*] -to [get_clocks clk]
-# No hold check on the req_level crossing
+# The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks clk]
 
 # cmd_* are held from before req_level rises and read only while req_s2 is 1
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
-# No hold check on the cmd_* crossing
+# The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
 
 # core_ack into the ack_s1 synchronizer stage
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.core_ack_q*] -to [get_clocks cfg_clk]
-# No hold check on the core_ack crossing
+# The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.core_ack_q*] -to [get_clocks cfg_clk]
 
 # core_rdata is held from before core_ack rises and read only once ack_s2 is 1
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
-# No hold check on the core_rdata crossing
+# The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
