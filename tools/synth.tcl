@@ -3,7 +3,7 @@
 # Synthesis of one level for gatesyn
 # ----------------------------------------------------------------------------
 
-# Words: top, output folder, SDC, threads, black boxes, RTL files
+# Words are name and value pairs, as the synthesis rule in tools.mk gives them
 set options [dict merge {boxes {} leak_price 0.04 setup_uncertainty {}} [dict create {*}$argv]]
 set top     [dict get $options top]
 set out     [dict get $options out]
