@@ -21,7 +21,7 @@ SING = mm.CONTROL_SING_ENABLE
 SNAP = mm.CONTROL_SNAP_ENABLE
 
 MAX_CYCLES = 3000
-MAX_TOTAL_BYTES = 12_000_000
+MAX_TOTAL_BYTES = 15_000_000
 INFO_WORDS = 8
 RANDOM_START_SEED = 7001
 
@@ -603,9 +603,10 @@ def build_follower():
 # ----------------------------------------------------------------------------
 
 def build_snapshot(search=True):
-    cycles = 1950
-    case = Case("snapshot", cycles, "saves every 32 clocks, roll-backs during saves and "
-                "at a save falling due, refused roll-backs, reloads waiting for a restore")
+    cycles = 2950
+    case = Case("snapshot", cycles, "saves every 32 and 33 clocks and at a period set "
+                "below the minimum, roll-backs during saves and at a save falling due, "
+                "refused roll-backs, reloads waiting for a restore")
     prologue(case)
     control = MASTER | SNAP
     case.configure(12, [(mm.ADDR_STEP, 0x00080604), (mm.ADDR_GEAR, 0x00800020),
@@ -663,6 +664,36 @@ def build_snapshot(search=True):
     case.write(mm.ADDR_CONTROL, control, j)
     case.read(mm.ADDR_UPDATES, j + 20)
     case.read(mm.ADDR_STATUS, j + 20)
+
+    # Periods of 33 clocks and below the minimum, each ending in a roll-back.
+    # The counter is stopped while the period changes, because a period below
+    # the running count leaves the wrap open.
+    periods = ((33, 33, 2), (20, 32, 5))
+    j = 345
+    for period, used, slot in periods:
+        case.write(mm.ADDR_CONTROL, MASTER, j)
+        case.write(mm.ADDR_SNAP_PERIOD, period, j)
+        case.write(mm.ADDR_CONTROL, control, j, f"period{period}")
+        for index in range(6):
+            case.read(mm.ADDR_STATUS, j + 21 + 7 * index)
+        case.write(mm.ADDR_ROLLBACK, slot, j + 63, f"period{period}_rollback")
+        case.read(mm.ADDR_STATUS, j + 70)
+        case.read(mm.ADDR_UPDATES, j + 77)
+        j += 84
+
+    def save_spacing(result):
+        problems = []
+        for period, used, _ in periods:
+            first = result.accesses[f"period{period}"].acked
+            last = result.accesses[f"period{period}_rollback"].raised
+            starts = [e for e in result.edges("save_start")
+                      if clk_after_cfg(first) <= e < clk_after_cfg(last)]
+            spacing = set(np.diff(starts))
+            if len(starts) < 8 or spacing != {used}:
+                problems.append(f"period {period}: saves at {starts}")
+        return problems
+
+    case.checks.append(save_spacing)
 
     def flags(result):
         problems = []

@@ -187,6 +187,19 @@ def test_save_and_restore_round_trip():
                           mm.round_sat(saved, 8, 8))
 
 
+@pytest.mark.parametrize("period, used", [(0, 32), (20, 32), (31, 32), (32, 32),
+                                          (33, 33), (47, 47)])
+def test_save_period(period, used):
+    stim, cfg_rst_n = stimulus(400)
+    control = mm.CONTROL_MASTER | mm.CONTROL_SNAP_ENABLE
+    accesses = [write(mm.ADDR_SNAP_PERIOD, period), write(mm.ADDR_CONTROL, control)]
+    model, _, _ = simulate(stim, cfg_rst_n, accesses)
+    enable = events(model, "write_01")[0]
+    starts = events(model, "save_start")
+    assert starts[0] == enable + used
+    assert set(np.diff(starts)) == {used}
+
+
 # ----------------------------------------------------------------------------
 # Follower chain
 # ----------------------------------------------------------------------------
