@@ -118,23 +118,39 @@ TILE_SDC      ?= constraints/meq_tile.sdc
 TILE_SETTINGS := flow/tile/settings.tcl
 TILE_KIT      := flow/tile/kit.tcl $(TILE_SETTINGS)\#Kit
 TILE_CORNERS  := ss tt ff
+TILE_VIEWER   := openroad
 
 TILE_ENV      := TILE_THREADS=$(LAYOUT_THREADS) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
 TILE_RUN      := $(LAYOUT_TOOL) -exit
 
 # Each stage names the content that it reads
-TILE_INPUTS_1_1_outline   := $(TILE_NETLIST) $(TILE_SDC) $(TILE_KIT) flow/tile/floorplan.tcl \
-                             flow/tile/scan.tcl flow/tile/pins.tcl \
-                             $(TILE_SETTINGS)\#Floorplan $(TILE_SETTINGS)\#Pins
-TILE_INPUTS_1_2_floorplan := $(TILE_BUILD)/1_1_outline.def $(TILE_SDC) $(TILE_KIT) \
-                             flow/tile/grid.tcl flow/tile/register_slices.py \
-                             flow/common/def_reader.py flow/common/tcl_settings.py \
-                             $(TILE_SETTINGS)\#Slices $(TILE_SETTINGS)\#Grid
-TILE_INPUTS_2_1_global    := $(TILE_BUILD)/1_2_floorplan.def $(TILE_SDC) $(TILE_KIT) \
-                             flow/tile/global_place.tcl flow/tile/scan.tcl $(TILE_SETTINGS)\#Placement
-TILE_INPUTS_2_2_place     := $(TILE_BUILD)/2_1_global.def $(TILE_SDC) $(TILE_KIT) \
-                             flow/tile/detail_place.tcl flow/tile/report.tcl $(TILE_SETTINGS)\#Placement
-TILE_INPUTS_3_views       := $(TILE_BUILD)/2_2_place.def $(TILE_SDC) $(TILE_KIT) flow/tile/views.tcl
+TILE_INPUTS_1_1_outline      := $(TILE_NETLIST) $(TILE_SDC) $(TILE_KIT) flow/tile/floorplan.tcl \
+                                flow/tile/scan.tcl flow/tile/pins.tcl \
+                                $(TILE_SETTINGS)\#Floorplan $(TILE_SETTINGS)\#Pins
+TILE_INPUTS_1_2_floorplan    := $(TILE_BUILD)/1_1_outline.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/grid.tcl flow/tile/register_slices.py \
+                                flow/common/def_reader.py flow/common/tcl_settings.py \
+                                $(TILE_SETTINGS)\#Slices $(TILE_SETTINGS)\#Grid
+TILE_INPUTS_2_1_global       := $(TILE_BUILD)/1_2_floorplan.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/global_place.tcl flow/tile/scan.tcl $(TILE_SETTINGS)\#Placement
+TILE_INPUTS_2_2_place        := $(TILE_BUILD)/2_1_global.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/detail_place.tcl flow/tile/thresholds.tcl flow/tile/report.tcl \
+                                $(TILE_SETTINGS)\#Placement $(TILE_SETTINGS)\#Thresholds
+TILE_INPUTS_3_1_clock        := $(TILE_BUILD)/2_2_place.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/clock_tree.tcl flow/tile/thresholds.tcl flow/tile/report.tcl \
+                                $(TILE_SETTINGS)\#Thresholds $(TILE_SETTINGS)\#Clocks
+TILE_INPUTS_4_1_global_route := $(TILE_BUILD)/3_1_clock.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/global_route.tcl flow/tile/thresholds.tcl flow/tile/report.tcl \
+                                $(TILE_SETTINGS)\#Thresholds $(TILE_SETTINGS)\#Clocks $(TILE_SETTINGS)\#Routing
+TILE_INPUTS_4_2_route        := $(TILE_BUILD)/4_1_global_route.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/detail_route.tcl flow/tile/report.tcl \
+                                $(TILE_SETTINGS)\#Clocks $(TILE_SETTINGS)\#Routing
+TILE_INPUTS_final            := $(TILE_BUILD)/4_2_route.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/final.tcl flow/tile/report.tcl \
+                                $(TILE_SETTINGS)\#Clocks $(TILE_SETTINGS)\#Routing
+TILE_INPUTS_gds              := $(TILE_BUILD)/final.def flow/tile/stream.py
+TILE_INPUTS_views            := $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/views.tcl $(TILE_SETTINGS)\#Clocks
 
 # ============================================================================
 # Tile: content stamps
@@ -146,15 +162,30 @@ TILE_INPUTS_3_views       := $(TILE_BUILD)/2_2_place.def $(TILE_SDC) $(TILE_KIT)
 $(TILE_BUILD)/stamps/%.sha: tile-always
 	@python3 flow/common/content_stamp.py $@ $(TILE_INPUTS_$*) --value "$(TILE_ENV)"
 
-$(TILE_BUILD)/stamps/1_1_outline.sha:   $(TILE_NETLIST)
-$(TILE_BUILD)/stamps/1_2_floorplan.sha: $(TILE_BUILD)/1_1_outline.odb
-$(TILE_BUILD)/stamps/2_1_global.sha:    $(TILE_BUILD)/1_2_floorplan.odb
-$(TILE_BUILD)/stamps/2_2_place.sha:     $(TILE_BUILD)/2_1_global.odb
-$(TILE_BUILD)/stamps/3_views.sha:       $(TILE_BUILD)/2_2_place.odb
+$(TILE_BUILD)/stamps/1_1_outline.sha:      $(TILE_NETLIST)
+$(TILE_BUILD)/stamps/1_2_floorplan.sha:    $(TILE_BUILD)/1_1_outline.odb
+$(TILE_BUILD)/stamps/2_1_global.sha:       $(TILE_BUILD)/1_2_floorplan.odb
+$(TILE_BUILD)/stamps/2_2_place.sha:        $(TILE_BUILD)/2_1_global.odb
+$(TILE_BUILD)/stamps/3_1_clock.sha:        $(TILE_BUILD)/2_2_place.odb
+$(TILE_BUILD)/stamps/4_1_global_route.sha: $(TILE_BUILD)/3_1_clock.odb
+$(TILE_BUILD)/stamps/4_2_route.sha:        $(TILE_BUILD)/4_1_global_route.odb
+$(TILE_BUILD)/stamps/final.sha:            $(TILE_BUILD)/4_2_route.odb
+$(TILE_BUILD)/stamps/gds.sha:              $(TILE_BUILD)/final.odb
+$(TILE_BUILD)/stamps/views.sha:            $(TILE_BUILD)/final.gds
 
 # ============================================================================
 # Tile: stages
 # ============================================================================
+
+# Stage, input database; the log ends in the stage's figures where it has them
+define tile_stage
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/stamps/$(1).sha
+	@mkdir -p $(TILE_BUILD)/logs
+	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/$(2) TILE_OUT=$(TILE_BUILD)/$(1) $(TILE_RUN) flow/tile/$(3) \
+	  > $(TILE_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(TILE_BUILD)/logs/$(1).log; exit 1; }
+	@grep -aE "^(outline|scan|pins|thresholds):" $(TILE_BUILD)/logs/$(1).log || true
+	@if [ -f $(TILE_BUILD)/reports/$(1).figures ]; then cat $(TILE_BUILD)/reports/$(1).figures; fi
+endef
 
 $(TILE_BUILD)/1_1_outline.odb: $(TILE_BUILD)/stamps/1_1_outline.sha
 	@mkdir -p $(TILE_BUILD)/logs
@@ -169,43 +200,57 @@ $(TILE_BUILD)/1_2_floorplan.odb: $(TILE_BUILD)/stamps/1_2_floorplan.sha
 	  TILE_OUT=$(TILE_BUILD)/1_2_floorplan $(TILE_RUN) flow/tile/grid.tcl \
 	  > $(TILE_BUILD)/logs/1_2_floorplan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/1_2_floorplan.log; exit 1; }
 
-$(TILE_BUILD)/2_1_global.odb: $(TILE_BUILD)/stamps/2_1_global.sha
-	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/1_2_floorplan TILE_OUT=$(TILE_BUILD)/2_1_global \
-	  $(TILE_RUN) flow/tile/global_place.tcl \
-	  > $(TILE_BUILD)/logs/2_1_global.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/2_1_global.log; exit 1; }
-	@grep -aE "^scan" $(TILE_BUILD)/logs/2_1_global.log
+$(eval $(call tile_stage,2_1_global,1_2_floorplan,global_place.tcl))
+$(eval $(call tile_stage,2_2_place,2_1_global,detail_place.tcl))
+$(eval $(call tile_stage,3_1_clock,2_2_place,clock_tree.tcl))
+$(eval $(call tile_stage,4_1_global_route,3_1_clock,global_route.tcl))
+$(eval $(call tile_stage,4_2_route,4_1_global_route,detail_route.tcl))
+$(eval $(call tile_stage,final,4_2_route,final.tcl))
 
-$(TILE_BUILD)/2_2_place.odb: $(TILE_BUILD)/stamps/2_2_place.sha
-	$(TILE_ENV) TILE_IN=$(TILE_BUILD)/2_1_global TILE_OUT=$(TILE_BUILD)/2_2_place \
-	  $(TILE_RUN) flow/tile/detail_place.tcl \
-	  > $(TILE_BUILD)/logs/2_2_place.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/2_2_place.log; exit 1; }
-	@cat $(TILE_BUILD)/reports/2_2_place.figures
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.sha
+	python3 flow/tile/stream.py --def $(TILE_BUILD)/final.def --top meq_tile --out $@ \
+	  > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -a "^stream:" $(TILE_BUILD)/logs/gds.log
 
 # Each corner is written in a session of its own, so that no view takes
 # another corner's delays
-$(TILE_BUILD)/views/meq_tile.lef: $(TILE_BUILD)/stamps/3_views.sha
+$(TILE_BUILD)/views/meq_tile.lef: $(TILE_BUILD)/stamps/views.sha
 	@rm -f $(addprefix $(TILE_BUILD)/views/meq_tile_,$(addsuffix .lib,$(TILE_CORNERS)))
 	for corner in $(TILE_CORNERS); do \
-	  $(TILE_ENV) SDC_VIEWS=1 TILE_CORNER=$$(echo $$corner | tr a-z A-Z) TILE_IN=$(TILE_BUILD)/2_2_place \
+	  $(TILE_ENV) SDC_VIEWS=1 TILE_CORNER=$$(echo $$corner | tr a-z A-Z) TILE_IN=$(TILE_BUILD)/final \
 	    TILE_VIEWS=$(TILE_BUILD)/views $(TILE_RUN) flow/tile/views.tcl \
-	    > $(TILE_BUILD)/logs/3_views_$$corner.log 2>&1 \
-	    || { tail -20 $(TILE_BUILD)/logs/3_views_$$corner.log; exit 1; }; \
+	    > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/views/meq_tile.gds
 
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 	@test -f $@
 
+# ============================================================================
+# Tile: pictures
+# ============================================================================
+
 doc/figures/meq_tile_place.png: $(TILE_BUILD)/2_2_place.def flow/tile/picture.tcl
 	@mkdir -p $(@D)
-	TILE_IN=$(TILE_BUILD)/2_2_place.def TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/tile/picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1
+	TILE_IN=$(TILE_BUILD)/2_2_place.def TILE_PICTURE=$@ TILE_LAYERS=M5 TILE_RESOLUTION=0.06 \
+	  QT_QPA_PLATFORM=offscreen $(TILE_VIEWER) -no_init -exit flow/tile/picture.tcl \
+	  > $(TILE_BUILD)/logs/picture.log 2>&1
+
+doc/figures/meq_tile_route.png: $(TILE_BUILD)/final.def flow/tile/picture.tcl
+	@mkdir -p $(@D)
+	TILE_IN=$(TILE_BUILD)/final.def TILE_PICTURE=$@ TILE_LAYERS="M2 M3 M4 M5 M6" TILE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen $(TILE_VIEWER) -no_init -exit flow/tile/picture.tcl \
+	  > $(TILE_BUILD)/logs/picture_route.log 2>&1
 
 # ============================================================================
 # Tile: floorplan check
 # ============================================================================
 
-check-floorplan-tile: $(TILE_BUILD)/2_2_place.def
-	python3 scripts/check_floorplan.py --def $< --settings $(TILE_SETTINGS)
+# The placed and the routed tile must both keep every rule
+check-floorplan-tile: $(TILE_BUILD)/2_2_place.def $(TILE_BUILD)/final.def
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/2_2_place.def --settings $(TILE_SETTINGS)
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/final.def --settings $(TILE_SETTINGS) --routed
 
 # ============================================================================
 # Tile: targets
@@ -213,7 +258,11 @@ check-floorplan-tile: $(TILE_BUILD)/2_2_place.def
 
 floorplan-tile: $(TILE_BUILD)/1_2_floorplan.odb
 place-tile: $(TILE_BUILD)/2_2_place.odb
+clock-tile: $(TILE_BUILD)/3_1_clock.odb
+route-tile: $(TILE_BUILD)/final.odb
+gds-tile: $(TILE_BUILD)/final.gds
 views-tile: $(TILE_BUILD)/views/meq_tile.lef
-figure-tile: doc/figures/meq_tile_place.png
+figure-tile: doc/figures/meq_tile_place.png doc/figures/meq_tile_route.png
 
-.PHONY: tile-always floorplan-tile place-tile views-tile figure-tile check-floorplan-tile
+.PHONY: tile-always floorplan-tile place-tile clock-tile route-tile gds-tile views-tile figure-tile \
+        check-floorplan-tile

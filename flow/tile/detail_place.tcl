@@ -5,6 +5,7 @@
 
 set script_dir [file dirname [info script]]
 source $script_dir/kit.tcl
+source $script_dir/thresholds.tcl
 
 read_db $::env(TILE_IN).odb
 read_sdc $::env(TILE_SDC)
@@ -17,6 +18,7 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_design -case_ports
+set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
 
 detailed_placement
 improve_placement

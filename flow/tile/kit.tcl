@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # kit.tcl
-# Technology, cell views and wire values of one corner
+# Technology, cell views and wire values of the tile
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -23,9 +23,39 @@ foreach vt {R L SL} {
 # Timing views
 # ==========================================================================
 
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+proc read_cell_libraries {process args} {
+  global platform_dir
+  foreach vt {RVT LVT SLVT} {
+    foreach file [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                       OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${process}_nldm_220123.lib] {
+      read_liberty {*}$args $platform_dir/lib/NLDM/asap7sc7p5t_$file
+    }
   }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# Stages from the clock tree on set analysis_corners before this file and
+# repair at the slow and fast corners in one session
+if {[info exists analysis_corners]} {
+  define_corners {*}[dict keys $analysis_corners]
+  dict for {scene process} $analysis_corners {
+    read_cell_libraries $process -corner $scene
+  }
+} else {
+  read_cell_libraries $corner
+}
+
+# ==========================================================================
+# Constraints behind the clock tree
+# ==========================================================================
+
+# Port delays follow the built tree once clock_tree_built is set, and a
+# clock redefined by the SDC is ideal again until it is propagated
+proc read_tree_constraints {sdc} {
+  global platform_dir clock_wire_layer
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
 }

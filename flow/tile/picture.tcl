@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture of the placed tile
+# Layout picture of the placed or routed tile
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -11,10 +11,15 @@ foreach vt {R L SL} {
 }
 read_def $::env(TILE_IN)
 
-# Supply straps hide the cells, so only the cells and the pins' layer are drawn
-save_image -resolution 0.06 \
+# Supply straps hide the cells, so only the cells and the named signal
+# layers are drawn
+set layers {}
+foreach layer $::env(TILE_LAYERS) {
+  lappend layers -display_option [list Layers/$layer true]
+}
+save_image -resolution $::env(TILE_RESOLUTION) \
   -display_option {Layers/* false} \
-  -display_option {Layers/M5 true} \
+  {*}$layers \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(TILE_PICTURE)

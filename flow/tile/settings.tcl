@@ -12,6 +12,8 @@ set row_height           0.270
 set site_width           0.054
 set tap_cell             TAPCELL_ASAP7_75t_R
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set repair_corners       {slow SS fast FF}
+set rc_rules             rcx_patterns.rules
 
 # ==========================================================================
 # Floorplan
@@ -79,6 +81,34 @@ set scan_chains          2
 set scan_column_width    4.0
 set scan_enable_fanout   24
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
+
+# ==========================================================================
+# Thresholds
+# ==========================================================================
+
+# SLVT cells whose slack stays above the margin go back to RVT or LVT after
+# every repair, to hold the SLVT share of cells under the limit
+set slvt_share_limit     0.28
+set threshold_margin     10.0
+
+# ==========================================================================
+# Clocks
+# ==========================================================================
+
+set clock_buffers        {BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_max_skew       25.0
+set setup_margin         5.0
+set hold_margin          6.0
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+set route_adjustment     0.25
+set route_seed           0
+set filler_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ==========================================================================
 # Checks

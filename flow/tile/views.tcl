@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Abstract and one corner's timing view of the placed tile
+# Abstract and one corner's timing view of the routed tile
 # ----------------------------------------------------------------------------
 
 set script_dir [file dirname [info script]]
@@ -37,10 +37,9 @@ set views_sdc $views_dir/meq_tile_views.sdc
 set sink [open $views_sdc w]
 puts -nonewline $sink $kept
 close $sink
-read_sdc $views_sdc
 
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_tree_constraints $views_sdc
+extract_parasitics -ext_model_file $platform_dir/$rc_rules -for_timing
 
 # ==========================================================================
 # Views
