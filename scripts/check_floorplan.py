@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_floorplan.py
-# Floorplan rules of a placed tile or slice DEF
+# Floorplan rules of a placed or routed tile or slice DEF
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -20,6 +20,8 @@ from def_reader import read_def  # noqa: E402
 from tcl_settings import read_settings  # noqa: E402
 import register_slices  # noqa: E402
 
+FILLER = "FILLER"
+TAP = "TAPCELL"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 KIT_LEFS = [f"platforms/asap7/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 
@@ -93,7 +95,8 @@ def check_utilization(report, design, sizes, settings):
     if missing:
         report.check("utilization", [f"no LEF size for {master}" for master in missing])
         return
-    area = sum(sizes[c.master][0] * sizes[c.master][1] for c in design.components.values())
+    area = sum(sizes[c.master][0] * sizes[c.master][1] for c in design.components.values()
+               if not c.master.startswith(FILLER))
     share = area / core
     problems = []
     if share > settings["utilization_limit"]:
@@ -134,6 +137,37 @@ def check_routing_layers(report, design, signal_top, supply_top, settings=None):
         if pin.layer and layer_index(pin.layer) > layer_index(top):
             problems.append(f"pin {pin.name} on {pin.layer}")
     report.check("routing layers", problems, f"signals up to {signal_top}, supplies up to {supply_top}")
+
+
+def check_fill(report, design, sizes):
+    """Every row of a routed layout is covered exactly, with a tap at each end."""
+    width_of = {name: round(size[0] * design.units) for name, size in sizes.items()}
+    rows = {row.y: row for row in design.rows}
+    covered = {y: 0 for y in rows}
+    ends = {y: set() for y in rows}
+    fillers = 0
+    for component in design.components.values():
+        row = rows.get(component.y)
+        if row is None or component.master not in width_of:
+            continue
+        width = width_of[component.master]
+        covered[row.y] += width
+        fillers += component.master.startswith(FILLER)
+        if component.master.startswith(TAP):
+            if component.x == row.x:
+                ends[row.y].add("west")
+            if component.x + width == row.x + row.count * row.step:
+                ends[row.y].add("east")
+    problems = []
+    for y, row in sorted(rows.items()):
+        gap = row.count * row.step - covered[y]
+        if gap:
+            problems.append(f"row {row.name} has {design.um(gap):.3f} um {'uncovered' if gap > 0 else 'overlapped'}")
+        if ends[y] != {"west", "east"}:
+            problems.append(f"row {row.name} lacks a tap at its {' and '.join(sorted({'west', 'east'} - ends[y]))} end")
+    if fillers == 0:
+        problems.append("no filler cells")
+    report.check("fill", problems, f"{len(rows)} rows covered, {fillers} filler cells, taps at both ends")
 
 
 # ==========================================================================
@@ -265,7 +299,7 @@ def check_slice_macros(report, design, sizes, max_channel):
 # Main
 # ==========================================================================
 
-def check_level(report, level, def_file, settings_file, lefs, max_channel):
+def check_level(report, level, def_file, settings_file, lefs, max_channel, routed=False):
     print(f"{level} {def_file}")
     try:
         sizes = macro_sizes(lefs)
@@ -278,6 +312,8 @@ def check_level(report, level, def_file, settings_file, lefs, max_channel):
         if level == "tile":
             check_utilization(report, design, sizes, settings)
         check_cells_in_core(report, design, sizes)
+        if routed:
+            check_fill(report, design, sizes)
         if level == "tile":
             check_routing_layers(report, design, settings["top_layer"], settings["top_layer"], settings)
         else:
@@ -295,12 +331,13 @@ def check_level(report, level, def_file, settings_file, lefs, max_channel):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Checks the floorplan rules of a placed DEF. Without --def it checks the placed "
+        description="Checks the floorplan rules of a placed or routed DEF. Without --def it checks the placed "
                     "tile and the placed slice in the build folder.")
     parser.add_argument("--def", dest="def_file", help="placed or routed DEF")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "tile" / "settings.tcl"))
     parser.add_argument("--level", choices=("tile", "slice"), default="tile")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell and macro sizes")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed and filled")
     parser.add_argument("--max-channel", type=float, default=10.0, help="widest channel between tiles in um")
     arguments = parser.parse_args()
 
@@ -320,7 +357,7 @@ def main():
     report = Report()
     for level, def_file in runs:
         lefs = arguments.lef or (kit if level == "tile" else kit + [str(tile_lef)] + memories)
-        check_level(report, level, def_file, arguments.settings, lefs, arguments.max_channel)
+        check_level(report, level, def_file, arguments.settings, lefs, arguments.max_channel, arguments.routed)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
