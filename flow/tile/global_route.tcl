@@ -46,5 +46,15 @@ write_guides $::env(TILE_OUT).guide
 # Reports
 # ==========================================================================
 
+# Routing stops on any overflow of the real tracks, so the report lists
+# only the edges over the capacity that the adjustment leaves
+set source [open $report_dir/4_1_global_route.congestion.rpt]
+set adjusted_overflow 0
+foreach {-> capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $source]] {
+  incr adjusted_overflow [expr {max(0, $usage - $capacity)}]
+}
+close $source
+set stage_figures [list overflow 0 adjusted_overflow $adjusted_overflow]
+
 estimate_parasitics -global_routing
 source $script_dir/report.tcl
