@@ -8,7 +8,7 @@
 # ============================================================================
 
 SLICE_BUILD      := $(BUILD)/slice
-SLICE_THREADS    := 4
+SLICE_THREADS    := 5
 SLICE_SDC        := constraints/meq_slice.sdc
 SLICE_PLATFORM   := $(FLOW_HOME)/platforms/asap7
 SLICE_VIEWER     := openroad
@@ -38,8 +38,24 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_TILE_FILES) $(SLICE_SDC) \
                           flow/slice/scan_swap.tcl flow/slice/floorplan.py flow/slice/pins.py
 SLICE_PLACE_INPUTS     := $(SLICE_BUILD)/floorplan.def $(SLICE_TILE_FILES) $(SLICE_SDC) \
                           flow/slice/common.tcl flow/slice/place.tcl flow/slice/scan_stitch.tcl \
-                          flow/slice/reports.tcl flow/slice/congestion.tcl \
-                          flow/slice/congestion.py $(SLICE_BUILD)/regions.tcl
+                          flow/slice/reports.tcl flow/slice/congestion.tcl flow/slice/trunk.tcl flow/slice/reset_tree.tcl \
+                          flow/slice/congestion.py $(SLICE_BUILD)/regions.tcl $(SLICE_BUILD)/plan.tcl
+
+# Later stages read both corners and report the clocks
+SLICE_CORNER_FILES     := $(SLICE_TILE_FILES) $(SLICE_TILE_VIEWS)/meq_tile_ff.lib $(SLICE_SDC) \
+                          flow/slice/common.tcl flow/slice/corners.tcl flow/slice/reports.tcl \
+                          flow/slice/trunk.tcl scripts/clock_report.tcl
+SLICE_ROUTE_SECONDS    := 1800
+SLICE_LATE_ENV         := $(SLICE_ENV) SLICE_CLOCK_REPORT=scripts/clock_report.tcl \
+                          SLICE_ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS)
+SLICE_LATE_RUN         := $(SLICE_LATE_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(SLICE_THREADS) -exit
+SLICE_CTS_INPUTS       := $(SLICE_BUILD)/place.def $(SLICE_CORNER_FILES) flow/slice/cts.tcl
+SLICE_GROUTE_INPUTS    := $(SLICE_BUILD)/cts.def $(SLICE_CORNER_FILES) flow/slice/groute.tcl \
+                          flow/slice/congestion.tcl
+SLICE_ROUTE_INPUTS     := $(SLICE_BUILD)/groute.def $(SLICE_BUILD)/groute.guide $(SLICE_CORNER_FILES) \
+                          flow/slice/route.tcl
+SLICE_GDS_FILES        := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                          $(SLICE_TILE_VIEWS)/meq_tile.gds
 
 # ============================================================================
 # Slice: content stamps
@@ -50,12 +66,15 @@ SLICE_PLACE_INPUTS     := $(SLICE_BUILD)/floorplan.def $(SLICE_TILE_FILES) $(SLI
 define slice_stamp
 $(SLICE_BUILD)/$(1).sum: slice-always $(2)
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo "$(SLICE_ENV)"; } > $$@.new
+	@{ md5sum $(2); echo "$(SLICE_ENV)$(if $(3), $(3))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call slice_stamp,floorplan,$(SLICE_FLOORPLAN_INPUTS)))
 $(eval $(call slice_stamp,place,$(SLICE_PLACE_INPUTS)))
+$(eval $(call slice_stamp,cts,$(SLICE_CTS_INPUTS),$(SLICE_LATE_ENV)))
+$(eval $(call slice_stamp,groute,$(SLICE_GROUTE_INPUTS),$(SLICE_LATE_ENV)))
+$(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV)))
 
 # ============================================================================
 # Slice: provisional tile views
@@ -84,9 +103,45 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.sum
 	$(SLICE_RUN) flow/slice/place.tcl > $(SLICE_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(SLICE_BUILD)/place.log; exit 1; }
 	python3 flow/slice/congestion.py --plan $(SLICE_BUILD)/plan.tcl \
-	  --report $(SLICE_BUILD)/reports/congestion.rpt --out $(SLICE_BUILD)/reports/congestion.txt
+	  --report $(SLICE_BUILD)/reports/place_groute_congestion.rpt \
+	  --out $(SLICE_BUILD)/reports/place_congestion.txt
+	@cat $(SLICE_BUILD)/reports/place_repaired_paths.txt
 
 $(SLICE_BUILD)/place.def: $(SLICE_BUILD)/place.odb
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
+	$(SLICE_LATE_RUN) flow/slice/cts.tcl > $(SLICE_BUILD)/cts.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/cts.log; exit 1; }
+	@cat $(SLICE_BUILD)/reports/cts_corners.txt
+
+$(SLICE_BUILD)/cts.def: $(SLICE_BUILD)/cts.odb
+
+$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/groute.sum
+	$(SLICE_LATE_RUN) flow/slice/groute.tcl > $(SLICE_BUILD)/groute.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/groute.log; exit 1; }
+	python3 flow/slice/congestion.py --plan $(SLICE_BUILD)/plan.tcl \
+	  --report $(SLICE_BUILD)/reports/groute_first_congestion.rpt \
+	  --out $(SLICE_BUILD)/reports/groute_congestion.txt
+	@cat $(SLICE_BUILD)/reports/groute_corners.txt
+
+$(SLICE_BUILD)/groute.def $(SLICE_BUILD)/groute.guide: $(SLICE_BUILD)/groute.odb
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.sum
+	$(SLICE_LATE_RUN) flow/slice/route.tcl > $(SLICE_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/route.log; exit 1; }
+	@cat $(SLICE_BUILD)/reports/route_checks.txt $(SLICE_BUILD)/reports/route_corners.txt
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
+
+# The SRAMs have abstracts alone, and the tile stays empty until its own
+# GDS is written
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/slice/gds.py
+	python3 flow/slice/gds.py --def $(SLICE_BUILD)/final.def \
+	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
+	  --gds $(SLICE_GDS_FILES) \
+	  --empty '^(fakeram_256x64|fakeregfile_64x64$(if $(wildcard $(SLICE_TILE_VIEWS)/meq_tile.gds),,|meq_tile))$$' \
+	  --out $@
 
 # ============================================================================
 # Slice: picture and supply sources
@@ -101,12 +156,23 @@ doc/figures/slice_placement.png: $(SLICE_BUILD)/place.def flow/slice/picture.tcl
 signoff/meq_slice.bumps.toml: $(SLICE_BUILD)/floorplan.def flow/slice/bumps.py
 	python3 flow/slice/bumps.py --def $(SLICE_BUILD)/floorplan.def --out $@
 
+doc/figures/slice_route.png: $(SLICE_BUILD)/final.def flow/slice/picture.tcl
+	mkdir -p $(@D)
+	SLICE_DEF=$(SLICE_BUILD)/final.def SLICE_IMAGE=$@ SLICE_RESOLUTION=0.6 $(SLICE_ENV) \
+	  QT_QPA_PLATFORM=offscreen $(SLICE_VIEWER) -no_init -no_splash -threads $(SLICE_THREADS) \
+	  -exit flow/slice/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
+
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
-figure-slice: doc/figures/slice_placement.png
+cts-slice: $(SLICE_BUILD)/cts.odb
+groute-slice: $(SLICE_BUILD)/groute.odb
+route-slice: $(SLICE_BUILD)/final.odb
+gds-slice: $(SLICE_BUILD)/final.gds
+figure-slice: doc/figures/slice_placement.png doc/figures/slice_route.png
 bumps-slice: signoff/meq_slice.bumps.toml
 
-.PHONY: slice-always floorplan-slice place-slice figure-slice bumps-slice
+.PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice gds-slice \
+        figure-slice bumps-slice
 
 # ============================================================================
 # Tile: inputs

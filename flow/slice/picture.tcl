@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture of the placed slice
+# Layout picture of the placed or routed slice
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
@@ -14,7 +14,8 @@ read_lef $tiles/meq_tile.lef
 read_def $::env(SLICE_DEF)
 
 # Cells and macros only: the supply straps would hide the bands
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(SLICE_RESOLUTION)] ? $::env(SLICE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

@@ -7,6 +7,7 @@ source [file dirname [info script]]/common.tcl
 read_views
 read_db $build/floorplan.odb
 read_constraints
+source $build/plan.tcl
 
 set block   [ord::get_db_block]
 set density 0.70
@@ -15,30 +16,50 @@ set density 0.70
 # Pin registers
 # ============================================================================
 
-# The flop behind a port, through at most two buffers or inverters
+# Signal pins of an instance, supply pins left out
+proc signal_iterms {inst} {
+  lmap iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set iterm
+  }
+}
+
+# The flop behind a port, through at most two single-output cells (buffers,
+# inverters and the synchronous reset gate), and the cells passed on the way
 proc port_flop {port} {
-  set net [[$::block findBTerm $port] getNet]
+  set net   [[$::block findBTerm $port] getNet]
+  set gates {}
   for {set depth 0} {$depth < 3} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin  [[$iterm getMTerm] getName]
-      set flop [string match SDFH* [[$inst getMaster] getName]]
-      if {[$iterm getIoType] eq "INPUT" && $flop && $pin eq "D"} {
-        return $inst
-      }
-      if {[$iterm getIoType] eq "OUTPUT" && $flop} {
-        return $inst
-      }
-      set lone [expr {[$iterm getIoType] eq "INPUT" ? [$inst findITerm Y] : [$inst findITerm A]}]
-      if {$lone ne "NULL" && [llength [$inst getITerms]] <= 4} {
-        set next [$lone getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
+    set input  [expr {[[$::block findBTerm $port] getIoType] eq "INPUT"}]
+    set wanted [expr {$input ? "INPUT" : "OUTPUT"}]
+    set ends   [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] ne $wanted || [$iterm getSigType] in {POWER GROUND}} continue
+      set iterm
+    }]
+    if {[llength $ends] != 1} {
       return ""
     }
-    set net $next
+    set iterm [lindex $ends 0]
+    set inst  [$iterm getInst]
+    set pin   [[$iterm getMTerm] getName]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {!$input || $pin eq "D"} {
+        return [list $inst $gates]
+      }
+      return ""
+    }
+    set other [lmap term [signal_iterms $inst] {
+      if {[$term getIoType] eq $wanted} continue
+      set term
+    }]
+    if {$input} {
+      set other [lmap term $other {expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]}}]
+    }
+    if {[llength $other] != 1 || [[lindex $other 0] getNet] eq "NULL"} {
+      return ""
+    }
+    lappend gates $inst
+    set net [[lindex $other 0] getNet]
   }
   return ""
 }
@@ -48,7 +69,7 @@ proc pin_centre {port} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Seeds a flop near its pin; rows are chosen by the caller
+# Seeds a cell near a point; rows are chosen by the caller
 proc seed {inst x y} {
   set site [dbu 0.054]
   set row  [dbu 0.270]
@@ -66,9 +87,13 @@ set top_row    [expr {[$core yMax] - [dbu 0.270]}]
 set bottom_row [$core yMin]
 
 foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  set flop [port_flop $port]
-  if {$flop eq "" || [lsearch -exact $seeded $flop] >= 0} {
+  set port  [$bterm getName]
+  set found [port_flop $port]
+  if {$found eq ""} {
+    continue
+  }
+  lassign $found flop gates
+  if {[lsearch -exact $seeded $flop] >= 0} {
     continue
   }
   lassign [pin_centre $port] x y
@@ -76,7 +101,11 @@ foreach bterm [$block getBTerms] {
   if {[string match smp_* $port]} {
     set index [scan [regsub {.*\[(\d+)\]} $port {\1}] %d]
     set lane  [expr {$port eq "smp_valid" ? 0 : $index % 3}]
-    seed $flop [expr {$x - $width / 2}] [expr {$top_row - $lane * [dbu 0.270]}]
+    set row   [expr {$top_row - $lane * [dbu 0.270]}]
+    seed $flop [expr {$x - $width / 2}] $row
+    foreach gate $gates {
+      seed $gate [expr {$x + $width / 2 + [dbu 0.054]}] $row
+    }
   } elseif {[string match sym_* $port]} {
     seed $flop [expr {$x - $width / 2}] $bottom_row
   } elseif {[string match coef_out_* $port]} {
@@ -86,7 +115,55 @@ foreach bterm [$block getBTerms] {
     seed $flop [expr {[$core xMax] - $slot * ($width + [dbu 0.216])}] [expr {[$core yMin] + $row * [dbu 0.270]}]
   }
 }
-puts "pin registers seeded: [llength $seeded]"
+puts "pin registers seeded: [llength [lsearch -all -inline -glob [lmap inst $seeded {[$inst getMaster] getName}] SDFH*]]"
+puts "pin cells seeded: [llength $seeded]"
+
+# ============================================================================
+# Core reset synchronizer
+# ============================================================================
+
+# The synchronizer sits at mid-strip in the south band, so that its output
+# tree spans half the strip each way. The buffers that synthesis put on its
+# output are taken out, because they were grouped by name and not by place,
+# and repair_design builds the tree anew.
+proc buffers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} $master]} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      lappend found [$inst getName]
+    }
+    lappend found {*}[buffers_behind [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+
+set reset_sync [lmap name {u_reset_sync.first u_reset_sync.rst_n_out} {
+  lindex [get_cells "${name}*"] 0
+}]
+set reset_net [[[$block findInst [get_full_name [lindex $reset_sync 1]]] findITerm QN] getNet]
+set reset_buffers [buffers_behind $reset_net]
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+puts "reset tree: [llength $reset_buffers] synthesis buffers removed"
+
+# Inverters straight behind the synchronizer stand beside it
+set reset_inverters [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+  [get_pins -of_objects [lindex $reset_sync 1] -filter "direction == output"]] \
+  -filter "direction == input"] -filter "ref_name =~ INV*"]
+
+set reset_x [dbu [expr {$die_width / 2 - 6.0}]]
+set reset_y [dbu [expr {$south_band / 2}]]
+foreach cell [concat $reset_sync $reset_inverters] {
+  set inst [$block findInst [get_full_name $cell]]
+  seed $inst $reset_x $reset_y
+  set reset_x [expr {$reset_x + [[$inst getMaster] getWidth] + [dbu 0.216]}]
+}
 
 # ============================================================================
 # Regions for global placement
@@ -142,11 +219,19 @@ foreach region $regions {
 # Repair and legalization
 # ============================================================================
 
+source [file dirname [info script]]/reset_tree.tcl
+source [file dirname [info script]]/trunk.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Pin registers, their reset gates and the reset synchronizer stay where
+# they were legalized
+foreach inst $seeded {
+  $inst setPlacementStatus FIRM
+}
+set stage place_design
 source [file dirname [info script]]/reports.tcl
-file rename -force $reports/place_paths.txt $reports/design_paths.txt
 
 # Setup repair before the clock tree shows what the trunk and the reset
 # fan-out can reach; hold waits for the tree
@@ -154,6 +239,26 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set stage place
+source [file dirname [info script]]/reports.tcl
+
+# ============================================================================
+# Global route with the trunk on its layers
+# ============================================================================
+
+set stage place_groute
+source [file dirname [info script]]/congestion.tcl
+estimate_parasitics -global_routing
+source [file dirname [info script]]/reports.tcl
+
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+set stage place_repaired
+source [file dirname [info script]]/reports.tcl
 
 # ============================================================================
 # Results
@@ -161,5 +266,3 @@ check_placement -verbose
 
 write_def $build/place.def
 write_db  $build/place.odb
-source [file dirname [info script]]/reports.tcl
-source [file dirname [info script]]/congestion.tcl

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Detailed route, fillers, checks and extracted timing
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/corners.tcl
+read_corner_views
+read_db $build/groute.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set reports $build/reports
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Top signals stay on M2 to M7 with M1 for pin access alone, and M8 and M9
+# hold the supply straps
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_guides $build/groute.guide
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_time_limit $::env(SLICE_ROUTE_SECONDS) -verbose 1
+
+# ============================================================================
+# Fillers and checks
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_def $build/final.def
+write_db  $build/final.odb
+
+set checks [open $reports/route_checks.txt w]
+puts $checks [format "%-20s %d" router_violations [detailed_route -check_only -output_drc $reports/route_drc_final.rpt]]
+puts $checks [format "%-20s %d" antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]]
+puts $checks [format "%-20s %d" wiring_faults [check_wiring]]
+close $checks
+report_wire_length -summary > $reports/route_wires.rpt
+
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set stage route
+source [file dirname [info script]]/reports.tcl
+corner_figures $stage
+source $::env(SLICE_CLOCK_REPORT)
