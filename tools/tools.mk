@@ -61,3 +61,14 @@ synth: synth-tile synth-slice
 .PHONY: synth synth-tile synth-slice
 
 -include tools/sim.mk
+
+# ============================================================================
+# Executables
+# ============================================================================
+
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not on PATH"; exit 1; }; \
+	done
+
+.PHONY: tools-check
