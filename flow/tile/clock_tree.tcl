@@ -31,10 +31,11 @@ read_tree_constraints $::env(TILE_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
-
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
 
 write_db  $::env(TILE_OUT).odb
 write_def $::env(TILE_OUT).def

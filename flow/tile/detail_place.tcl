@@ -18,11 +18,15 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_design -case_ports
-set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
 
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Threshold twins share their footprint, so the recovery comes after the
+# cells have their last places and reads the wires that they will keep
+estimate_parasitics -placement
+set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
 
 write_db  $::env(TILE_OUT).odb
 write_def $::env(TILE_OUT).def

@@ -33,10 +33,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+estimate_parasitics -global_routing
+set threshold_shares [recover_thresholds $threshold_margin $slvt_share_limit]
 
 write_db  $::env(TILE_OUT).odb
 write_def $::env(TILE_OUT).def
