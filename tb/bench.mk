@@ -65,7 +65,36 @@ bench: $(BENCH_EXE)
 	done; \
 	exit $$failed
 
-bench-clean:
-	rm -rf $(BENCH_DIR)/obj_dir
+# ----------------------------------------------------------------------------
+# Tile on its own
+# ----------------------------------------------------------------------------
 
-.PHONY: bench bench-clean
+TILE_TB       := tb/meq_tile_tb.sv
+TILE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/meq_tile.json"))["files"]))')
+TILE_EXE      := $(BENCH_DIR)/tile_obj/meq_tile_tb
+
+$(TILE_EXE): $(TILE_RTL) models/ICGx1_ASAP7_75t_R.v $(TILE_TB)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal \
+	  --timescale 1ns/100fs --top-module meq_tile_tb \
+	  -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/tile_obj -o meq_tile_tb \
+	  $(TILE_RTL) models/ICGx1_ASAP7_75t_R.v $(TILE_TB) > $(BENCH_DIR)/tile_build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/tile_build.log; exit 1; }
+
+bench-tile: $(TILE_EXE)
+	@log=$(BENCH_DIR)/tile.log; \
+	$(TILE_EXE) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  echo "tile         PASS"; \
+	else \
+	  echo "tile         FAIL"; \
+	  grep -E '^(MISMATCH|CHECK|Run)' $$log | head -n 8; \
+	  exit 1; \
+	fi
+
+bench-clean:
+	rm -rf $(BENCH_DIR)/obj_dir $(BENCH_DIR)/tile_obj
+
+.PHONY: bench bench-tile bench-clean
