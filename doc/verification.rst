@@ -1,0 +1,309 @@
+====================================
+Narthex-MEQ Slice Verification
+====================================
+
+1 Testbench
+===========
+
+The slice is verified by replaying vectors that the reference model generates. The model
+(model/meq_model.py) holds every register of the slice in both clock domains and follows the
+Narthex-MEQ Slice Specification bit for bit and clock for clock. The generator
+(model/gen_cases.py, run by make cases) builds the stimulus of each run, plays the register host's
+four-phase handshake against the model and writes the inputs and the expected outputs of every
+cycle into tests/cases/NAME/. The testbench (tb/meq_slice_tb.sv) drives the inputs of each line
+half a period before the edge that samples them and compares every output of both clocks half a
+period after the edge, so clk and cfg_clk are compared at every one of their edges.
+
+The files of one run are listed in the following table. Every file is hexadecimal text with one
+word per line, and every line starts with a pad bit at 0 so that a short or unreadable file is
+caught.
+
++----------------+----------------+--------------------------------------------------------------+
+| File           | Line           | Contents                                                     |
++================+================+==============================================================+
+| stim_clk.hex   | clk cycle c    | rst_n, smp_valid, smp_data, coef_in_valid, coef_in_data      |
++----------------+----------------+--------------------------------------------------------------+
+| expect_clk.hex | clk edge c     | sym_valid, sym_data, coef_out_valid, coef_out_data           |
++----------------+----------------+--------------------------------------------------------------+
+| stim_cfg.hex   | cfg cycle j    | cfg_rst_n, reg_req, reg_write, reg_addr, reg_wdata           |
++----------------+----------------+--------------------------------------------------------------+
+| expect_cfg.hex | cfg edge j     | reg_ack, reg_rdata                                           |
++----------------+----------------+--------------------------------------------------------------+
+| info.hex       | word           | clk cycles, cfg cycles, first compared clk and cfg line,     |
+|                |                | workload flag                                                |
++----------------+----------------+--------------------------------------------------------------+
+
+Clk edge c falls at (c + 1) x 727 ps and cfg edge j at 4000 j + 3000.5 ps, so the two clocks never
+share an edge and the model can order every crossing. The host's reaction to reg_ack is already in
+stim_cfg.hex. The testbench holds scan_en and scan_in at 0. Nothing is compared before the first reset of a
+domain has acted (info words 2 and 3), because the start state of the design is undefined.
+
+1.1 Generator checks
+--------------------
+
+A run is written only after the model has passed the checks of the generator. These checks must
+pass before a vector is replayed, and they are listed in the following table.
+
++---------------------+-------------------------------------------------------------------------+
+| Check               | Rule                                                                    |
++=====================+=========================================================================+
+| Start state         | Outputs from the first reset on are equal from a zero start state and   |
+|                     | from a random one (seed 7001)                                           |
++---------------------+-------------------------------------------------------------------------+
+| Host                | Every queued access completes, and an access marked exact is raised in  |
+|                     | its intended cfg cycle                                                  |
++---------------------+-------------------------------------------------------------------------+
+| Events              | Every event that the run is built for is seen in the model, for         |
+|                     | example restore_starts_at_save_due or core_reset_draining               |
++---------------------+-------------------------------------------------------------------------+
+| Open coincidences   | No meeting of events that the specification leaves open takes place     |
++---------------------+-------------------------------------------------------------------------+
+| Run checks          | The run's own results hold, such as read-back values, save spacing,     |
+|                     | the lag found at each reload and the workload figures                   |
++---------------------+-------------------------------------------------------------------------+
+| Hold probes         | Accumulators, update counter and correlator hold during valid gaps, and |
+|                     | the follower's set holds during chain gaps and the master's reset       |
++---------------------+-------------------------------------------------------------------------+
+| Size                | Each run is at most 3,000 clk cycles and tests/cases at most 15 MB      |
++---------------------+-------------------------------------------------------------------------+
+
+1.2 Protocol checks of the testbench
+------------------------------------
+
+The testbench also checks the ports against the interface rules, independently of the expected
+vectors. It tracks both reset synchronizers from rst_n and cfg_rst_n to know when each domain is in
+reset. Its checks are listed in the following table.
+
++-------------------------+---------------------------------------------------------------------+
+| Check                   | Rule                                                                |
++=========================+=====================================================================+
+| Known controls          | sym_valid, coef_out_valid and reg_ack are never X or Z after the    |
+|                         | first reset of their domain                                         |
++-------------------------+---------------------------------------------------------------------+
+| Reset outputs           | coef_out_valid is low while the core is in reset, and reg_ack is    |
+|                         | low while the register port is in reset                             |
++-------------------------+---------------------------------------------------------------------+
+| Acknowledge             | reg_ack rises only while reg_req is high, once for each request,    |
+|                         | and never falls while reg_req is high outside a cfg reset           |
++-------------------------+---------------------------------------------------------------------+
+| Read data               | reg_rdata holds while reg_ack is high                               |
++-------------------------+---------------------------------------------------------------------+
+| Symbol valid            | sym_valid follows smp_valid at one latency of 1 to 64 clocks, and   |
+|                         | is low wherever a core reset lies between sample and symbol         |
++-------------------------+---------------------------------------------------------------------+
+| Vector files            | No line is missing or unreadable, and the cfg line count matches    |
+|                         | the clk line count                                                  |
++-------------------------+---------------------------------------------------------------------+
+| Watchdog                | The run ends within (clk cycles + 64) clk periods plus two cfg      |
+|                         | periods                                                             |
++-------------------------+---------------------------------------------------------------------+
+
+A run stops after 20 reported differences and ends with BENCH PASS or BENCH FAIL as its last line.
+
+1.3 Tile testbench
+------------------
+
+The tile is also tested on its own by tb/meq_tile_tb.sv (make bench-tile), because the slice never
+changes coef_own while coef_load is low and so cannot show a tile that loads its coefficients
+without coef_load. The testbench holds a reference of every register stage of the tile and
+compares sym and err in every clock. It runs ten segments of 120 clocks after a reset of 3 clocks,
+1,203 clocks in all. The coefficient inputs change in every clock, and the segments differ in how
+often coef_load is high (always, never, or at random with a rate of 1/2, 1/4, 1/8 or 1/16), in
+resets with coef_load high or low and in the sample range (full scale or +-16 with small
+coefficients).
+
+1.4 Targets
+-----------
+
+The targets are listed in the following table. Every target must pass after each change to the
+model, the generator, the vectors or the testbench, and the figures of the workload run must stay
+as given in section 3.
+
++------------------+--------------------------------------------------------------------------+
+| Target           | Action                                                                   |
++==================+==========================================================================+
+| make cases       | Regenerates tests/cases from the model and runs the generator checks     |
++------------------+--------------------------------------------------------------------------+
+| make model-test  | Runs the self-checks of the model                                        |
++------------------+--------------------------------------------------------------------------+
+| make bench       | Builds the testbench in Verilator and replays every run                  |
++------------------+--------------------------------------------------------------------------+
+| make sim         | Replays every run four-state in the simulator                            |
++------------------+--------------------------------------------------------------------------+
+| make bench-tile  | Builds the tile testbench in Verilator and runs it                       |
++------------------+--------------------------------------------------------------------------+
+
+2 Runs
+======
+
+The ten runs are the bench plusargs of the design description (+test=NAME), in the order given
+there. At most 12 runs are allowed, and all of them together must simulate in Verilator in under
+40 s. The runs are listed in the following table with their length and their Verilator time.
+
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| Run         | clk   | cfg | Verilator | Content                                                    |
+|             | cycles|     | time (s)  |                                                            |
++=============+=======+=====+===========+============================================================+
+| workload    | 2,000 | 363 | 0.17      | Sustained DP-QPSK traffic in master with adaptation,       |
+|             |       |     |           | singularity detection and saves every 256 clocks, STATUS   |
+|             |       |     |           | and UPDATES read throughout, the three figures             |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| reset_core  | 2,100 | 381 | 0.10      | Core reset alone in traffic, meeting an access that is     |
+|             |       |     |           | pending, performed, acknowledged and draining, a request   |
+|             |       |     |           | in the first cfg cycle after rst_n rises and one reaching  |
+|             |       |     |           | the core in its first clock out of reset                   |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| reset_cfg   | 1,250 | 227 | 0.06      | Register port reset alone, meeting an access in each       |
+|             |       |     |           | phase, and a request in the first cfg cycle after          |
+|             |       |     |           | cfg_rst_n rises                                            |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| reset_min   | 1,450 | 263 | 0.07      | Both resets at exactly 16 ns, alone and together, twice,   |
+|             |       |     |           | from an undefined start state                              |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| reset_phase | 2,088 | 379 | 0.09      | Write and read-back with rst_n, then cfg_rst_n, asserted   |
+|             |       |     |           | in each of eight successive cfg cycles of the transfer     |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| follower    | 2,150 | 391 | 0.10      | Follower fed by a master model's chain with gaps of zero   |
+|             |       |     |           | and of live data, the master's reset, then promotion to    |
+|             |       |     |           | master in traffic and demotion                             |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| snapshot    | 2,950 | 536 | 0.16      | Saves at periods of 32, 33 and 20 (used as 32), roll-backs |
+|             |       |     |           | during saves, at a save falling due and to an empty slot,  |
+|             |       |     |           | a roll-back in follower mode, reloads waiting for a        |
+|             |       |     |           | restore, saves skipped during a restore                    |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| singularity | 2,360 | 429 | 0.11      | Y equal to X shifted by -2 to +2 symbols with a reload at  |
+|             |       |     |           | each lag, and a reload request waiting for a save          |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| saturation  | 2,000 | 363 | 0.11      | Full-scale samples and chain coefficients, saturating      |
+|             |       |     |           | accumulators, 200-clock valid gaps in which adaptation,    |
+|             |       |     |           | gear count and correlator hold                             |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+| registers   | 2,260 | 411 | 0.10      | Every register written and read back, read-only and        |
+|             |       |     |           | unmapped addresses, W1C of ROLLBACK_REFUSED, the ID value  |
+|             |       |     |           | and back-to-back accesses                                  |
++-------------+-------+-----+-----------+------------------------------------------------------------+
+
+The runs hold 20,608 clk cycles and 12.3 MB of vectors in total. The snapshot run sets
+SNAP_PERIOD to 33 and to 20 with SNAP_ENABLE cleared, so the period counter starts from 0 at each
+new period. Because a period below the running count leaves the wrap of the counter open, the
+period is never lowered while the counter runs. Each of the two settings is followed by a
+roll-back, whose restored coefficients depend on the clock of every save.
+
+3 Figures
+=========
+
+The workload run measures three figures from the ports alone, and the bench prints each on a line
+headed FIGURE. Line c0 is the first stimulus line after reset with smp_valid high, c1 the first
+output line with sym_valid high and c2 the first output line after c0 whose coef_out_data differs
+from the line before. The figures are given in the following table.
+
++---------------------------+--------------------------------------------+----------+----------+
+| Figure                    | Measured as                                | Expected | Measured |
++===========================+============================================+==========+==========+
+| symbols_per_clock         | 8 x (lines with sym_valid high) / (lines   | 8.0      | 8.000    |
+|                           | from c1 to the last valid symbol)          |          |          |
++---------------------------+--------------------------------------------+----------+----------+
+| sample_to_symbol_clocks   | c1 - c0                                    | 6        | 6        |
++---------------------------+--------------------------------------------+----------+----------+
+| error_to_update_clocks    | c2 - c0 - 8                                | 7        | 7        |
++---------------------------+--------------------------------------------+----------+----------+
+
+The tile's error register is not visible at the ports. The error-to-update figure is therefore
+taken from the sample-to-update time, less the sample-to-error depth of the tile, which is 8 clocks
+by the specification. A tile that formed its error at another depth would shift this figure
+without any change at the ports.
+
+4 Coverage
+==========
+
+Line and branch coverage is measured by sign-off over the ten slice runs, at the slice and at the
+tile, which is measured where it stands in the slice (u_tile0). The first measurement was taken
+before the snapshot run used periods other than 32, and the second at the commit that adds the two
+exclusions below. The results are given in the following table.
+
++--------+------------+---------------------+---------------------+
+| Level  | Measured   | Lines               | Branches            |
++========+============+=====================+=====================+
+| Slice  | before     | 99.62% (525 of 527) | 98.98% (194 of 196) |
++--------+------------+---------------------+---------------------+
+| Slice  | after      | 100% (524 of 524)   | 100% (193 of 193)   |
++--------+------------+---------------------+---------------------+
+| Tile   | before     | 100% (75 of 75)     | 100% (20 of 20)     |
++--------+------------+---------------------+---------------------+
+| Tile   | after      | 100% (75 of 75)     | 100% (20 of 20)     |
++--------+------------+---------------------+---------------------+
+
+Two places of the slice cannot be reached within the runs, and both are excluded in the slice's
+sign-off configuration with their reasons. They are listed in the following table.
+
++-------------------------------+-----------------------------------------------------------------+
+| Place                         | Reason                                                          |
++===============================+=================================================================+
+| meq_reg_port, default arm of  | state_q holds only IDLE, BUSY and DONE once the cfg reset has   |
+| the cfg state case            | acted, so the fourth code exists only in the power-up state     |
++-------------------------------+-----------------------------------------------------------------+
+| meq_accumulators, saturation  | The counter saturates only after 65,535 applied updates         |
+| of the update counter         | without a clear, more than twenty times the longest run         |
++-------------------------------+-----------------------------------------------------------------+
+
+5 Mutants
+=========
+
+Sign-off draws mutants from the RTL and counts one as caught when a run fails or hangs. The bars
+are 26 of 30 in the draw over all modules and 14 of 20 in control logic. The results with the
+current runs are given in the following table.
+
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Level  | Draw    | Benches               | Caught   | Proved    | Set aside | Survivors |
+|        |         |                       |          | equivalent|           |           |
++========+=========+=======================+==========+===========+===========+===========+
+| Slice  | all     | slice runs            | 30 of 30 | 3         | 0         | 0         |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Slice  | control | slice runs            | 20 of 20 | 2         | 1         | 0         |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Tile   | all     | slice runs            | 30 of 30 | 0         | 0         | 0         |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Tile   | control | slice runs            | 8 of 16  | 0         | 0         | 8         |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Tile   | control | slice runs and tile   | 16 of 16 | 0         | 0         | 0         |
+|        |         | testbench             |          |           |           |           |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+
+Before the snapshot run used periods other than 32, one slice mutant survived. It inverted bit 1 of
+the minimum period in the comparison snap_period < 32, which then reads snap_period < 34. At a
+period of 32 both forms give 32. At 33 the mutant saves every 32 clocks, which changes the STATUS
+reads and the coefficients restored by the following roll-back, and the snapshot run now catches
+it. The mutant set aside at the slice holds the word counter of the snapshot SRAM reads enabled,
+which changes only pins of the SRAM while no restore runs.
+
+The eight tile survivors all sit on the enable of the coefficient clock gate (coef_load OR the
+tile reset). Each of them loads coef_own and coef_cross while coef_load is low, or skips the
+coefficient reset while coef_load is low. In the slice, coef_load is spine_v, and the spine changes
+only in a clock in which spine_v is high, so the tile's inputs always equal its registers when
+coef_load is low and no slice input can show the difference. The tile testbench of section 1.3
+catches all 46 tile mutants of the draw, the eight survivors among them. It counts only when it is
+listed as a further bench of the tile's sign-off, and at a release only the design's own bench
+binds.
+
+6 Known weaknesses
+==================
+
+The testbenches do not check the following.
+
+* The update counter is never driven to its saturation at 0xFFFF.
+* The correlation window is never longer than 256 valid clocks in traffic, so the limit of W at
+  12 (4,096 clocks) is checked only as a register value.
+* Only TAPS = 13 is run. The other legal values need new vectors from the model.
+* scan_en and scan_in are held at 0 and scan_out is not compared.
+* The clocks keep one period and one phase relation throughout, so a crossing is seen at only the
+  offsets that this relation produces. Synchronizers settle in one clock, as in the model, and
+  metastability is not modelled.
+* Resets shorter than the minimum of 16 ns are not applied.
+* In the slice runs, internal state is seen only through the ports. The tile's error register,
+  the snapshot SRAM and the window store are checked only through their effect on coef_out_data,
+  sym_data and STATUS.
+* The tile's coefficient hold with coef_load low is checked only by the tile testbench, which
+  runs in Verilator alone and is not yet a bench of the tile's sign-off.
+* The model and the RTL are written from the same specification, so a misreading shared by both
+  passes unseen.
