@@ -12,6 +12,7 @@ BUILD := build
 -include tb/bench.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/netlist_checks.mk
 
 help:
 	@echo "make cases | bench | synth | place | signoff-early | ci"
