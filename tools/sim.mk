@@ -35,4 +35,23 @@ sim:
 	done; \
 	exit $$failed
 
-.PHONY: sim
+# Tile testbench, sources from tb/bench.mk
+sim-tile:
+	@test -n "$(TILE_RTL)" || { echo "sim-tile: tb/bench.mk not included"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(TILE_RTL) models/ICGx1_ASAP7_75t_R.v $(TILE_TB) > $(SIM_DIR)/tile_files.f
+	@log=$(SIM_DIR)/tile.log; \
+	$(SIM_TOOL) sim -f $(SIM_DIR)/tile_files.f --top meq_tile_tb \
+	  --timescale 1ns/100fs --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --cache $(SIM_DIR)/tile_cache +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  echo "tile         PASS"; \
+	else \
+	  echo "tile         FAIL"; \
+	  grep -E '^(MISMATCH|CHECK|Run)' $$log | head -n 8; \
+	  exit 1; \
+	fi
+
+.PHONY: sim sim-tile
