@@ -132,6 +132,8 @@ as given in section 3.
 +------------------+--------------------------------------------------------------------------+
 | make bench-tile  | Builds the tile testbench in Verilator and runs it                       |
 +------------------+--------------------------------------------------------------------------+
+| make sim-tile    | Runs the tile testbench four-state in the simulator                      |
++------------------+--------------------------------------------------------------------------+
 
 2 Runs
 ======
@@ -303,7 +305,7 @@ The testbenches do not check the following.
 * In the slice runs, internal state is seen only through the ports. The tile's error register,
   the snapshot SRAM and the window store are checked only through their effect on coef_out_data,
   sym_data and STATUS.
-* The tile's coefficient hold with coef_load low is checked only by the tile testbench, which
-  runs in Verilator alone and is not yet a bench of the tile's sign-off.
+* The tile's coefficient hold with coef_load low is checked only by the tile testbench, which is
+  not yet a bench of the tile's sign-off.
 * The model and the RTL are written from the same specification, so a misreading shared by both
   passes unseen.
