@@ -46,10 +46,17 @@ if {[llength $tiles] != 8} {
 # Constraints
 # ============================================================================
 
+# Port budgets count from the mean clock arrival once the tree is built,
+# so the flag goes ahead of the constraints. Layouts without their trees
+# are timed with ideal clocks.
+set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+
 read_sdc $::env(FLAT_SDC)
 
-# Placed layouts have no clock tree yet and are timed with ideal clocks
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 

@@ -132,11 +132,14 @@ flat-timing: $(CHECK_NETLIST_meq_tile) $(CHECK_NETLIST_meq_slice) scripts/flat_t
              $(CHECK_SPEF_meq_slice) $(CHECK_SPEF_meq_tile)
 	$(call check_timing,routed,propagated,$(CHECK_SPEF_meq_slice),$(CHECK_SPEF_meq_tile))
 
-# Trial on placed layouts: parasitics estimated from placement and ideal
-# clocks, so its slacks say nothing about sign-off
+# Trial before routing: parasitics estimated from placement, and clocks
+# ideal unless both layouts have their trees, so its slacks say nothing
+# about sign-off
+CHECK_ESTIMATE_CLOCKS ?= ideal
+
 flat-timing-estimate: $(CHECK_NETLIST_meq_tile) $(CHECK_NETLIST_meq_slice) scripts/flat_timing.tcl \
                       $(CHECK_TIMING_DIR)/meq_slice_estimate.spef $(CHECK_TIMING_DIR)/meq_tile_estimate.spef
-	$(call check_timing,estimate,ideal,$(CHECK_TIMING_DIR)/meq_slice_estimate.spef,$(CHECK_TIMING_DIR)/meq_tile_estimate.spef)
+	$(call check_timing,estimate,$(CHECK_ESTIMATE_CLOCKS),$(CHECK_TIMING_DIR)/meq_slice_estimate.spef,$(CHECK_TIMING_DIR)/meq_tile_estimate.spef)
 
 # ============================================================================
 # Entry
