@@ -64,3 +64,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched during layout"
+
+# ============================================================================
+# Benches
+# ============================================================================
+
+# The slice bench cannot reach the coefficient clock gate's enable with
+# coef_load low and new data at the pins, because the spine only changes
+# in a clock that loads the tiles; the tile's own bench drives it freely
+[[extra_bench]]
+top      = "meq_tile_tb"
+files    = ["tb/meq_tile_tb.sv"]
+plusargs = ["+test=tile"]
