@@ -1,0 +1,186 @@
+===============================
+Narthex-MEQ Netlist Checks
+===============================
+
+1 Design
+========
+
+The netlist checks compare the gate-level netlists of the tile (meq_tile) and the slice
+(meq_slice) with their RTL and exercise the parts of them that the RTL does not hold. Each level is
+checked on its own netlists. At the slice the tile is a hardened block, so it is a black box in the
+equivalence check, and the simulations take the tile's own layout netlist for all eight instances.
+
+Four checks are made:
+
+* equivalence of the synthesized netlist and of the layout netlist with the RTL,
+* a scan shift simulation through every chain of the stitched layout netlist,
+* a four-state simulation of a minimum-length reset from unknown state,
+* flat timing of the slice with its eight tiles at the SS and FF corners.
+
+The layout netlist is written from the level's DEF by ``scripts/layout_netlist.tcl``, with the tap,
+filler and decap cells left out. The simulations use the ASAP7 cell models without timing. The kit
+ships RVT models only, so ``scripts/cell_models.py`` writes a run-time copy in which every cell is
+repeated under its LVT and SLVT names.
+
+2 Inputs
+========
+
+The checks read the products of the synthesis and layout flows as they stand and never start those
+flows. Each input is a make variable that can be set on the command line. The following table lists
+them with their defaults.
+
+=========================  ==================================================================
+Variable                   Default
+=========================  ==================================================================
+``CHECK_SYNTH_meq_tile``   ``build/synth/meq_tile/synth.v``
+``CHECK_SYNTH_meq_slice``  ``build/synth/meq_slice/synth.v``
+``CHECK_DEF_meq_tile``     ``build/tile/final.def``, else the last numbered stage present
+``CHECK_DEF_meq_slice``    the last of ``place``, ``cts``, ``groute``, ``final`` present
+``CHECK_TILE_LEF``         ``build/tile/views/meq_tile.lef``, else the provisional abstract
+``CHECK_NETLIST_<top>``    ``build/verif2/<top>/layout.v``, written from the DEF
+``CHECK_SPEF_<top>``       ``build/verif2/timing/<top>_extracted.spef``, extracted from the DEF
+=========================  ==================================================================
+
+A netlist given in ``CHECK_NETLIST_<top>`` is used as it is, which is how the fault runs of section
+7 were made. All output goes to ``build/verif2``. Every run is pinned to two threads.
+
+3 Equivalence
+=============
+
+``make equiv-tile`` and ``make equiv-slice`` prove the synthesized netlist and the layout netlist of
+the level equal to its RTL. The reference is written from the RTL files of the level's design
+description with the scan outputs removed, and the SRAMs and the tile box are compared at their pins.
+Each netlist is compared through a copy in which the scan outputs are plain wires. scan_en is held
+at 0. Registers may be matched freely rather than one to one. The check has a wall budget of
+1,800 s and passes only when the checker exits with 0, so a run that ends without an answer fails.
+
+The layout copy of the slice needs one more change. In the layout the top's chains reach each tile's
+scan_in through a lock-up latch, while the RTL drives those pins straight from the slice's scan_in
+ports. The copy takes the sixteen tile pins back to the ports. This is sound in functional mode
+because the tile's own check, with scan_en at 0, shows that scan_in has no effect inside the tile.
+
+The slice has two clocks, so its runs leave out the guard against glitches on clocks and resets, and
+clock-domain crossings are not checked here. The constraints and the vector testbench cover the
+register port's crossings.
+
+4 Scan shift
+============
+
+``make scan-shift-tile`` and ``make scan-shift-slice`` run ``tb/scan_shift_tb.sv`` on the stitched
+layout netlist with scan_en at 1 and every clock at 5 ns. The tile has 2 chains and the slice 17.
+Chains 0 to 15 of the slice run through the top's flops, a lock-up latch and one chain of a tile, and
+chain 16 holds the cfg_clk flops.
+
+The testbench first shifts zeros until every chain's output is known. The edge at which that happens
+gives the chain's length, because every flop starts unknown. It then shifts 64 bits of a pattern of
+its own into every chain and checks each bit as it leaves. The scan flop has only an inverted output
+and every stage passes SI to QN, so a chain of length n returns its input inverted n times. The check
+passes when every output bit matches and the chain lengths add up to the scan flop count of the
+netlist (the top's scan flops plus eight times the tile's).
+
+The lock-up latches, the scan enable tree and the shift timing are not checked here, since the run
+has no delays. Capture in scan mode is not simulated.
+
+5 Reset from unknown state
+==========================
+
+``make reset-sim-tile`` and ``make reset-sim-slice`` run ``tb/reset_x_tb.sv`` on the layout netlist in
+four states from X, with the clocks at their functional periods. Both resets are asserted at a
+falling edge of their own clock and held for their minimum length (22 clk periods, 4 cfg_clk
+periods). Every other input is held at 0.
+
+From the release of the later reset, the testbench reads the outputs half a clk period after each of
+64 edges. The check passes when none of them is unknown. The following table lists the outputs
+that are read.
+
+=========  =======================================
+Level      Outputs read
+=========  =======================================
+Tile       sym, err, scan_out
+Slice      sym_valid, coef_out_valid, reg_ack
+=========  =======================================
+
+The data outputs of the slice are not read, and resets in the middle of operation are left to the
+vector testbench.
+
+6 Flat timing
+=============
+
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` once for each corner, each in a session of its
+own. The script links the slice netlist with the tile netlist, reads the slice constraints in func
+mode with the clock tree taken as built, reads the slice SPEF at the top and the tile SPEF once for
+each u_tile instance. It reports the worst setup and hold slack of the corner and fails on a
+negative slack or on a corner with no timed path. The SRAMs have one typical view, which the
+constraints derate.
+
+The SPEF of each level is extracted by ``scripts/extract_spef.tcl`` with the kit's extraction rules.
+Extraction refuses a layout in which any signal net has no wire, so the target fails until both
+levels are routed.
+
+``make flat-timing-estimate`` is a trial for layouts that are not yet routed. Its parasitics are
+estimated from placement, and its clocks are ideal unless ``CHECK_ESTIMATE_CLOCKS=propagated`` is
+given. Its slacks say nothing about sign-off. Unused sample bits and tie outputs have no loads and
+therefore no parasitics, and they are listed in ``annotation.txt``.
+
+7 Results
+=========
+
+The runs below were made on the routed tile (``build/tile/final.def``) and the slice after its clock
+tree (``build/slice/cts.def``). The following table gives the result and the wall time of each
+check.
+
+========================  ====================================================  =========
+Check                     Result                                                Time
+========================  ====================================================  =========
+equiv-meq_tile-synth      equivalent                                            9.0 s
+equiv-meq_tile-layout     equivalent                                            10.4 s
+equiv-meq_slice-synth     equivalent                                            24.0 s
+equiv-meq_slice-layout    equivalent                                            20.3 s
+scan-shift-tile           2 chains of 1,329 and 1,330, 2,659 flops              0.4 s
+scan-shift-slice          16 chains of 1,964 to 1,966 and one of 79, 31,531     2.3 s
+                          flops
+reset-sim-tile            no unknown output in 64 clocks                        0.1 s
+reset-sim-slice           no unknown output in 64 clocks                        1.1 s
+========================  ====================================================  =========
+
+``make netlist-checks`` runs all eight in 75 s, including the layout netlists and the reference
+netlists.
+
+Flat timing has not run on routed layouts, because the slice is not yet routed. Extraction of the
+routed tile took 1.9 s and found all 30,528 signal nets routed. The following table gives the
+trial with estimated parasitics, which fails on negative slack as intended.
+
+=============================  ==========  =========  =========  =========  =========
+Layouts                        Clocks      SS setup   SS hold    FF setup   FF hold
+=============================  ==========  =========  =========  =========  =========
+Tile and slice placed          ideal       -120.8 ps  1.6 ps     88.6 ps    -6.3 ps
+Tile routed, slice after tree  propagated  -167.0 ps  -17.2 ps   71.0 ps    -54.1 ps
+=============================  ==========  =========  =========  =========  =========
+
+In the second run the worst setup paths run from the spine registers to the coefficient registers of
+u_tile7, and the worst hold paths from smp_data to the sample input registers. Each corner took
+about 10 s.
+
+Every check was also seen to fail on a faulty input, made as a copy of a layout netlist in
+``build/verif2/fault``. The following table lists these runs.
+
+======================  ========================================  ==============================
+Check                   Fault                                     Result
+======================  ========================================  ==============================
+equiv-meq_tile-layout   one AND2 of the tile replaced by an OR2   not equivalent at err[10]
+scan-shift-tile         SI of one flop of chain 0 tied to 0       chain 0 of length 90, 1,420
+                                                                  of 2,659 flops
+scan-shift-slice        D of lock-up latch 3 tied to 1            chain 3 of length 1,330,
+                                                                  30,895 of 31,531 flops
+reset-sim-tile          rst_n cut from the tile's reset register  scan_out unknown in 64 clocks
+flat-timing             slice after its tree, not routed          0 of 103,637 signal nets
+                                                                  routed
+======================  ========================================  ==============================
+
+8 Continuous integration
+========================
+
+``make netlist-checks`` needs the synthesized netlists and at least the placed layouts of both
+levels, and takes about 75 s. It runs every check even after a failure and fails if any did.
+``make flat-timing`` needs both levels routed. From the trial runs it should take about 30 s with
+extraction.
