@@ -150,8 +150,9 @@ if {$sdc_mode eq "func"} {
 # Register port crossings
 # ============================================================================
 
-# Each crossing is bounded to one clk period with the clock latencies left
-# out, which keeps it well inside the two-flop synchronizer's settling time
+# Each synchronizer input is bounded to one clk period with the clock
+# latencies left out, which keeps it well inside the two-flop synchronizer's
+# settling time
 set crossing_bound $clk_period
 
 # req_level into the req_s1 synchronizer stage
@@ -159,8 +160,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.
 # The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.req_level_q*] -to [get_clocks clk]
 
-# cmd_* are held from before req_level rises and read only while req_s2 is 1
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
+# cmd_* load at the cfg_clk edge that raises req_level, and the core reads
+# them first at the clk edge after req_s2 rises, two clk edges after req_s1
+# took req_level. They are bounded to two clk periods less 100 ps of margin.
+set cmd_bound [expr {2 * $clk_period - 100}]
+set_max_delay $cmd_bound -ignore_clock_latency -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
 # The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.cmd_*] -to [get_clocks clk]
 
@@ -169,7 +173,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.
 # The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.core_ack_q*] -to [get_clocks cfg_clk]
 
-# core_rdata is held from before core_ack rises and read only once ack_s2 is 1
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
+# core_rdata loads at the clk edge that raises core_ack, and the cfg side
+# takes it two cfg_clk edges after ack_s1 took core_ack, so one cfg_clk
+# period bounds it with margin
+set_max_delay $cfg_period -ignore_clock_latency -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
 # The clocks keep no fixed phase, so a hold check across them means nothing
 set_false_path -hold -from [get_cells u_reg_port.core_rdata_q*] -to [get_clocks cfg_clk]
