@@ -30,6 +30,8 @@ EQUIV_LIBS    := $(foreach vt,LVT RVT SLVT, \
 
 EQUIV_FILES_meq_tile    = $(TILE_FILES)
 EQUIV_FILES_meq_slice   = $(SLICE_FILES)
+EQUIV_LIST_meq_tile    := designs/meq_tile.json
+EQUIV_LIST_meq_slice   := design.json
 EQUIV_CLOCKS_meq_tile  := clk
 EQUIV_CLOCKS_meq_slice := clk cfg_clk
 EQUIV_BOXES_meq_tile   :=
@@ -56,7 +58,7 @@ EQUIV_CONNECT_meq_slice := 'u_tile0.scan_in={scan_in[1],scan_in[0]}' \
 # The netlist copies are remade on every run, because their sources belong
 # to other flows whose rules must not be started from here
 define equiv_level
-$(EQUIV_DIR)/$(1)/in/ref.v: $(EQUIV_FILES_$(1)) tools/equiv.mk
+$(EQUIV_DIR)/$(1)/in/ref.v: $(EQUIV_FILES_$(1)) $(EQUIV_LIST_$(1)) tools/equiv.mk
 	@mkdir -p $$(@D)
 	$(SYNTH_TOOL) ref --top $(1) $$(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $$(addprefix --blackbox ,$(EQUIV_BOXES_$(1))) --remove-port scan_out \
