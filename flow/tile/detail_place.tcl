@@ -16,6 +16,9 @@ set_dont_use $dont_use_cells
 # Repair and legalization
 # ==========================================================================
 
+# Every switching port gets a buffer of its own at the pin
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design -case_ports
 

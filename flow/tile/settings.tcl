@@ -81,6 +81,7 @@ set scan_chains          2
 set scan_column_width    4.0
 set scan_enable_fanout   24
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
+set port_buffer          BUFx2_ASAP7_75t_R
 
 # ==========================================================================
 # Thresholds
