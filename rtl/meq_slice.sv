@@ -63,10 +63,16 @@ module meq_slice
   logic                                  cin_valid;
   logic [SPINE_BITS-1:0]                 spine;
   logic                                  spine_valid;
-  logic [FILTER_BITS-1:0]                coef_hxx;
-  logic [FILTER_BITS-1:0]                coef_hxy;
-  logic [FILTER_BITS-1:0]                coef_hyx;
-  logic [FILTER_BITS-1:0]                coef_hyy;
+  logic [SPINE_BITS-1:0]                 trunk;
+  logic                                  trunk_valid;
+  logic [FILTER_BITS-1:0]                spine_hxx;
+  logic [FILTER_BITS-1:0]                spine_hxy;
+  logic [FILTER_BITS-1:0]                spine_hyx;
+  logic [FILTER_BITS-1:0]                spine_hyy;
+  logic [FILTER_BITS-1:0]                trunk_hxx;
+  logic [FILTER_BITS-1:0]                trunk_hxy;
+  logic [FILTER_BITS-1:0]                trunk_hyx;
+  logic [FILTER_BITS-1:0]                trunk_hyy;
 
   // Singularity and snapshot
   logic                                  reload;
@@ -150,10 +156,15 @@ module meq_slice
   // Tiles
   // ==========================================================================
 
-  assign coef_hxx = spine[0*FILTER_BITS +: FILTER_BITS];
-  assign coef_hxy = spine[1*FILTER_BITS +: FILTER_BITS];
-  assign coef_hyx = spine[2*FILTER_BITS +: FILTER_BITS];
-  assign coef_hyy = spine[3*FILTER_BITS +: FILTER_BITS];
+  // Western tiles from the spine source, eastern tiles from the trunk
+  assign spine_hxx = spine[0*FILTER_BITS +: FILTER_BITS];
+  assign spine_hxy = spine[1*FILTER_BITS +: FILTER_BITS];
+  assign spine_hyx = spine[2*FILTER_BITS +: FILTER_BITS];
+  assign spine_hyy = spine[3*FILTER_BITS +: FILTER_BITS];
+  assign trunk_hxx = trunk[0*FILTER_BITS +: FILTER_BITS];
+  assign trunk_hxy = trunk[1*FILTER_BITS +: FILTER_BITS];
+  assign trunk_hyx = trunk[2*FILTER_BITS +: FILTER_BITS];
+  assign trunk_hyy = trunk[3*FILTER_BITS +: FILTER_BITS];
 
   meq_tile u_tile0 (
     .clk        (clk),
@@ -161,8 +172,8 @@ module meq_slice
     .win_own    (window_x[0]),
     .win_cross  (window_y[0]),
     .coef_load  (spine_valid),
-    .coef_own   (coef_hxx),
-    .coef_cross (coef_hxy),
+    .coef_own   (spine_hxx),
+    .coef_cross (spine_hxy),
     .cma_radius (cma_radius),
     .sym        (tile_sym[15:0]),
     .err        (tile_err[15:0]),
@@ -177,8 +188,8 @@ module meq_slice
     .win_own    (window_y[0]),
     .win_cross  (window_x[0]),
     .coef_load  (spine_valid),
-    .coef_own   (coef_hyy),
-    .coef_cross (coef_hyx),
+    .coef_own   (spine_hyy),
+    .coef_cross (spine_hyx),
     .cma_radius (cma_radius),
     .sym        (tile_sym[31:16]),
     .err        (tile_err[31:16]),
@@ -193,8 +204,8 @@ module meq_slice
     .win_own    (window_x[1]),
     .win_cross  (window_y[1]),
     .coef_load  (spine_valid),
-    .coef_own   (coef_hxx),
-    .coef_cross (coef_hxy),
+    .coef_own   (spine_hxx),
+    .coef_cross (spine_hxy),
     .cma_radius (cma_radius),
     .sym        (tile_sym[47:32]),
     .err        (tile_err[47:32]),
@@ -209,8 +220,8 @@ module meq_slice
     .win_own    (window_y[1]),
     .win_cross  (window_x[1]),
     .coef_load  (spine_valid),
-    .coef_own   (coef_hyy),
-    .coef_cross (coef_hyx),
+    .coef_own   (spine_hyy),
+    .coef_cross (spine_hyx),
     .cma_radius (cma_radius),
     .sym        (tile_sym[63:48]),
     .err        (tile_err[63:48]),
@@ -224,9 +235,9 @@ module meq_slice
     .rst_n      (rsync_n),
     .win_own    (window_x[2]),
     .win_cross  (window_y[2]),
-    .coef_load  (spine_valid),
-    .coef_own   (coef_hxx),
-    .coef_cross (coef_hxy),
+    .coef_load  (trunk_valid),
+    .coef_own   (trunk_hxx),
+    .coef_cross (trunk_hxy),
     .cma_radius (cma_radius),
     .sym        (tile_sym[79:64]),
     .err        (tile_err[79:64]),
@@ -240,9 +251,9 @@ module meq_slice
     .rst_n      (rsync_n),
     .win_own    (window_y[2]),
     .win_cross  (window_x[2]),
-    .coef_load  (spine_valid),
-    .coef_own   (coef_hyy),
-    .coef_cross (coef_hyx),
+    .coef_load  (trunk_valid),
+    .coef_own   (trunk_hyy),
+    .coef_cross (trunk_hyx),
     .cma_radius (cma_radius),
     .sym        (tile_sym[95:80]),
     .err        (tile_err[95:80]),
@@ -256,9 +267,9 @@ module meq_slice
     .rst_n      (rsync_n),
     .win_own    (window_x[3]),
     .win_cross  (window_y[3]),
-    .coef_load  (spine_valid),
-    .coef_own   (coef_hxx),
-    .coef_cross (coef_hxy),
+    .coef_load  (trunk_valid),
+    .coef_own   (trunk_hxx),
+    .coef_cross (trunk_hxy),
     .cma_radius (cma_radius),
     .sym        (tile_sym[111:96]),
     .err        (tile_err[111:96]),
@@ -272,9 +283,9 @@ module meq_slice
     .rst_n      (rsync_n),
     .win_own    (window_y[3]),
     .win_cross  (window_x[3]),
-    .coef_load  (spine_valid),
-    .coef_own   (coef_hyy),
-    .coef_cross (coef_hyx),
+    .coef_load  (trunk_valid),
+    .coef_own   (trunk_hyy),
+    .coef_cross (trunk_hyx),
     .cma_radius (cma_radius),
     .sym        (tile_sym[127:112]),
     .err        (tile_err[127:112]),
@@ -371,6 +382,8 @@ module meq_slice
     .cin_valid       (cin_valid),
     .spine           (spine),
     .spine_valid     (spine_valid),
+    .trunk           (trunk),
+    .trunk_valid     (trunk_valid),
     .coef_out_valid  (coef_out_valid),
     .coef_out_data   (coef_out_data)
   );

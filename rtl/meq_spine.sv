@@ -17,6 +17,8 @@ module meq_spine
   output logic                  cin_valid,
   output logic [SPINE_BITS-1:0] spine,
   output logic                  spine_valid,
+  output logic [SPINE_BITS-1:0] trunk,
+  output logic                  trunk_valid,
   output logic                  coef_out_valid,
   output logic [CHAIN_BITS-1:0] coef_out_data
 );
@@ -32,6 +34,8 @@ module meq_spine
   logic                  cin_vq;
   logic [SPINE_BITS-1:0] spine_q;
   logic                  spine_vq;
+  logic [SPINE_BITS-1:0] trunk_q;
+  logic                  trunk_vq;
   logic [SPINE_BITS-1:0] coef_out_q;
   logic                  coef_out_vq;
   logic [SPINE_BITS-1:0] chain_in;
@@ -93,9 +97,30 @@ module meq_spine
     end
   end
 
-  // The trunk from spine_q to the tiles and to coef_out_q is wire only
+  // Tiles 0 to 3 load straight from the source register
   assign spine       = spine_q;
   assign spine_valid = spine_vq;
+
+  // ==========================================================================
+  // Mid-strip trunk register
+  // ==========================================================================
+
+  // The hop from the hub to tile 7 and the chain output is too long for one
+  // clock, so the trunk is registered again between tiles 3 and 4. Tiles 4
+  // to 7 and the chain output load one edge after tiles 0 to 3, because a
+  // matching stage for the western tiles would need a second trunk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trunk_q  <= RESET_SET;
+      trunk_vq <= 1'b0;
+    end else begin
+      trunk_q  <= spine_q;
+      trunk_vq <= spine_vq;
+    end
+  end
+
+  assign trunk       = trunk_q;
+  assign trunk_valid = trunk_vq;
 
   // ==========================================================================
   // Chain output register
@@ -106,8 +131,8 @@ module meq_spine
       coef_out_q  <= RESET_SET;
       coef_out_vq <= 1'b0;
     end else begin
-      coef_out_q  <= spine_q;
-      coef_out_vq <= spine_vq;
+      coef_out_q  <= trunk_q;
+      coef_out_vq <= trunk_vq;
     end
   end
 
