@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SAMPLES = 20
 POSITIONS = 4
 TILES = 8
+EAST_FIRST = 4
 CHAIN_TAPS = 13
 
 ID_BASE = 0x4D455100
@@ -156,6 +157,21 @@ class ResetSync:
         n.r1 = 1
         n.r2 = self.r.r1
         return in_reset, n
+
+
+# Every local reset register of the top, the tiles' rst_n drivers included,
+# loads rsync_n at each edge and has no reset, so one register stands for all
+class LocalReset:
+
+    def __init__(self):
+        self.r = Regs(rst_q=0)
+
+    def in_reset(self):
+        return self.r.rst_q == 0
+
+    @staticmethod
+    def step(sync_in_reset):
+        return Regs(rst_q=0 if sync_in_reset else 1)
 
 
 # ----------------------------------------------------------------------------
@@ -315,7 +331,7 @@ class TileRow:
         cross = np.stack([spine[1], spine[2]] * 4)
         return own, cross
 
-    def step(self, rst_n, smp_q, coef_load, spine, cma_radius):
+    def step(self, rst_n, smp_q, spine_v, spine, trunk_v, trunk, cma_radius):
         r = self.r
         n = r.copy()
         n.rst_q = rst_n
@@ -334,9 +350,14 @@ class TileRow:
         n.w_own, n.w_cross = self.windows(smp_q)
         n.rad_q = np.full(TILES, cma_radius, dtype=np.int64)
 
-        # Coefficient registers
-        if coef_load:
-            n.c_own, n.c_cross = self.tile_coefficients(spine)
+        # Coefficient registers, tiles 0 to 3 from the spine, 4 to 7 from the trunk
+        west_own, west_cross = self.tile_coefficients(spine)
+        east_own, east_cross = self.tile_coefficients(trunk)
+        load = np.array([spine_v] * EAST_FIRST + [trunk_v] * (TILES - EAST_FIRST), dtype=bool)
+        offered_own = np.concatenate([west_own[:EAST_FIRST], east_own[EAST_FIRST:]])
+        offered_cross = np.concatenate([west_cross[:EAST_FIRST], east_cross[EAST_FIRST:]])
+        n.c_own = np.where(load[:, None, None], offered_own, r.c_own)
+        n.c_cross = np.where(load[:, None, None], offered_cross, r.c_cross)
 
         # E2 to E4 products and adder tree
         products = cmul(r.c_own, r.w_own) + cmul(r.c_cross, r.w_cross)
@@ -717,7 +738,8 @@ class Spine:
 
     def reset_regs(self):
         return dict(cin_q=zeros(4, CHAIN_TAPS, 2), cin_vq=0, spine=reset_set(self.taps),
-                    spine_v=0, coef_out=reset_set(self.taps), coef_out_valid=0)
+                    spine_v=0, trunk=reset_set(self.taps), trunk_v=0,
+                    coef_out=reset_set(self.taps), coef_out_valid=0)
 
     def step(self, in_reset, master, restore_running, acc, coef_in_valid, coef_in_data):
         r = self.r
@@ -734,8 +756,10 @@ class Spine:
             n.spine_v = r.cin_vq
             if r.cin_vq:
                 n.spine = r.cin_q[:, :self.taps]
-        n.coef_out = r.spine
-        n.coef_out_valid = r.spine_v
+        n.trunk = r.spine
+        n.trunk_v = r.spine_v
+        n.coef_out = r.trunk
+        n.coef_out_valid = r.trunk_v
         return n
 
 
@@ -750,6 +774,7 @@ class Slice:
             raise ValueError(f"TAPS must be 7, 9, 11 or 13, not {self.taps}")
         t = self.taps
         self.core_sync = ResetSync()
+        self.core_reset = LocalReset()
         self.cfg_sync = ResetSync()
         self.port_cfg = RegisterPortCfg()
         self.port_core = RegisterPortCore()
@@ -763,8 +788,8 @@ class Slice:
         self.singularity = Singularity()
         self.snapshot = Snapshot(t)
         self.spine = Spine(t)
-        self.clk_units = [self.core_sync, self.port_core, self.regfile, self.tiles,
-                          self.feed, self.store, self.collect, self.gradient,
+        self.clk_units = [self.core_sync, self.core_reset, self.port_core, self.regfile,
+                          self.tiles, self.feed, self.store, self.collect, self.gradient,
                           self.accumulators, self.singularity, self.snapshot,
                           self.spine]
         self.cfg_units = [self.cfg_sync, self.port_cfg]
@@ -823,7 +848,10 @@ class Slice:
 
     def clk_edge(self, rst_n, smp_valid, smp_data, coef_in_valid, coef_in_data):
         events = []
-        in_reset, sync_next = self.core_sync.step(rst_n)
+
+        # The core reset acts one edge after the synchronizer output
+        sync_in_reset, sync_next = self.core_sync.step(rst_n)
+        in_reset = self.core_reset.in_reset()
         if in_reset and self.clk_edges > 0 and not self.was_in_reset:
             events.append("core_reset_" + self.handshake_phase())
 
@@ -908,12 +936,14 @@ class Slice:
         slot = feed.rot
         next_regs = {
             self.core_sync: sync_next,
+            self.core_reset: LocalReset.step(sync_in_reset),
             self.port_core: self.port_core.step(in_reset, cfg.req_level, access,
                                                 read_value),
             self.regfile: self.regfile.step(in_reset, write, cfg.cmd_addr,
                                             cfg.cmd_wdata),
-            self.tiles: self.tiles.step(0 if in_reset else 1, feed.smp_q,
-                                        spine.spine_v, spine.spine, regs.cma_radius),
+            self.tiles: self.tiles.step(self.core_reset.r.rst_q, feed.smp_q, spine.spine_v,
+                                        spine.spine, spine.trunk_v, spine.trunk,
+                                        regs.cma_radius),
             self.feed: self.feed.step(in_reset, smp_valid, smp_data, tiles.sym),
             self.store: self.store.step(in_reset, feed.wp, feed.ws2),
             self.collect: self.collect.step(in_reset, tiles.err, slot,

@@ -110,7 +110,31 @@ def test_sample_to_symbol_and_coefficient_latency():
 
     changed = (trace.coef_out_data[first + 1:] != trace.coef_out_data[first:-1])
     changed = changed.reshape(len(changed), -1).any(axis=1)
-    assert int(np.argmax(changed)) + 1 == 15
+    assert int(np.argmax(changed)) + 1 == 16
+
+
+def test_error_to_update_by_tile_group():
+    stim, cfg_rst_n = stimulus(400)
+    traffic(stim, 300)
+    accesses = [write(mm.ADDR_STEP, 0x00080502), write(mm.ADDR_CONTROL, mm.CONTROL_MASTER)]
+    log = StateLog(lambda m: (m.tiles.r.err, m.tiles.r.c_own, m.tiles.r.c_cross,
+                              m.collect.r.hub_v, m.collect.r.hub_tile))
+    simulate(stim, cfg_rst_n, accesses, log)
+
+    # Error register of the first tile that the hub takes with a valid word
+    hub = next(c for c, value in enumerate(log.values) if value[3])
+    tile = log.values[hub][4]
+    error = next(c for c, value in enumerate(log.values) if value[0][tile].any())
+    assert hub - error == 2
+
+    # First coefficient change in each tile of that polarization
+    delays = {}
+    for t in range(tile % 2, mm.TILES, 2):
+        loaded = next(c for c in range(1, len(log.values))
+                      if not np.array_equal(log.values[c][1][t], log.values[c - 1][1][t])
+                      or not np.array_equal(log.values[c][2][t], log.values[c - 1][2][t]))
+        delays[t] = loaded - error
+    assert delays == {t: 7 if t < 4 else 8 for t in delays}
 
 
 # ----------------------------------------------------------------------------
@@ -183,7 +207,7 @@ def test_save_and_restore_round_trip():
     for edge in range(restore + 1, last_write + 1):
         assert np.array_equal(log.values[edge][2], held)
     assert np.array_equal(log.values[last_write + 1][2], mm.round_sat(saved, 8, 8))
-    assert np.array_equal(trace.coef_out_data[last_write + 2, :, :TAPS],
+    assert np.array_equal(trace.coef_out_data[last_write + 3, :, :TAPS],
                           mm.round_sat(saved, 8, 8))
 
 
@@ -216,10 +240,10 @@ def test_follower_chain_delay():
     for index, cycle in enumerate(pulses):
         expected = stim.coef_in_data[cycle].copy()
         expected[:, TAPS:] = 0
-        assert trace.coef_out_valid[cycle + 2] == 1
-        assert np.array_equal(trace.coef_out_data[cycle + 2], expected)
-        following = pulses[index + 1] if index + 1 < len(pulses) else len(stim) - 2
-        for later in range(cycle + 2, following + 2):
+        assert trace.coef_out_valid[cycle + 3] == 1
+        assert np.array_equal(trace.coef_out_data[cycle + 3], expected)
+        following = pulses[index + 1] if index + 1 < len(pulses) else len(stim) - 3
+        for later in range(cycle + 3, following + 3):
             assert np.array_equal(trace.coef_out_data[later], expected)
     assert trace.coef_out_valid.sum() == len(pulses)
 
@@ -244,21 +268,24 @@ def test_reset_values_and_start_state():
     first, host, trace = simulate(stim, cfg_rst_n, accesses, seed=11)
     second, _, other = simulate(stim, cfg_rst_n, accesses, seed=12)
 
-    # Outputs do not depend on the start state after the first reset
-    assert np.array_equal(trace.sym_data[8:], other.sym_data[8:])
-    assert np.array_equal(trace.coef_out_data[8:], other.coef_out_data[8:])
+    # Outputs do not depend on the start state once the first reset has acted
+    assert np.array_equal(trace.sym_data[9:], other.sym_data[9:])
+    assert np.array_equal(trace.coef_out_data[9:], other.coef_out_data[9:])
     assert np.array_equal(trace.reg_rdata[2:], other.reg_rdata[2:])
 
     # Reset state during the mid-run reset
     reset_set = np.zeros((4, mm.CHAIN_TAPS, 2), dtype=np.int64)
     reset_set[0, CENTRE, 0] = 64
     reset_set[3, CENTRE, 0] = 64
-    assert not np.array_equal(trace.coef_out_data[499], reset_set)
+    assert not np.array_equal(trace.coef_out_data[500], reset_set)
+    assert trace.coef_out_valid[500] == 1
     for cycle in range(501, len(stim)):
         assert np.array_equal(trace.coef_out_data[cycle], reset_set)
         assert trace.coef_out_valid[cycle] == 0
-    assert not trace.sym_valid[501:536].any()
-    assert not trace.sym_data[502:531].any()
+    assert trace.sym_valid[500]
+    assert not trace.sym_valid[501:539].any()
+    assert trace.sym_valid[539]
+    assert not trace.sym_data[501:536].any()
 
     # Registers back at their reset values
     done = {access.name: access for access in host.done}
@@ -280,7 +307,7 @@ def test_access_held_over_core_reset(reset_offset):
     capture_edge = mm.cfg_time(raise_cycle) // mm.CLK_PERIOD
     reset_start = capture_edge + reset_offset
     stim.rst_n[reset_start:reset_start + 40] = 0
-    release = reset_start + 40 + 2
+    release = reset_start + 40 + 3
     accesses = [read(mm.ADDR_ID, 12), write(mm.ADDR_CMA_RADIUS, 0x4321, raise_cycle),
                 read(mm.ADDR_CMA_RADIUS, raise_cycle + 1, "readback")]
     model, host, _ = simulate(stim, cfg_rst_n, accesses)
@@ -292,3 +319,25 @@ def test_access_held_over_core_reset(reset_offset):
     done = {access.name: access for access in host.done}
     assert done["readback"].rdata == 0x4321
     assert not any(access.aborted for access in host.done)
+
+
+# ----------------------------------------------------------------------------
+# Reset timing
+# ----------------------------------------------------------------------------
+
+def test_reset_edges_of_top_and_tiles():
+    stim, cfg_rst_n = stimulus(300)
+    traffic(stim, 60)
+    stim.rst_n[150:172] = 0
+    log = StateLog(lambda m: (m.feed.r.smp_vq, m.tiles.r.w_own[0].any()))
+    simulate(stim, cfg_rst_n, [], log)
+    top = [value[0] for value in log.values]
+    tile = [value[1] for value in log.values]
+
+    # Entry, with rst_n low from line 150
+    assert top[150] == 1 and top[151] == 0
+    assert tile[151] and not tile[152]
+
+    # Release, with rst_n high again from line 172
+    assert top[174] == 0 and top[175] == 1
+    assert not tile[175] and tile[176]
