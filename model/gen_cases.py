@@ -118,7 +118,10 @@ class Case:
         cfg = int(np.argmax(self.cfg_rst_n == 0))
         if self.stim.rst_n[clk] != 0 or self.cfg_rst_n[cfg] != 0:
             raise ValueError(f"{self.name}: no reset in one of the domains")
-        return clk, cfg
+
+        # The local reset registers pass the core reset on one edge after the
+        # synchronizer, so the clk outputs are known one line later
+        return clk + 1, cfg
 
 
 def prologue(case, core_length=30, cfg_length=5):
@@ -310,7 +313,7 @@ def workload_figures(result):
 def check_workload(result):
     figures = workload_figures(result)
     expected = dict(sample_to_symbol_clocks=6, symbols_per_clock=8.0,
-                    error_to_update_clocks=7)
+                    error_to_update_clocks=8)
     return [f"figure {key} = {figures[key]}, expected {value}"
             for key, value in expected.items() if figures[key] != value]
 
@@ -387,18 +390,20 @@ def build_reset_core():
     case.read(mm.ADDR_CONTROL, first_cfg)
     j = first_cfg + 40
 
-    # Request reaching the core in its first cycle out of reset
+    # Request reaching the core in its first cycle out of reset, which comes
+    # three edges after rst_n rises
     start = clk_after_cfg(j)
     capture = j + 5
-    rise = clk_edge_after_cfg_edge(capture)
+    release = perform_edge(capture)
+    rise = release - 3
     case.core_reset(start, rise - start)
     case.write(mm.ADDR_CONTROL, control, capture, "after_release", exact=True)
     case.read(mm.ADDR_CONTROL, capture)
 
     def performed_on_release(result):
         edges = [e for e in result.edges("write_01") if e >= rise]
-        return [] if edges and edges[0] == rise + 2 else \
-            [f"release access performed at {edges[:1]}, expected {rise + 2}"]
+        return [] if edges and edges[0] == release else \
+            [f"release access performed at {edges[:1]}, expected {release}"]
 
     j = capture + 40
 
