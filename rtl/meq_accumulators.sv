@@ -63,6 +63,7 @@ module meq_accumulators
   logic [15:0]          count_next;
   logic                 below1;
   logic                 below2;
+  logic                 rst_local_q;
 
   function automatic logic [15:0] sat_add(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] sum;
@@ -79,6 +80,14 @@ module meq_accumulators
     end
     return -a;
   endfunction
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
 
   // ==========================================================================
   // Candidate values
@@ -154,8 +163,8 @@ module meq_accumulators
   // ==========================================================================
 
   // Each enable covers every write to its half and may open more often
-  assign x_enable = !rst_n || restore_running || (!master && cin_valid) || (delta_valid && !delta_pol);
-  assign y_enable = !rst_n || restore_running || (!master && cin_valid) || (delta_valid && delta_pol) || reload_pending;
+  assign x_enable = !rst_local_q || restore_running || (!master && cin_valid) || (delta_valid && !delta_pol);
+  assign y_enable = !rst_local_q || restore_running || (!master && cin_valid) || (delta_valid && delta_pol) || reload_pending;
 
   meq_clock_gate u_gate_x (
     .clk         (clk),
@@ -172,7 +181,7 @@ module meq_accumulators
   );
 
   always_ff @(posedge x_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       acc_x_q <= X_RESET;
     end else begin
       acc_x_q <= x_next;
@@ -180,7 +189,7 @@ module meq_accumulators
   end
 
   always_ff @(posedge y_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       acc_y_q <= Y_RESET;
     end else begin
       acc_y_q <= y_next;
@@ -234,7 +243,7 @@ module meq_accumulators
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       master_q       <= 1'b0;
       update_count_q <= '0;
       gear_q         <= 2'd0;

@@ -13,9 +13,18 @@ module meq_error_collect
 );
 
   logic [16*TILES-1:0] coll_q;
+  logic                rst_local_q;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_local_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_q) begin
       coll_q <= '0;
     end else begin
       coll_q <= tile_err;

@@ -23,25 +23,45 @@ module meq_feed
   localparam int LOW_BIT     = 28 * FIRST_SAMPLE;
   localparam int HIGH_BIT    = 28 * (LAST_SAMPLE + 1) - 1;
   localparam int WORD_BITS   = 2 * WINDOW_BITS;
+  localparam int MID_SAMPLE  = (FIRST_SAMPLE + LAST_SAMPLE) / 2;
 
-  logic [HIGH_BIT:LOW_BIT] smp_q;
-  logic [POSITIONS-1:0]    ws_sel_q;
-  logic [WORD_BITS-1:0]    ws1_q;
-  logic [WORD_BITS-1:0]    ws2_q;
-  logic [WORD_BITS-1:0]    ws1_next;
-  logic [2:0]              next_slot;
-  logic [1:0]              next_position;
+  logic [HIGH_BIT:LOW_BIT]         smp_q;
+  logic [POSITIONS-1:0]            ws_sel_q;
+  logic [WORD_BITS-1:0]            ws1_q;
+  logic [WORD_BITS-1:0]            ws2_q;
+  logic [WORD_BITS-1:0]            ws1_next;
+  logic [2:0]                      next_slot;
+  logic [1:0]                      next_position;
+  logic [LAST_SAMPLE:FIRST_SAMPLE] rst_local_q;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // One copy for each registered sample along the north band
+  always_ff @(posedge clk) begin
+    rst_local_q <= {(LAST_SAMPLE - FIRST_SAMPLE + 1){rst_n}};
+  end
 
   // ==========================================================================
   // Sample input register
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      smp_q  <= '0;
+    for (int j = FIRST_SAMPLE; j <= LAST_SAMPLE; j++) begin
+      if (!rst_local_q[j]) begin
+        smp_q[28*j +: 28] <= '0;
+      end else begin
+        smp_q[28*j +: 28] <= smp_data[28*j +: 28];
+      end
+    end
+  end
+
+  // smp_valid enters beside the first sample
+  always_ff @(posedge clk) begin
+    if (!rst_local_q[FIRST_SAMPLE]) begin
       smp_vq <= 1'b0;
     end else begin
-      smp_q  <= smp_data[HIGH_BIT:LOW_BIT];
       smp_vq <= smp_valid;
     end
   end
@@ -68,8 +88,9 @@ module meq_feed
   assign next_slot     = slot + 3'd2;
   assign next_position = next_slot[2:1];
 
+  // The select fans out along the whole strip, so it takes the middle copy
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q[MID_SAMPLE]) begin
       ws_sel_q <= 4'b0001;
     end else begin
       ws_sel_q <= 4'b0001 << next_position;
@@ -85,14 +106,17 @@ module meq_feed
     end
   end
 
-  // Two stages, each about half the strip
+  // Two stages, each about half the strip. Tap n of both takes the reset of
+  // its westernmost source sample, on the way to the hub.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ws1_q <= '0;
-      ws2_q <= '0;
-    end else begin
-      ws1_q <= ws1_next;
-      ws2_q <= ws1_q;
+    for (int n = 0; n < TAPS; n++) begin
+      if (!rst_local_q[FIRST_SAMPLE + n]) begin
+        ws1_q[28*n +: 28] <= '0;
+        ws2_q[28*n +: 28] <= '0;
+      end else begin
+        ws1_q[28*n +: 28] <= ws1_next[28*n +: 28];
+        ws2_q[28*n +: 28] <= ws1_q[28*n +: 28];
+      end
     end
   end
 

@@ -44,6 +44,15 @@ module meq_gradient
   logic [60*TERMS-1:0]      product;
   logic [32*TERMS-1:0]      scaled;
   logic [3:0]               shift_next;
+  logic                     rst_local_q;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
 
   // ==========================================================================
   // Hub error register
@@ -66,7 +75,7 @@ module meq_gradient
   // word whose error is selected here. The error register is copied once
   // for every two window taps (eight multipliers), to shorten its fan-out.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       err_sel_q   <= 8'b0000_0001;
       hub_vpipe_q <= '0;
       hub_v_q     <= 1'b0;
@@ -115,7 +124,7 @@ module meq_gradient
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       grad_q     <= '0;
       grad_pol_q <= 1'b0;
       grad_v_q   <= 1'b0;
@@ -141,7 +150,7 @@ module meq_gradient
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       shift_q <= 4'd8;
     end else begin
       shift_q <= shift_next;
@@ -180,7 +189,7 @@ module meq_gradient
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       delta_q     <= '0;
       delta_pol_q <= 1'b0;
       delta_v_q   <= 1'b0;

@@ -38,6 +38,7 @@ module meq_reg_port (
   logic        req_s2;
   logic        core_ack_q;
   logic [31:0] core_rdata_q;
+  logic        rst_local_q;
 
   // ==========================================================================
   // cfg_clk side
@@ -103,15 +104,20 @@ module meq_reg_port (
     .q   (req_s2)
   );
 
+  // Local reset
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
+
   // cmd_* and core_rdata cross without synchronizers. Each is stable for
   // the whole time its qualifier (req_s2, ack_s2) is seen high.
-  assign access    = rst_n && req_s2 && !core_ack_q;
+  assign access    = rst_local_q && req_s2 && !core_ack_q;
   assign cmd_write = cmd_write_q;
   assign cmd_addr  = cmd_addr_q;
   assign cmd_wdata = cmd_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       core_ack_q <= 1'b0;
     end else if (req_s2 && !core_ack_q) begin
       core_ack_q <= 1'b1;

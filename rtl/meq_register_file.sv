@@ -64,15 +64,24 @@ module meq_register_file
   logic        gate_enable;
   logic        file_clk;
   logic [31:0] status;
+  logic        rst_local_q;
 
   assign write = access && cmd_write;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
 
   // ==========================================================================
   // Read-write registers
   // ==========================================================================
 
   // Any access opens the gate, so that no cfg_clk address bit reaches it
-  assign gate_enable = !rst_n || access;
+  assign gate_enable = !rst_local_q || access;
 
   meq_clock_gate u_gate (
     .clk         (clk),
@@ -125,7 +134,7 @@ module meq_register_file
   end
 
   always_ff @(posedge file_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       control_q        <= '0;
       cma_radius_q     <= 16'h2000;
       shift0_q         <= 4'd8;

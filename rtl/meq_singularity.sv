@@ -48,6 +48,15 @@ module meq_singularity
   logic               enabled;
   logic               accumulate;
   logic               window_done;
+  logic               rst_local_q;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
 
   // ==========================================================================
   // Symbol input register
@@ -62,7 +71,7 @@ module meq_singularity
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       sym_in_q  <= '0;
       sym_in_vq <= 1'b0;
     end else begin
@@ -101,7 +110,7 @@ module meq_singularity
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       prod_q  <= '0;
       prod_vq <= 1'b0;
     end else begin
@@ -174,7 +183,7 @@ module meq_singularity
   assign reload = reload_req_q && enabled && !save_running && !restore_running && !restore_start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       corr_q         <= '0;
       cnt_q          <= '0;
       corr_final_q   <= '0;

@@ -32,6 +32,7 @@ module meq_slice
   // Resets
   logic                                  rsync_n;
   logic                                  cfg_rsync_n;
+  logic [TILES-1:0]                      rst_local_q;
 
   // Sample feed and window store
   logic                                  smp_vq;
@@ -127,6 +128,14 @@ module meq_slice
     .rst_n_out (cfg_rsync_n)
   );
 
+  // rsync_n drives only the local reset registers, each placed among the
+  // registers it resets, because one net across the whole strip does not fit
+  // in a clock. The units keep their own copies and the tiles' are here, so
+  // the core enters and leaves reset one edge after rsync_n.
+  always_ff @(posedge clk) begin
+    rst_local_q <= {TILES{rsync_n}};
+  end
+
   // ==========================================================================
   // Sample feed and window store
   // ==========================================================================
@@ -168,7 +177,7 @@ module meq_slice
 
   meq_tile u_tile0 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[0]),
     .win_own    (window_x[0]),
     .win_cross  (window_y[0]),
     .coef_load  (spine_valid),
@@ -184,7 +193,7 @@ module meq_slice
 
   meq_tile u_tile1 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[1]),
     .win_own    (window_y[0]),
     .win_cross  (window_x[0]),
     .coef_load  (spine_valid),
@@ -200,7 +209,7 @@ module meq_slice
 
   meq_tile u_tile2 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[2]),
     .win_own    (window_x[1]),
     .win_cross  (window_y[1]),
     .coef_load  (spine_valid),
@@ -216,7 +225,7 @@ module meq_slice
 
   meq_tile u_tile3 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[3]),
     .win_own    (window_y[1]),
     .win_cross  (window_x[1]),
     .coef_load  (spine_valid),
@@ -232,7 +241,7 @@ module meq_slice
 
   meq_tile u_tile4 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[4]),
     .win_own    (window_x[2]),
     .win_cross  (window_y[2]),
     .coef_load  (trunk_valid),
@@ -248,7 +257,7 @@ module meq_slice
 
   meq_tile u_tile5 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[5]),
     .win_own    (window_y[2]),
     .win_cross  (window_x[2]),
     .coef_load  (trunk_valid),
@@ -264,7 +273,7 @@ module meq_slice
 
   meq_tile u_tile6 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[6]),
     .win_own    (window_x[3]),
     .win_cross  (window_y[3]),
     .coef_load  (trunk_valid),
@@ -280,7 +289,7 @@ module meq_slice
 
   meq_tile u_tile7 (
     .clk        (clk),
-    .rst_n      (rsync_n),
+    .rst_n      (rst_local_q[7]),
     .win_own    (window_y[3]),
     .win_cross  (window_x[3]),
     .coef_load  (trunk_valid),

@@ -77,6 +77,15 @@ module meq_snapshot
   logic                  restore_valid_q;
   logic [SNAP_WORDS-1:0] restore_select_q;
   logic [63:0]           restore_data_q;
+  logic                  rst_local_q;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
 
   // ==========================================================================
   // Period counter
@@ -87,7 +96,7 @@ module meq_snapshot
   assign save_due = snap_enable && (pc_next == {1'b0, period});
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !snap_enable || save_due) begin
+    if (!rst_local_q || !snap_enable || save_due) begin
       pc_q <= '0;
     end else begin
       pc_q <= pc_next[15:0];
@@ -108,7 +117,7 @@ module meq_snapshot
   // The gate opens on a superset of the sequencer's state changes. Any
   // register access stands in for the roll-back and W1C writes, so that no
   // address bit from the register port reaches the gate enable.
-  assign sequencer_enable = !rst_n || save_due || save_running_q || rb_pending_q || restore_running_q || access;
+  assign sequencer_enable = !rst_local_q || save_due || save_running_q || rb_pending_q || restore_running_q || access;
 
   meq_clock_gate u_gate (
     .clk         (clk),
@@ -140,7 +149,7 @@ module meq_snapshot
   end
 
   always_ff @(posedge sequencer_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       save_running_q <= 1'b0;
       save_count_q   <= '0;
       save_we_q      <= 1'b0;
@@ -181,7 +190,7 @@ module meq_snapshot
   assign rb_slot_next = rollback_accept ? rollback_slot : rb_slot_q;
 
   always_ff @(posedge sequencer_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       rb_pending_q      <= 1'b0;
       rb_slot_q         <= '0;
       rb_written_q      <= 1'b0;

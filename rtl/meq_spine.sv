@@ -25,6 +25,11 @@ module meq_spine
 
   localparam int COEFS = 4 * TAPS;
 
+  // Local reset registers of the source, trunk and chain output registers
+  localparam int SOURCE_RESET = 0;
+  localparam int TRUNK_RESET  = 1;
+  localparam int OUTPUT_RESET = 2;
+
   // Centre tap of hxx and hyy at I = 64, everything else zero
   localparam logic [SPINE_BITS-1:0] COEF_HALF = SPINE_BITS'(64);
   localparam logic [SPINE_BITS-1:0] RESET_SET = (COEF_HALF << (16 * CENTRE)) | (COEF_HALF << (16 * (3 * TAPS + CENTRE)));
@@ -40,6 +45,7 @@ module meq_spine
   logic                  coef_out_vq;
   logic [SPINE_BITS-1:0] chain_in;
   logic [SPINE_BITS-1:0] rounded;
+  logic [2:0]            rst_local_q;
 
   function automatic logic [7:0] round8(input logic [15:0] a);
     if (a[15:8] == 8'h7F && a[7]) begin
@@ -47,6 +53,14 @@ module meq_spine
     end
     return a[15:8] + {7'd0, a[7]};
   endfunction
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= {3{rst_n}};
+  end
 
   // ==========================================================================
   // Chain input register
@@ -59,7 +73,7 @@ module meq_spine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q[SOURCE_RESET]) begin
       cin_q  <= '0;
       cin_vq <= 1'b0;
     end else begin
@@ -81,7 +95,7 @@ module meq_spine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q[SOURCE_RESET]) begin
       spine_q  <= RESET_SET;
       spine_vq <= 1'b0;
     end else if (master) begin
@@ -110,7 +124,7 @@ module meq_spine
   // to 7 and the chain output load one edge after tiles 0 to 3, because a
   // matching stage for the western tiles would need a second trunk.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q[TRUNK_RESET]) begin
       trunk_q  <= RESET_SET;
       trunk_vq <= 1'b0;
     end else begin
@@ -127,7 +141,7 @@ module meq_spine
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q[OUTPUT_RESET]) begin
       coef_out_q  <= RESET_SET;
       coef_out_vq <= 1'b0;
     end else begin

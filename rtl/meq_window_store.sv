@@ -27,13 +27,22 @@ module meq_window_store
   logic [WORD_BITS-1:0]   hub_win_q;
   logic [WINDOW_BITS-1:0] read_x;
   logic [WINDOW_BITS-1:0] read_y;
+  logic                   rst_local_q;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    rst_local_q <= rst_n;
+  end
 
   // ==========================================================================
   // Pointers
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       wp_q <= '0;
       rp_q <= -READ_LAG;
     end else begin
@@ -53,60 +62,60 @@ module meq_window_store
 
   meq_window_sram u_bank0 (
     .clk           (clk),
-    .write_enable  (rst_n),
+    .write_enable  (rst_local_q),
     .write_address (wp_q),
     .write_data    (write_word[63:0]),
-    .read_enable   (rst_n),
+    .read_enable   (rst_local_q),
     .read_address  (rp_q),
     .read_data     (read_word[63:0])
   );
 
   meq_window_sram u_bank1 (
     .clk           (clk),
-    .write_enable  (rst_n),
+    .write_enable  (rst_local_q),
     .write_address (wp_q),
     .write_data    (write_word[127:64]),
-    .read_enable   (rst_n),
+    .read_enable   (rst_local_q),
     .read_address  (rp_q),
     .read_data     (read_word[127:64])
   );
 
   meq_window_sram u_bank2 (
     .clk           (clk),
-    .write_enable  (rst_n),
+    .write_enable  (rst_local_q),
     .write_address (wp_q),
     .write_data    (write_word[191:128]),
-    .read_enable   (rst_n),
+    .read_enable   (rst_local_q),
     .read_address  (rp_q),
     .read_data     (read_word[191:128])
   );
 
   meq_window_sram u_bank3 (
     .clk           (clk),
-    .write_enable  (rst_n),
+    .write_enable  (rst_local_q),
     .write_address (wp_q),
     .write_data    (write_word[255:192]),
-    .read_enable   (rst_n),
+    .read_enable   (rst_local_q),
     .read_address  (rp_q),
     .read_data     (read_word[255:192])
   );
 
   meq_window_sram u_bank4 (
     .clk           (clk),
-    .write_enable  (rst_n),
+    .write_enable  (rst_local_q),
     .write_address (wp_q),
     .write_data    (write_word[319:256]),
-    .read_enable   (rst_n),
+    .read_enable   (rst_local_q),
     .read_address  (rp_q),
     .read_data     (read_word[319:256])
   );
 
   meq_window_sram u_bank5 (
     .clk           (clk),
-    .write_enable  (rst_n),
+    .write_enable  (rst_local_q),
     .write_address (wp_q),
     .write_data    (write_word[383:320]),
-    .read_enable   (rst_n),
+    .read_enable   (rst_local_q),
     .read_address  (rp_q),
     .read_data     (read_word[383:320])
   );
@@ -122,7 +131,7 @@ module meq_window_store
 
   // Swap to own and cross here, where the read data has slack to spare
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_q) begin
       hub_win_q <= '0;
     end else if (slot[0]) begin
       hub_win_q <= {read_x, read_y};
