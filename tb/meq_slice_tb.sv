@@ -122,6 +122,7 @@ module meq_slice_tb;
   bit     core_sync_known;
   bit     core_sync1;
   bit     core_sync2;
+  bit     core_local;
   logic [831:0] last_coef_out;
 
   // Per cfg cycle history
@@ -283,18 +284,20 @@ module meq_slice_tb;
 
     sample_valid[c] = line[1393];
 
-    // Core reset synchronizer as seen from the ports
+    // Core reset synchronizer and local reset registers as seen from the
+    // ports. The core registers reset one edge after the synchronizer output.
+    core_in_reset[c] = core_sync_known && !core_local;
+    if (core_in_reset[c] && core_reset_edge < 0)
+      core_reset_edge = c;
     if (!line[1394]) begin
-      core_in_reset[c] = 1'b1;
-      core_sync1       = 1'b0;
-      core_sync2       = 1'b0;
-      core_sync_known  = 1'b1;
-      if (core_reset_edge < 0)
-        core_reset_edge = c;
+      core_local      = 1'b0;
+      core_sync1      = 1'b0;
+      core_sync2      = 1'b0;
+      core_sync_known = 1'b1;
     end else begin
-      core_in_reset[c] = core_sync_known && !core_sync2;
-      core_sync2       = core_sync1;
-      core_sync1       = 1'b1;
+      core_local      = core_sync2;
+      core_sync2      = core_sync1;
+      core_sync1      = 1'b1;
     end
   endtask
 
