@@ -35,8 +35,11 @@ caught.
 
 Clk edge c falls at (c + 1) x 727 ps and cfg edge j at 4000 j + 3000.5 ps, so the two clocks never
 share an edge and the model can order every crossing. The host's reaction to reg_ack is already in
-stim_cfg.hex. The testbench holds scan_en and scan_in at 0. Nothing is compared before the first reset of a
-domain has acted (info words 2 and 3), because the start state of the design is undefined.
+stim_cfg.hex. The testbench holds scan_en and scan_in at 0. Nothing is compared before the first
+reset of a domain has acted (info words 2 and 3), because the start state of the design is
+undefined. The core reset reaches the clk registers through local reset registers one clock after
+the synchronizer output, so the clk outputs are compared from the line after the first line with
+rst_n low.
 
 1.1 Generator checks
 --------------------
@@ -71,8 +74,9 @@ pass before a vector is replayed, and they are listed in the following table.
 ------------------------------------
 
 The testbench also checks the ports against the interface rules, independently of the expected
-vectors. It tracks both reset synchronizers from rst_n and cfg_rst_n to know when each domain is in
-reset. Its checks are listed in the following table.
+vectors. It tracks both reset synchronizers from rst_n and cfg_rst_n, and the local reset register
+that follows the core synchronizer, to know at which edges each domain is in reset. Its checks are
+listed in the following table.
 
 +-------------------------+---------------------------------------------------------------------+
 | Check                   | Rule                                                                |
@@ -146,30 +150,30 @@ there. At most 12 runs are allowed, and all of them together must simulate in Ve
 | Run         | clk   | cfg | Verilator | Content                                                    |
 |             | cycles|     | time (s)  |                                                            |
 +=============+=======+=====+===========+============================================================+
-| workload    | 2,000 | 363 | 0.17      | Sustained DP-QPSK traffic in master with adaptation,       |
+| workload    | 2,000 | 363 | 0.16      | Sustained DP-QPSK traffic in master with adaptation,       |
 |             |       |     |           | singularity detection and saves every 256 clocks, STATUS   |
 |             |       |     |           | and UPDATES read throughout, the three figures             |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_core  | 2,100 | 381 | 0.10      | Core reset alone in traffic, meeting an access that is     |
+| reset_core  | 2,100 | 381 | 0.17      | Core reset alone in traffic, meeting an access that is     |
 |             |       |     |           | pending, performed, acknowledged and draining, a request   |
 |             |       |     |           | in the first cfg cycle after rst_n rises and one reaching  |
 |             |       |     |           | the core in its first clock out of reset                   |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_cfg   | 1,250 | 227 | 0.06      | Register port reset alone, meeting an access in each       |
+| reset_cfg   | 1,250 | 227 | 0.10      | Register port reset alone, meeting an access in each       |
 |             |       |     |           | phase, and a request in the first cfg cycle after          |
 |             |       |     |           | cfg_rst_n rises                                            |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_min   | 1,450 | 263 | 0.07      | Both resets at exactly 16 ns, alone and together, twice,   |
+| reset_min   | 1,450 | 263 | 0.12      | Both resets at exactly 16 ns, alone and together, twice,   |
 |             |       |     |           | from an undefined start state                              |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_phase | 2,088 | 379 | 0.09      | Write and read-back with rst_n, then cfg_rst_n, asserted   |
+| reset_phase | 2,088 | 379 | 0.17      | Write and read-back with rst_n, then cfg_rst_n, asserted   |
 |             |       |     |           | in each of eight successive cfg cycles of the transfer     |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| follower    | 2,150 | 391 | 0.10      | Follower fed by a master model's chain with gaps of zero   |
+| follower    | 2,150 | 391 | 0.18      | Follower fed by a master model's chain with gaps of zero   |
 |             |       |     |           | and of live data, the master's reset, then promotion to    |
 |             |       |     |           | master in traffic and demotion                             |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| snapshot    | 2,950 | 536 | 0.16      | Saves at periods of 32, 33 and 20 (used as 32), roll-backs |
+| snapshot    | 2,950 | 536 | 0.24      | Saves at periods of 32, 33 and 20 (used as 32), roll-backs |
 |             |       |     |           | during saves, at a save falling due and to an empty slot,  |
 |             |       |     |           | a roll-back in follower mode, reloads waiting for a        |
 |             |       |     |           | restore, saves skipped during a restore                    |
@@ -177,7 +181,7 @@ there. At most 12 runs are allowed, and all of them together must simulate in Ve
 | singularity | 2,360 | 429 | 0.11      | Y equal to X shifted by -2 to +2 symbols with a reload at  |
 |             |       |     |           | each lag, and a reload request waiting for a save          |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| saturation  | 2,000 | 363 | 0.11      | Full-scale samples and chain coefficients, saturating      |
+| saturation  | 2,000 | 363 | 0.17      | Full-scale samples and chain coefficients, saturating      |
 |             |       |     |           | accumulators, 200-clock valid gaps in which adaptation,    |
 |             |       |     |           | gear count and correlator hold                             |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
@@ -208,7 +212,7 @@ from the line before. The figures are given in the following table.
 +---------------------------+--------------------------------------------+----------+----------+
 | sample_to_symbol_clocks   | c1 - c0                                    | 6        | 6        |
 +---------------------------+--------------------------------------------+----------+----------+
-| error_to_update_clocks    | c2 - c0 - 8                                | 7        | 7        |
+| error_to_update_clocks    | c2 - c0 - 8                                | 8        | 8        |
 +---------------------------+--------------------------------------------+----------+----------+
 
 The tile's error register is not visible at the ports. The error-to-update figure is therefore
@@ -216,13 +220,20 @@ taken from the sample-to-update time, less the sample-to-error depth of the tile
 by the specification. A tile that formed its error at another depth would shift this figure
 without any change at the ports.
 
+The coef_out register loads from the mid-strip trunk register, as tiles 4 to 7 do, so the figure
+is the error-to-update delay of the eastern tiles. Tiles 0 to 3 load from the spine source register
+one clock earlier, with a delay of 7 clocks. That delay is seen at the ports only through sym_data,
+and it is checked directly in the model's self-checks.
+
 4 Coverage
 ==========
 
 Line and branch coverage is measured by sign-off over the ten slice runs, at the slice and at the
 tile, which is measured where it stands in the slice (u_tile0). The first measurement was taken
-before the snapshot run used periods other than 32, and the second at the commit that adds the two
-exclusions below. The results are given in the following table.
+before the snapshot run used periods other than 32, the second at the commit that adds the two
+exclusions below, and the third after the trunk register and the local reset registers were
+added. The tile did not change with them and was not measured again. The results are given in the
+following table.
 
 +--------+------------+---------------------+---------------------+
 | Level  | Measured   | Lines               | Branches            |
@@ -230,6 +241,8 @@ exclusions below. The results are given in the following table.
 | Slice  | before     | 99.62% (525 of 527) | 98.98% (194 of 196) |
 +--------+------------+---------------------+---------------------+
 | Slice  | after      | 100% (524 of 524)   | 100% (193 of 193)   |
++--------+------------+---------------------+---------------------+
+| Slice  | trunk      | 100% (564 of 564)   | 100% (199 of 199)   |
 +--------+------------+---------------------+---------------------+
 | Tile   | before     | 100% (75 of 75)     | 100% (20 of 20)     |
 +--------+------------+---------------------+---------------------+
@@ -253,8 +266,9 @@ sign-off configuration with their reasons. They are listed in the following tabl
 =========
 
 Sign-off draws mutants from the RTL and counts one as caught when a run fails or hangs. The bars
-are 26 of 30 in the draw over all modules and 14 of 20 in control logic. The results with the
-current runs are given in the following table.
+are 26 of 30 in the draw over all modules and 14 of 20 in control logic. The results are given in
+the following table. They were taken before the trunk register and the local reset registers were
+added and have not been repeated since.
 
 +--------+---------+-----------------------+----------+-----------+-----------+-----------+
 | Level  | Draw    | Benches               | Caught   | Proved    | Set aside | Survivors |
@@ -281,9 +295,10 @@ which changes only pins of the SRAM while no restore runs.
 
 The eight tile survivors all sit on the enable of the coefficient clock gate (coef_load OR the
 tile reset). Each of them loads coef_own and coef_cross while coef_load is low, or skips the
-coefficient reset while coef_load is low. In the slice, coef_load is spine_v, and the spine changes
-only in a clock in which spine_v is high, so the tile's inputs always equal its registers when
-coef_load is low and no slice input can show the difference. The tile testbench of section 1.3
+coefficient reset while coef_load is low. In the slice, coef_load is spine_v for tiles 0 to 3 and
+trunk_v for tiles 4 to 7. The spine changes only in a clock in which spine_v is high, and the
+trunk copies the spine and spine_v one clock later, so the tile's inputs always equal its
+registers when coef_load is low and no slice input can show the difference. The tile testbench of section 1.3
 catches all 46 tile mutants of the draw, the eight survivors among them. It counts only when it is
 listed as a further bench of the tile's sign-off, and at a release only the design's own bench
 binds.
