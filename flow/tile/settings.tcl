@@ -64,7 +64,7 @@ set tree4_centre         0.31
 set rail_width           0.018
 set strap_m5_width       0.120
 set strap_m5_spacing     0.072
-set strap_m5_pitch       5.400
+set strap_m5_pitch       2.700
 set strap_m5_offset      0.300
 set strap_m6_width       0.288
 set strap_m6_spacing     0.096
@@ -101,7 +101,7 @@ set clock_root_buffer    BUFx12_ASAP7_75t_L
 set clock_wire_layer     M5
 set clock_max_skew       25.0
 set setup_margin         5.0
-set hold_margin          6.0
+set hold_margin          10.0
 
 # ==========================================================================
 # Routing
