@@ -8,3 +8,17 @@ meq_tile,place-1,1bab034,placement,0.8,0,-11.0,,,,24541,seed 1; seeds 2 to 4 gav
 meq_slice,place-1,b2d1e06,placement,-121,-80093,1.6,,,,112861,one repair round; trunk -85 ps; reset fan-out -121 ps; correlator -118 ps
 meq_tile,synth-2,088c3cd,synthesis,-36,,,,,3125,23594,setup uncertainty 90 ps in synthesis only; SLVT 26.0%
 meq_slice,synth-2,088c3cd,synthesis,-80,,,,,11320,69633,setup uncertainty 110 ps in synthesis only; SLVT 25.6%
+meq_tile,place-2a,4fdf276,placement,-7.5,-66.3,-11.0,,,3416,24607,threshold recovery ahead of improve_placement; SLVT 17.0% before and 5.8% after
+meq_tile,place-2,342e66b,placement,9.2,0,-11.0,,,3416,24607,SS with ideal clocks; SLVT 17.0% before recovery and 6.0% after
+meq_tile,clock-1,342e66b,clock tree,9.8,0,6.2,,,3557,26281,setup at SS and hold at FF; insertion 143.7 to 173.0 ps at SS; SLVT 7.4%
+meq_tile,groute-1,342e66b,global route,8.0,0,8.1,0,,3584,26366,setup at SS and hold at FF; 3 edges over the adjusted capacity; SLVT 7.2%
+meq_tile,route-1,342e66b,detailed route,8.4,0,8.7,0,0,3584,26366,extracted; setup at SS and hold at FF; no antenna net; 48978 filler cells; SLVT 7.2%
+meq_tile,place-3,330db4d,placement,9.7,0,14.6,,,3477,25441,every port buffered; SS with ideal clocks; SLVT 16.4% before recovery and 5.7% after
+meq_tile,clock-2,330db4d,clock tree,8.7,0,6.2,,,3559,26272,setup at SS and hold at FF; 810 hold buffers; insertion 149.8 to 180.3 ps at SS; SLVT 7.2%
+meq_tile,groute-2,330db4d,global route,8.8,0,6.8,0,,3574,26307,setup at SS and hold at FF; 3 edges over the adjusted capacity; SLVT 8.2%
+meq_tile,route-2,330db4d,detailed route,5.8,0,7.6,0,0,3574,26307,extracted; setup at SS and hold at FF; no antenna net; 49479 filler cells; SLVT 8.2%
+meq_tile,signoff-1,330db4d,sign-off,13.7,,2.4,,0,3574,26307,whole run; fails ir (VSS 0.645% against 0.5%) and the bench-case groups mutants and gatesim
+meq_tile,place-4,d4e2086,placement,9.3,0,14.6,,,3477,25441,M5 straps every 2.7 um; SLVT 16.4% before recovery and 5.7% after
+meq_tile,clock-3,d4e2086,clock tree,9.7,0,9.9,,,3580,26401,hold margin 10 ps; 891 hold buffers; insertion 144.7 to 174.2 ps at SS; SLVT 7.3%
+meq_tile,groute-3,d4e2086,global route,9.5,0,10.0,0,,3601,26433,11 track overflows against the adjusted capacity only; SLVT 6.8%
+meq_tile,route-3,d4e2086,detailed route,5.0,0,9.4,0,0,3601,26433,extracted; no antenna net; 48474 filler cells; SLVT 6.8%
