@@ -12,7 +12,7 @@ if {![info exists clock_report_file]} {
 set corners [lmap scene [sta::scenes] {$scene name}]
 
 set text ""
-foreach clock [lsort [get_object_name [all_clocks]]] {
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   foreach corner $corners {
     set scene [list -corner $corner]
     append text "# ==== $clock at $corner\n"

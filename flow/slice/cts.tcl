@@ -96,7 +96,6 @@ estimate_parasitics -placement
 set stage cts
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage
-source $::env(SLICE_CLOCK_REPORT)
 
 # ============================================================================
 # Results
@@ -104,3 +103,4 @@ source $::env(SLICE_CLOCK_REPORT)
 
 write_def $build/cts.def
 write_db  $build/cts.odb
+source $::env(SLICE_CLOCK_REPORT)

@@ -37,8 +37,8 @@ estimate_parasitics -global_routing
 set stage groute
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage
-source $::env(SLICE_CLOCK_REPORT)
 check_placement -verbose
 write_guides $build/groute.guide
 write_def $build/groute.def
 write_db  $build/groute.odb
+source $::env(SLICE_CLOCK_REPORT)

@@ -26,7 +26,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 # Fillers and checks
 # ============================================================================
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
@@ -35,8 +35,17 @@ check_placement -verbose
 write_def $build/final.def
 write_db  $build/final.odb
 
+# The router's checker leaves its count in the report alone
+proc marker_count {report} {
+  set source [open $report]
+  set count [regexp -all -line {^violation type:} [read $source]]
+  close $source
+  return $count
+}
+
+detailed_route -check_only -output_drc $reports/route_drc_final.rpt
 set checks [open $reports/route_checks.txt w]
-puts $checks [format "%-20s %d" router_violations [detailed_route -check_only -output_drc $reports/route_drc_final.rpt]]
+puts $checks [format "%-20s %d" router_violations [marker_count $reports/route_drc_final.rpt]]
 puts $checks [format "%-20s %d" antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]]
 puts $checks [format "%-20s %d" wiring_faults [check_wiring]]
 close $checks
