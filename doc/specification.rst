@@ -26,28 +26,32 @@ Narthex-MEQ Slice Interface Specification.
 1.1 Sizing parameter
 --------------------
 
-The number of taps per filter, TAPS (written T), sets the size of the design. T is 11 until the
-first synthesis sets it, to bring the placed instance count nearest 310,000. Only the odd values 7,
+The number of taps per filter, TAPS (written T), sets the size of the design. It was set once, by
+the first synthesis, to the odd value that brings the placed instance count nearest 310,000, and T
+is 13 (about 309,200 placed instances, Run record: TAPS choice, section 3). Only the odd values 7,
 9, 11 and 13 are legal, because the Y reload reverses the taps about the centre tap and an even
 count would move Y by half a symbol. T is a package constant and reads back in the ID register. The
 sizes that follow from T are listed in the following table.
 
 +--------------------------------+------------------------+------------+
-| Quantity                       | Value                  | At T = 11  |
+| Quantity                       | Value                  | At T = 13  |
 +================================+========================+============+
-| Centre tap (CENTRE)            | (T - 1)/2              | 5          |
+| Centre tap (CENTRE)            | (T - 1)/2              | 6          |
 +--------------------------------+------------------------+------------+
-| First window sample (S0)       | (13 - T)/2             | 1          |
+| First window sample (S0)       | (13 - T)/2             | 0          |
 +--------------------------------+------------------------+------------+
-| Window of one polarization     | 14T bits               | 154        |
+| Window of one polarization     | 14T bits               | 182        |
 +--------------------------------+------------------------+------------+
-| Coefficients of one filter     | 16T bits               | 176        |
+| Coefficients of one filter     | 16T bits               | 208        |
 +--------------------------------+------------------------+------------+
-| Coefficient set on the spine   | 64T bits               | 704        |
+| Coefficient set on the spine   | 64T bits (4 filters x  | 832        |
+| and the trunk                  | T taps x 16 bits)      |            |
 +--------------------------------+------------------------+------------+
-| Window store word              | 28T of 384 bits        | 308        |
+| Accumulators                   | 128T bits              | 1,664      |
 +--------------------------------+------------------------+------------+
-| Snapshot words per slot        | 2T                     | 22         |
+| Window store word              | 28T of 384 bits        | 364        |
++--------------------------------+------------------------+------------+
+| Snapshot words per slot        | 2T                     | 26         |
 +--------------------------------+------------------------+------------+
 | Chain word                     | 832 bits (13 taps)     | 832        |
 +--------------------------------+------------------------+------------+
@@ -118,13 +122,14 @@ Samples enter at the north edge and are registered in the north band, from where
 runs south into the two tiles of its position. Symbols leave the tiles at their south edges and are
 registered at the south pins. The tile errors are collected in the south band and travel west to
 the hub, which updates the accumulators and drives the coefficient set east along the south band
-to every tile and to the chain output at the east edge. The units are listed in the following
-table. The cell counts are first estimates and are replaced by the first synthesis.
+to every tile and to the chain output at the east edge, with a second register at mid-strip. The
+units are listed in the following table. The tile count is that of the routed tile, and the counts
+of the top units are first estimates (section 11.2).
 
 +------------------------+------------------------+----------------------+------------------------------------------------+---------+
 | Unit                   | Modules                | Place                | Function                                       | Cells   |
 +========================+========================+======================+================================================+=========+
-| Tile                   | meq_tile               | tile row             | windows, complex FIRs, symbol,                 | 34,000  |
+| Tile                   | meq_tile               | tile row             | windows, complex FIRs, symbol,                 | 26,433  |
 |                        |                        |                      | constant-modulus error                         | each    |
 +------------------------+------------------------+----------------------+------------------------------------------------+---------+
 | Sample feed            | meq_feed               | north band           | 561 input registers, fan-out of each window to | 5,000   |
@@ -147,8 +152,8 @@ table. The cell counts are first estimates and are replaced by the first synthes
 | Snapshot store         | meq_snapshot,          | hub                  | one 256x64 single-port SRAM (fakeram_256x64)   | 1,500   |
 |                        | meq_snapshot_sram      |                      | of eight slots, save and restore sequencer     |         |
 +------------------------+------------------------+----------------------+------------------------------------------------+---------+
-| Coefficient spine      | meq_spine              | hub, south band,     | source register, 704-bit trunk, coef_out       | 2,500   |
-|                        |                        | east column          | register                                       |         |
+| Coefficient spine      | meq_spine              | hub, south band,     | source register, 832-bit trunk, trunk register | 2,500   |
+|                        |                        | east column          | at mid-strip, coef_out register                |         |
 +------------------------+------------------------+----------------------+------------------------------------------------+---------+
 | Register port          | meq_reg_port,          | hub                  | four-phase crossing from cfg_clk, register     | 1,500   |
 |                        | meq_register_file      |                      | file                                           |         |
@@ -225,15 +230,23 @@ same edge.
 3.4 Coefficient spine
 ---------------------
 
-The spine source register in the hub loads the coefficient set one edge after the accumulators.
-In a master it loads rnd8 of every accumulator unless a restore is running, when it holds, and its
-valid bit spine_v is 1. In a follower it loads the registered chain word when that word is valid
-and holds otherwise, and spine_v is the registered chain valid bit. One 704-bit trunk carries the
-set and spine_v to every tile and to the coef_out register. At the next edge every tile loads the
-set when spine_v is high (coef_load is spine_v), and coef_out_data takes the set, with taps T and
-above driven 0, and coef_out_valid takes spine_v. In reset the spine holds the reset set with
-spine_v low, and coef_out_data holds the reset set with coef_out_valid low. The tile coefficients
-therefore equal the taps below T of coef_out_data in every clock.
+The spine source register (spine_q) in the hub loads the coefficient set one edge after the
+accumulators. In a master it loads rnd8 of every accumulator unless a restore is running, when it
+holds, and its valid bit spine_v is 1. In a follower it loads the registered chain word when that
+word is valid and holds otherwise, and spine_v is the registered chain valid bit.
+
+An 832-bit trunk carries spine_q and spine_v east along the south band to tiles 0 to 3 and to the
+trunk register (trunk_q, trunk_v) at mid-strip, between tiles 3 and 4. The trunk register has the
+same width and layout as spine_q and copies spine_q and spine_v at every edge. At the next edge
+tiles 0 to 3 load the set from spine_q when spine_v is high, and trunk_q takes it. One edge later
+tiles 4 to 7 load it from trunk_q when trunk_v is high, and coef_out_data takes trunk_q, with taps T
+and above driven 0, while coef_out_valid takes trunk_v. The coef_load pin of tiles 0 to 3 is
+therefore spine_v and that of tiles 4 to 7 is trunk_v.
+
+In reset spine_q and trunk_q hold the reset set with spine_v and trunk_v low, and coef_out_data
+holds the reset set with coef_out_valid low. The coefficients of tiles 4 to 7 equal the taps below
+T of coef_out_data in every clock, and those of tiles 0 to 3 equal the taps of coef_out_data one
+clock later.
 
 4 Pipeline and latency
 ======================
@@ -292,25 +305,34 @@ where m = e + 10 is the edge at which the hub receives the error.
 +----------+----------------------------------------------+--------------------------------+
 | m+4      | spine source register, rounded coefficients  | hub                            |
 +----------+----------------------------------------------+--------------------------------+
-| m+5      | tile coefficient registers and coef_out      | tiles and east column          |
-|          | register                                     |                                |
+| m+5      | coefficient registers of tiles 0 to 3, trunk | tiles 0 to 3, south band at    |
+|          | register                                     | mid-strip                      |
++----------+----------------------------------------------+--------------------------------+
+| m+6      | coefficient registers of tiles 4 to 7,       | tiles 4 to 7, east column      |
+|          | coef_out register                            |                                |
 +----------+----------------------------------------------+--------------------------------+
 
-The resulting latencies are listed in the following table with the limits that the DSP sets. Every
-tile loads an update in the same clock, because the error collection has the same depth for every
-tile and every tile loads from the one trunk.
+The resulting latencies are listed in the following table with the limits that the DSP sets. The
+error collection has the same depth for every tile, so the latency depends only on the register
+that a tile loads from.
 
 +----------------------------------------------------+----------+----------+
 | Path                                               | Edges    | Limit    |
 +====================================================+==========+==========+
 | Sample input register to symbol output register    | 6        | 11       |
 +----------------------------------------------------+----------+----------+
-| Tile error register to tile coefficient registers  | 7        | 9        |
+| Tile error register to tile coefficient registers, | 7        | 9        |
+| tiles 0 to 3                                       |          |          |
 +----------------------------------------------------+----------+----------+
-| Sample input register to tile coefficient          | 15       |          |
-| registers                                          |          |          |
+| Tile error register to tile coefficient registers, | 8        | 9        |
+| tiles 4 to 7                                       |          |          |
 +----------------------------------------------------+----------+----------+
-| Chain input register to coef_out register          | 2        |          |
+| Sample input register to tile coefficient          | 15, 16   |          |
+| registers (tiles 0 to 3, tiles 4 to 7)             |          |          |
++----------------------------------------------------+----------+----------+
+| Sample input register to coef_out register         | 16       |          |
++----------------------------------------------------+----------+----------+
+| Chain input register to coef_out register          | 3        |          |
 | (follower)                                         |          |          |
 +----------------------------------------------------+----------+----------+
 | Window store write to the read of the same entry   | 6        |          |
@@ -321,16 +343,22 @@ is valid or not. The valid bit of each word travels with it, and only a valid up
 accumulators, the update counter and the gear, and only a valid symbol moves the correlator. A gap
 in smp_valid therefore leaves the adaptation exactly where it was.
 
-4.1 Broadcast fallback
-----------------------
+4.1 Trunk register
+------------------
 
-The trunk runs about 690 um from the spine source register in the hub to the coefficient registers
-of tile 7 and to the coef_out register in the east column, in one clock. If placed timing shows
-that this hop cannot close, a trunk register stage is added at mid-strip, with a matching stage on
-the branch to the western tiles, so that every tile and coef_out still load in one clock. They all
-load one clock later, the error-to-update loop becomes 8, the sample-to-update latency 16 and the
-chain delay 3. A bank register under each tile is not used, because the bank under tile 7 and the
-coef_out register would still be fed over the full hop.
+The trunk once ran about 690 um in one clock, from the spine source register in the hub to the
+coefficient registers of tile 7 and to the coef_out register in the east column. The placed slice
+missed that hop by 85 to 165 ps (placement run place-1 and the slice placements after it), so the
+trunk is registered again at mid-strip, as section 3.4 describes, and each hop is about half as
+long.
+
+No matching register is placed on the branch to the western tiles. Its output would have to run back
+west to tiles 0 to 3, which puts a second 832-bit trunk across the western half of the south band,
+and two trunks need 1,664 of the band's 1,167 M4 and M6 tracks (finding R1 of the Narthex-MEQ Design
+Review). The tiles therefore no longer change sets in the same clock. Tiles 0 to 3 load every new
+set one clock before tiles 4 to 7 and coef_out, so for that clock the two halves of the strip
+equalize with successive sets. A bank register under each tile is not used, because the bank under
+tile 7 and the coef_out register would still be fed over the full hop.
 
 5 Gear-shift
 ============
@@ -460,11 +488,13 @@ timing in the following table.
 +--------------------+----------------------------------------------------------------+
 | q+3+2T             | spine source register loads the restored set                   |
 +--------------------+----------------------------------------------------------------+
-| q+4+2T             | tiles and coef_out carry the restored set                      |
+| q+4+2T             | tiles 0 to 3 and the trunk register carry the restored set     |
++--------------------+----------------------------------------------------------------+
+| q+5+2T             | tiles 4 to 7 and coef_out carry the restored set               |
 +--------------------+----------------------------------------------------------------+
 
-Because the spine holds while the restore runs, the tiles change from the old set to the restored
-set in one clock.
+Because the spine holds while the restore runs, each tile changes from the old set to the restored
+set in one clock, tiles 0 to 3 one clock before tiles 4 to 7.
 
 7.4 Arbitration
 ---------------
@@ -492,15 +522,16 @@ Specification, section 9.
 The slice is the master while CONTROL.MASTER is set. MASTER resets to 0, so after every core reset
 the slice is a follower until MASTER is written. A master adapts, drives its spine from its own
 accumulators with spine_v high, and ignores the chain input. Its coef_out_valid is therefore high
-in every clock from the second edge after MASTER is set.
+in every clock from the third edge after MASTER is set.
 
 A follower registers coef_in_data and coef_in_valid at every edge. When the registered word is
 valid, every accumulator takes its chain coefficient times 256 and the spine takes the word, and
-otherwise both hold. A follower thus passes a valid chain word to its tiles and to coef_out two
-edges after it registers it, holds its set through gaps in coef_in_valid, and keeps the reset set
-until the first valid word after reset. Its coef_out_valid repeats coef_in_valid two clocks later.
-Because coef_in is registered one edge after the western neighbour's coef_out register loads, each
-follower's tiles change three clocks after those of its western neighbour.
+otherwise both hold. A follower thus passes a valid chain word to tiles 0 to 3 two edges after it
+registers it and to tiles 4 to 7 and coef_out three edges after it, holds its set through gaps in
+coef_in_valid, and keeps the reset set until the first valid word after reset. Its coef_out_valid
+repeats coef_in_valid three clocks later. Because coef_in is registered one edge after the western
+neighbour's coef_out register loads, each follower's tiles change four clocks after the same tiles
+of its western neighbour.
 
 When a follower becomes master, updates apply from the edge after the write, the update counter
 clears at that edge, and the accumulators still hold the last chain set times 256. rnd8 returns
@@ -532,8 +563,7 @@ in the following table.
 | core_ack                       | clk to cfg_clk   | two flops without reset (ack_s1, ack_s2)           |
 +--------------------------------+------------------+----------------------------------------------------+
 | core_rdata                     | clk to cfg_clk   | qualified: loaded at the perform edge, captured in |
-|                                |                  | rdata_hold when ack_s2 is 1, two cfg_clk edges     |
-|                                |                  | later                                              |
+|                                |                  | rdata_hold at the cfg_clk edge after ack_s2 rises  |
 +--------------------------------+------------------+----------------------------------------------------+
 | rst_n                          | asynchronous to  | reset synchronizer                                 |
 |                                | clk              |                                                    |
@@ -541,6 +571,35 @@ in the following table.
 | cfg_rst_n                      | asynchronous to  | reset synchronizer                                 |
 |                                | cfg_clk          |                                                    |
 +--------------------------------+------------------+----------------------------------------------------+
+
+core_rdata has no reset. Every performed access loads it, a read with the register value and a
+write with 0, so reg_rdata is 0 after a write is acknowledged and is never an unknown power-up value
+once an access has completed.
+
+The qualified crossings carry no synchronizer, and their delay is bounded by the time between the
+edge that loads them and the first edge that reads them. The clock latencies are left out of these
+bounds, because the two clocks keep no fixed phase. The reads are listed in the following table.
+
++----------------+--------------------------+-----------------------------------+-------------------+
+| Signal         | Loaded at                | First read at                     | Bound             |
++================+==========================+===================================+===================+
+| cmd_write,     | cfg_clk edge j, together | perform edge, the clk edge after  | 2 x 727 - 100 =   |
+| cmd_addr,      | with req_level           | req_s2 rises, at least two clk    | 1,354 ps          |
+| cmd_wdata      |                          | periods after edge j              |                   |
++----------------+--------------------------+-----------------------------------+-------------------+
+| core_rdata     | perform edge, together   | the cfg_clk edge after ack_s2     | one cfg_clk       |
+|                | with core_ack            | rises, at least two cfg_clk       | period, 4.0 ns    |
+|                |                          | periods (8.0 ns) after the        |                   |
+|                |                          | perform edge                      |                   |
++----------------+--------------------------+-----------------------------------+-------------------+
+
+req_s1 can take req_level at the first clk edge after cfg_clk edge j, so the perform edge falls two
+clk periods after that edge at the earliest. The bound on cmd_* keeps 100 ps of those two periods
+for the skew between the two clock trees and the setup of the registers that read them. In the same
+way ack_s1 can take core_ack at the first cfg_clk edge after the perform edge, and rdata_hold loads
+two cfg_clk edges later. The bound of one cfg_clk period on core_rdata leaves half of that time as
+margin. Both signals then hold until the next access is accepted or performed, at least 27 ns
+later, so no hold check applies across the clocks.
 
 The registers are listed in the following table. Their fields and reset values are given in the
 Narthex-MEQ Slice Interface Specification, section 7. The register file sits behind a clock gate
@@ -579,15 +638,40 @@ that a write or reset enables.
 10.1 Structure
 --------------
 
-rst_n is synchronized to clk by two flops that it clears asynchronously. Their output rsync_n
-is released two clk edges after rst_n rises, and every top clk register takes its synchronous
-reset at each edge before which rsync_n is low. The tile's rst_n pin is driven by rsync_n and is
-registered in the tile by a pin register rst_q without reset, and every other tile register resets
-at each edge before which rst_q is low. A tile therefore enters and leaves reset one edge after the
-top, which matches the one-edge offset of its data. cfg_rst_n is synchronized to cfg_clk in the same
-way and resets the cfg_clk side of the register port. These four synchronizer flops are the only
-flops with an asynchronous reset. Every clock-gate enable is ORed with the reset of its domain, so
-the gated registers take their reset as well.
+rst_n is synchronized to clk by two flops that it clears asynchronously, and their output rsync_n
+is released two clk edges after rst_n rises. rsync_n reaches the registers of the top through local
+reset registers, plain flops without reset that load rsync_n at every edge. Each local register
+serves the registers of one region, as the following table shows, so that no reset net has to
+cross the strip within one clock.
+
++------------------------------+--------------------------------------------------------------+
+| Local reset registers        | Registers served                                             |
++==============================+==============================================================+
+| one per unit of the hub      | the unit's registers                                         |
++------------------------------+--------------------------------------------------------------+
+| one per sample group         | sample input registers and window fan-out in the north band  |
++------------------------------+--------------------------------------------------------------+
+| one per symbol position      | symbol output registers                                      |
++------------------------------+--------------------------------------------------------------+
+| one                          | error collection                                             |
++------------------------------+--------------------------------------------------------------+
+| one each                     | spine_q, trunk_q and the coef_out register                   |
++------------------------------+--------------------------------------------------------------+
+| one per tile                 | the tile's rst_n pin                                         |
++------------------------------+--------------------------------------------------------------+
+
+Every top clk register resets at each edge before which its local reset register is low. Since all
+local registers load the same rsync_n, the whole top enters and leaves reset one edge after
+rsync_n. If rsync_n is low just before edge n-1, the top resets at edge n. In the tile the rst_n pin
+is registered by a pin register rst_q without reset, and every other tile register resets at each
+edge before which rst_q is low. A tile therefore enters and leaves reset one edge after the top,
+which matches the one-edge offset of its data, and a tile register resets at edge n if rsync_n is
+low just before edge n-2.
+
+cfg_rst_n is synchronized to cfg_clk in the same way and resets the cfg_clk side of the register
+port, whose registers sit together in the hub and need no local reset register. The four
+synchronizer flops are the only flops with an asynchronous reset. Every clock-gate enable is ORed
+with the reset of its domain, so the gated registers take their reset as well.
 
 10.2 Effect of each reset
 -------------------------
@@ -602,8 +686,8 @@ continue untouched. When both are asserted, both columns of the following table 
 | Registers                          | reset values: follower, detection and    | unchanged                          |
 |                                    | snapshots off                            |                                    |
 +------------------------------------+------------------------------------------+------------------------------------+
-| Accumulators, spine, tile          | reset set                                | unchanged                          |
-| coefficients                       |                                          |                                    |
+| Accumulators, spine, trunk         | reset set                                | unchanged                          |
+| register, tile coefficients        |                                          |                                    |
 +------------------------------------+------------------------------------------+------------------------------------+
 | Window store and snapshot SRAM     | kept                                     | unchanged                          |
 | contents                           |                                          |                                    |
@@ -643,7 +727,8 @@ Specification, section 8.
 Both resets must be held low for at least 16 ns, which is 4 cfg_clk periods and 22 clk periods.
 The minimum follows from what each reset must clear. The terms in the two tables below are taken
 at their worst alignment and added in series, which bounds the need from above. The two edges by
-which each synchronizer delays the release are not counted and are left as margin.
+which each synchronizer delays the release are not counted and are left as margin (1.45 ns on clk,
+8.0 ns on cfg_clk).
 
 The core reset must clear the items in the following table. Its longest term is the handshake. An
 access performed in the last clock before the reset may already have been seen by the cfg_clk side,
@@ -653,8 +738,11 @@ synchronizer, or it would perform the access a second time.
 +----------------------------+--------------------------------------------------------------+----------+
 | Item                       | What must happen                                             | ns       |
 +============================+==============================================================+==========+
-| Reset synchronizer         | the asynchronous clear reaches the top registers before one  | 0.73     |
-|                            | clk edge                                                     |          |
+| Reset synchronizer         | the asynchronous clear reaches the local reset registers     | 0.73     |
+|                            | before one clk edge                                          |          |
++----------------------------+--------------------------------------------------------------+----------+
+| Local reset registers,     | the top registers take the reset one edge after the local    | 0.73     |
+| entry                      | reset registers                                              |          |
 +----------------------------+--------------------------------------------------------------+----------+
 | Tile pin register          | rst_q passes the reset to the tile registers one edge later  | 0.73     |
 +----------------------------+--------------------------------------------------------------+----------+
@@ -669,8 +757,17 @@ synchronizer, or it would perform the access a second time.
 +----------------------------+--------------------------------------------------------------+----------+
 | Handshake, clk side        | req_s1 and req_s2 see req_level low, two clk periods         | 1.45     |
 +----------------------------+--------------------------------------------------------------+----------+
+| Local reset registers,     | the top also leaves reset one edge after rsync_n rises, so   | -0.73    |
+| release                    | it stays in reset one clk period longer than rst_n is low    |          |
++----------------------------+--------------------------------------------------------------+----------+
 | Total                      |                                                              | 15.64    |
 +----------------------------+--------------------------------------------------------------+----------+
+
+The local reset registers delay the entry and the release of the core reset by the same edge. The
+entry adds one clk period to the need, 16.36 ns in series, and the release gives it back, because
+the core reset then lasts from the second clk edge after rst_n falls until the third after it rises.
+The need is therefore 15.64 ns as before, and the two synchronizer edges at the release remain
+uncounted margin.
 
 The cfg reset must clear the items in the following table, so that the port leaves reset with both
 halves of the handshake idle and accepts a request at its first edge.
@@ -693,16 +790,17 @@ halves of the handshake idle and accepts a request at its first edge.
 +----------------------------+--------------------------------------------------------------+----------+
 
 The larger need, 15.64 ns, is rounded up to 16 ns and applies to both resets. From a random start
-state with both resets asserted, core_ack is defined after the first clk edge and req_level after
-the first cfg_clk edge, and the request and acknowledge synchronizers are defined two edges of
-their own clock later, well within the 16 ns.
+state with both resets asserted, the local reset registers are defined after the first clk edge,
+core_ack after the second and req_level after the first cfg_clk edge. The request and acknowledge
+synchronizers are defined two edges of their own clock later, well within the 16 ns.
 
 11 Floorplan
 ============
 
-The figures in this section are first estimates derived from the cell counts of section 3. They
-will be replaced by the measured ones from the first placement and global route, and the bands in
-particular are resized from the first congestion map.
+The tile figures in this section are those of the routed and signed-off tile (Narthex-MEQ Tile
+Layout). The other figures are first estimates derived from the cell counts of section 3, and the
+slice layout replaces them with measured ones. The bands in particular are resized from the first
+congestion map.
 
 11.1 Outline
 ------------
@@ -710,8 +808,8 @@ particular are resized from the first congestion map.
 The slice is a strip with the hub at its west end, a north band, one row of the eight tiles, a
 south band and a narrow column at the east end. The hub is placed at the west end because coef_out
 must carry the master's set across the whole strip in any case. The spine therefore starts at the
-accumulators, passes every tile and leaves as coef_out, and one trunk serves both the broadcast and
-the chain. The sketch is not to scale.
+accumulators, passes every tile and leaves as coef_out, and one trunk, registered again at mid-strip,
+serves both the broadcast and the chain. The sketch is not to scale.
 
 ::
 
@@ -727,57 +825,61 @@ the chain. The sketch is not to scale.
     west edge: coef_in, register port            east edge: coef_out
           south edge: symbol pins, clk at the centre
 
-The regions and their sizes are listed in the following table.
+The regions and their sizes are listed in the following table. Only the tile is measured.
 
 +----------------+------------+------------+--------------------------------------------------------------------+
 | Region         | Width um   | Height um  | Contents                                                           |
 +================+============+============+====================================================================+
-| Hub            | 100        | 126        | seven SRAMs, gradient engine, accumulators, snapshot sequencer,    |
+| Hub            | 100        | 123.7      | seven SRAMs, gradient engine, accumulators, snapshot sequencer,    |
 |                |            |            | register port, chain input register, spine source register         |
 +----------------+------------+------------+--------------------------------------------------------------------+
-| North band     | 680        | 22         | sample input registers, window fan-out, window selection for the   |
+| North band     | 660.8      | 22         | sample input registers, window fan-out, window selection for the   |
 |                |            |            | store                                                              |
 +----------------+------------+------------+--------------------------------------------------------------------+
-| Tile row       | 680        | 72         | eight tiles of 78 x 72 um with seven channels of 8 um              |
+| Tile row       | 660.8      | 69.66      | eight tiles of 75.600 x 69.660 um with seven channels of 8 um      |
 +----------------+------------+------------+--------------------------------------------------------------------+
-| South band     | 680        | 32         | spine trunk, error collection, symbol output registers,            |
-|                |            |            | singularity correlator, clock trunk                                |
+| South band     | 660.8      | 32         | spine trunk, trunk register at mid-strip, error collection, symbol |
+|                |            |            | output registers, singularity correlator, clock trunk              |
 +----------------+------------+------------+--------------------------------------------------------------------+
-| East column    | 10         | 126        | coef_out registers                                                 |
+| East column    | 10         | 123.7      | coef_out registers                                                 |
 +----------------+------------+------------+--------------------------------------------------------------------+
-| Strip          | 790        | 126        | aspect ratio 6.3 to 1                                              |
+| Strip          | 770.8      | 123.7      | aspect ratio 6.2 to 1                                              |
 +----------------+------------+------------+--------------------------------------------------------------------+
 
 11.2 Sizes and margins
 ----------------------
 
-A tile of 34,000 instances holds about 3,800 um2 of cells, which needs 5,590 um2 at the starting
-utilization of 68%. It is taken as 78 x 72 um (5,616 um2, 67.7%), and the floorplan rounds it to
-whole rows (0.27 um) and sites (0.054 um). The tile row is 8 x 78 + 7 x 8 = 680 um long, with
-channels of 8 um against the limit of 10 um.
+The tile was first estimated at 34,000 instances in 78 x 72 um. Hardened at T = 13, it measures
+75.600 x 69.660 um (core 73.440 x 67.500 um, 250 rows) and holds 26,433 cells of 3,600.8 um2,
+which with the tap cells fill 73.1% of the core. The tile row is 8 x 75.6 + 7 x 8 = 660.8 um long,
+with channels of 8 um against the limit of 10 um.
 
-The hub holds about 30,000 cells, or 3,350 um2, which needs 4,930 um2 at 68%. The six two-port
-SRAMs (8.36 x 28.0 um) stand as two columns of three and the single-port SRAM (16.72 x 42.0 um)
-beside them, all unrotated (R0 or MY) with their pin edges facing the gradient logic. With 2 um
-halos they take 3,330 um2. About five hold buffers at each of the 542 SRAM data and control inputs
-add 230 um2 at 68%. The total of about 8,500 um2 fits in 100 x 126 um (12,600 um2) with a third left
-for the SRAM pin escape and the west-edge pins.
+The hub was estimated at about 30,000 cells, or 3,350 um2, which needs 4,930 um2 at 68%. The six
+two-port SRAMs (8.36 x 28.0 um) stand as two columns of three and the single-port SRAM (16.72 x
+42.0 um) beside them, all unrotated (R0 or MY) with their pin edges facing the gradient logic. With
+2 um halos they take 3,330 um2. About five hold buffers at each of the 542 SRAM data and control
+inputs add 230 um2 at 68%. The total of about 8,500 um2 fits in 100 x 123.7 um (12,370 um2) with
+nearly a third left for the SRAM pin escape and the west-edge pins. Note that the synthesized top
+holds about 70,000 cells, most of them in the hub, so this estimate is low and the hub is resized
+in the slice layout.
 
-The strip height is 22 + 72 + 32 = 126 um and its width 100 + 680 + 10 = 790 um. The bands carry
-the horizontal buses on M2, M4 and M6, because the tiles own M1 to M6 over their area, and
+The strip height is 22 + 69.66 + 32 = 123.7 um and its width 100 + 660.8 + 10 = 770.8 um. The bands
+carry the horizontal buses on M2, M4 and M6, because the tiles own M1 to M6 over their area, and
 vertical top wires may cross the tiles on M7. The routing tracks of a band are counted at the
 pitches of the kit: 45 nm on M2 (six tracks per row), 48 nm on M4 and 64 nm on M6.
 
-* South band, 32 um: the 704-bit trunk takes 60% of the 1,167 M4 and M6 tracks. The remaining
-  tracks and M2 carry the error collection (128 bits to mid-strip and the selected error on to the
-  hub) and the correlator's symbol taps.
-* North band, 22 um: the worst vertical cut crosses one window of fan-out (308 nets at T = 11) and
-  the selected window on its way west to the store (308 nets). The 616 nets take 48% of the 1,290
+* South band, 32 um: the 832-bit trunk takes 71% of the 1,167 M4 and M6 tracks at every cut,
+  because spine_q ends at the trunk register where trunk_q begins. The remaining tracks and M2
+  carry the error collection (128 bits to mid-strip and the selected error on to the hub) and the
+  correlator's symbol taps. The 833 trunk registers need about 300 um2 under the channel between
+  tiles 3 and 4.
+* North band, 22 um: the worst vertical cut crosses one window of fan-out (364 nets at T = 13) and
+  the selected window on its way west to the store (364 nets). The 728 nets take 56% of the 1,290
   M2, M4 and M6 tracks. The 561 input registers need about 210 um2.
 * East column, 10 um: the 833 coef_out registers need about 300 um2, 24% of the column, which
   leaves room for the last trunk buffers and the pin escape on M4.
-* Trunk hop: from the spine source register near the east side of the hub to the east column is
-  about 690 um, the broadcast risk of section 4.1.
+* Trunk hops: the spine source register near the east side of the hub and the trunk register at
+  mid-strip each drive about 330 um of trunk, half of the single hop of section 4.1.
 
 11.3 Pins
 ---------
@@ -811,15 +913,15 @@ The bit orders themselves are given in the Narthex-MEQ Slice Interface Specifica
 |                                |                            |        | at the hub                                   |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
 
-The 833 chain pins of each side sit on every third M4 track (144 nm) and take 120 um of the 126 um
+The 833 chain pins of each side sit on every third M4 track (144 nm) and take 120 um of the 123.7 um
 edge, so abutted slices join with straight wires.
 
 Each tile has its window pins on its north edge on M5, in tap order from west to east, and all its
 other pins on its south edge, the coefficient pins in tap order. Its floorplan places the window
 registers in tap-ordered slices along the north edge, the coefficient registers in tap-ordered
 slices along the south edge and the adder-tree pipeline registers in bit-ordered rows between
-them. The floorplan check must find each of these registers at its scripted site in the routed,
-timing-clean tile. Tile inputs are registered at the pin and tile outputs leave from registers, so
+them. The floorplan check finds each of these 2,504 registers at its scripted site (Narthex-MEQ Tile
+Layout, section 4). Tile inputs are registered at the pin and tile outputs leave from registers, so
 a path across a tile boundary is budgeted with 60% of the period (436 ps) in the top and 40%
 (291 ps) in the tile.
 
@@ -828,8 +930,9 @@ a path across a tile boundary is budgeted with 60% of the period (436 ps) in the
 
 The clk pin is at the centre of the south edge. A balanced clock trunk in the south band feeds the
 eight tile clk pins and the local trees of the top, and it is balanced against the tiles' insertion
-delay as their timing models give it. The SRAM clock pins are taken off the macro tree and hung on
-the tree of the registers that drive and capture their data. The cfg_clk tree stays in the hub.
+delay as their timing models give it. In the routed tile that delay is 135.0 to 168.1 ps at SS and
+73.0 to 94.3 ps at FF. The SRAM clock pins are taken off the macro tree and hung on the tree of the
+registers that drive and capture their data. The cfg_clk tree stays in the hub.
 
 Every gated group uses the kit's integrated clock gate (ICGx1_ASAP7_75t_R) behind meq_clock_gate,
 with its test enable driven by scan_en. The gated groups are listed in the following table.
@@ -866,29 +969,29 @@ are timed for the change between shift and capture. The clock uncertainty is 22 
 13 Scan
 =======
 
-Every flop except the four synchronizer flops of section 10.1 is a scan flop, and full scan is
-used. Each tile has two chains on its scan_in[1:0] and scan_out[1:0] pins. The top has 17 chains.
-Chain i (0 to 15) passes about 450 top flops placed near tile i/2, then a lock-up latch, then chain
-i mod 2 of that tile, and ends at scan_out[i]. The lock-up latch is needed because the tile clock
-arrives with the tile's own insertion delay, and the latch gives the tile's first flop half a period
-of hold margin. Chain 16 holds the cfg_clk flops. In the RTL the top connects scan_in[i] and
-scan_out[i] straight to the tile chains, leaves scan_in[16] unread and drives scan_out[16] to 0,
-and the flow stitches the top flops into the chains.
+Every flop except the four synchronizer flops of section 10.1 is a scan flop, and full scan is used.
+Each tile has two chains on its scan_in[1:0] and scan_out[1:0] pins. The top has 17 chains. Chain i
+(0 to 15) passes the top flops placed near tile i/2 (about 630 in the first slice layout), then a
+lock-up latch, then chain i mod 2 of that tile (1,329 or 1,330 flops), and ends at scan_out[i]. The
+lock-up latch is needed because the tile clock arrives with the tile's own insertion delay, and the
+latch gives the tile's first flop half a period of hold margin. Chain 16 holds the cfg_clk flops. In
+the RTL the top connects scan_in[i] and scan_out[i] straight to the tile chains, leaves scan_in[16]
+unread and drives scan_out[16] to 0, and the flow stitches the top flops into the chains.
 
 14 Power grid and IR drop
 =========================
 
-The tile grid has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top adds M7
-straps over the whole die, which drop onto the tile pins, and M8 and M9 straps. It is fed from the
-chip's bumps on a 50 um grid for each rail, and each bump is modelled as the points on the M9 straps
-under its 16 um pad. The strip spans about 16 by 2.5 bump cells.
+The tile grid has M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um and its supply
+pins on M6. The top adds M7 straps over the whole die, which drop onto the tile pins, and M8 and M9
+straps. It is fed from the chip's bumps on a 50 um grid for each rail, and each bump is modelled as
+the points on the M9 straps under its 16 um pad. The strip spans about 15 by 2.5 bump cells.
 
 The static drop is limited to 3% of the supply on each rail. Because the drops of the two levels
 add, the limit is shared as 0.5% in the tile and 2.5% in the top. A tile is fed over its whole area
-through its M6 pins, so its own drop is small, while the top carries the current of every tile and
-of the SRAMs from the bumps. Each two-port SRAM is counted at 4 mW and the single-port at 6 mW, so
-the hub carries 30 mW of SRAM power. The hub covers 12,600 um2, five bump cells of 2,500 um2, and
-the SRAM current is spread over at least five bumps of each rail.
+through its M6 pins, so its own drop is small (0.247% at sign-off), while the top carries the
+current of every tile and of the SRAMs from the bumps. Each two-port SRAM is counted at 4 mW and the
+single-port at 6 mW, so the hub carries 30 mW of SRAM power. The hub covers about 12,400 um2, five
+bump cells of 2,500 um2, and the SRAM current is spread over at least five bumps of each rail.
 
 15 Verification figures
 =======================
@@ -907,11 +1010,13 @@ coef_out_data differs from that of the line before. The figures are listed in th
 | symbols_per_clock          | 8 x (output lines with sym_valid high) / (lines  | 8.0        | at least 8.0 |
 |                            | from c1 through the last line)                   |            |              |
 +----------------------------+--------------------------------------------------+------------+--------------+
-| error_to_update_clocks     | c2 - c0 - 8, where 8 is the tile's               | 7          | at most 9    |
+| error_to_update_clocks     | c2 - c0 - 8, where 8 is the tile's               | 8          | at most 9    |
 |                            | sample-to-error depth, since the tile error      |            |              |
 |                            | register is not visible at the ports             |            |              |
 +----------------------------+--------------------------------------------------+------------+--------------+
 
 The workload keeps smp_valid high from c0 to its last cycle, and it sets MASTER and step shifts
-small enough that the first update changes a coefficient. With the broadcast fallback of section
-4.1, error_to_update_clocks becomes 8.
+small enough that the first update changes a coefficient. coef_out loads from the trunk register,
+as tiles 4 to 7 do, so c2 - c0 is 16 and error_to_update_clocks gives the delay of the eastern
+tiles. The western tiles load one clock earlier (7 clocks), which the ports show only through
+sym_data.
