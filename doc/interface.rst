@@ -30,11 +30,12 @@ The two clocks are listed in the following table.
 | cfg_clk    | 4.0 ns         | 5.0 ns         | register port clock, asynchronous to clk           |
 +------------+----------------+----------------+----------------------------------------------------+
 
-Both resets are active low, asserted asynchronously and released through a synchronizer of their
-own clock, and both must be held low for at least 16 ns. If rst_n is high at clk edge c after being
-low, edges c and c+1 still reset the top, edge c+2 is the first that accepts a word, and the tiles
-follow one edge later. In the same way, if cfg_rst_n is high at cfg_clk edge j after being low,
-edges j and j+1 still reset the port and edge j+2 is the first that can accept a request.
+Both resets are active low, asserted asynchronously and released through a synchronizer of their own
+clock, and both must be held low for at least 16 ns. If rst_n is high at clk edge c after being low,
+edges c to c+2 still reset the top, edge c+3 is the first that accepts a word, and the tiles follow
+one edge later. The top enters reset at the second clk edge after rst_n falls. If cfg_rst_n is high
+at cfg_clk edge j after being low, edges j and j+1 still reset the port and edge j+2 is the first
+that can accept a request.
 
 3 Ports
 =======
@@ -170,7 +171,7 @@ component is signed.
 +----------------------------+------------------------+----------------------------------------------------------+
 
 Position k uses samples 2k + S0 to 2k + S0 + T - 1, with S0 = (13 - T)/2, so samples S0 to
-S0 + T + 5 are read (1 to 17 at T = 11) and the others are not. Chain taps T and above are driven
+S0 + T + 5 are read (0 to 18 at T = 13) and the others are not. Chain taps T and above are driven
 0 on coef_out_data and never read from coef_in_data, so slices of any legal T connect. T reads in
 ID[7:0]. The placement of the pins on the edges is given in the Narthex-MEQ Slice Specification,
 section 11.3.
@@ -191,17 +192,18 @@ sampled while the core is in reset are dropped, and sym_valid and sym_data are 0
 ---------------------
 
 coef_in_data and coef_in_valid are sampled at every clk edge and used only by a follower, and only
-when coef_in_valid is high. In a follower, coef_out_data after edge n+2 is the word sampled at edge
-n, with taps T and above set to 0, and coef_out_valid after edge n+2 is the coef_in_valid sampled
+when coef_in_valid is high. In a follower, coef_out_data after edge n+3 is the word sampled at edge
+n, with taps T and above set to 0, and coef_out_valid after edge n+3 is the coef_in_valid sampled
 at edge n. When coef_in_valid is low the set is held. In a master, coef_in is ignored,
-coef_out_valid is high in every clock from the second edge after MASTER is written, and
+coef_out_valid is high in every clock from the third edge after MASTER is written, and
 coef_out_data carries the rounded accumulators, which change only with updates, a reload or the
 end of a restore.
 
 In reset coef_out_valid is 0 and coef_out_data holds the reset set (tap CENTRE of hxx and hyy at
 I = 64, every other value 0). After a core reset the slice is a follower, so coef_out_valid rises
-two clocks after the first valid chain word or at the second edge after MASTER is written. The
-coefficients of every tile equal the taps below T of coef_out_data in every clock, which makes them
+three clocks after the first valid chain word or at the third edge after MASTER is written. The
+coefficients of tiles 4 to 7 equal the taps below T of coef_out_data in every clock, and tiles 0 to
+3 take each set one clock before it reaches coef_out_data, so the coefficients of every tile are
 observable at the ports.
 
 6 Register port
@@ -214,10 +216,8 @@ The register port is a four-phase handshake on cfg_clk:
 
 1. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four stable until
    it sees reg_ack high.
-2. The slice performs the access and raises reg_ack. reg_rdata holds the read data from reg_ack
-   rising until the next access is acknowledged. After a write it repeats the data of the last
-   read, because the core loads its read-data register only on a read, and it is not defined
-   after a write that no read has preceded since power-up.
+2. The slice performs the access and raises reg_ack. From reg_ack rising until the next access is
+   acknowledged, reg_rdata holds the read data after a read and 0 after a write.
 3. The host drops reg_req.
 4. The slice drops reg_ack, and the host waits for reg_ack low before its next request.
 
@@ -244,7 +244,8 @@ that reacts to reg_ack in the next cfg_clk cycle and a core out of reset.
 +--------------------+------------------------------------------------------------------------------+
 | cfg j+2            | ack_s2 high                                                                  |
 +--------------------+------------------------------------------------------------------------------+
-| cfg j+3            | reg_ack rises, reg_rdata takes the read data, req_level falls                |
+| cfg j+3            | reg_ack rises, reg_rdata takes the read data (0 for a write), req_level      |
+|                    | falls                                                                        |
 +--------------------+------------------------------------------------------------------------------+
 | cfg j+4            | the host has dropped reg_req; core_ack fell at the third clk edge after cfg  |
 |                    | j+3, ack_s1 low                                                              |
@@ -280,8 +281,8 @@ The registers and their reset values are listed in the following table.
 +----------+------------------+----------------+--------------+
 | Address  | Name             | Access         | Reset        |
 +==========+==================+================+==============+
-| 0x00     | ID               | RO             | 0x4D45510B   |
-|          |                  |                | at T = 11    |
+| 0x00     | ID               | RO             | 0x4D45510D   |
+|          |                  |                | at T = 13    |
 +----------+------------------+----------------+--------------+
 | 0x01     | CONTROL          | RW             | 0x00000000   |
 +----------+------------------+----------------+--------------+
@@ -315,7 +316,7 @@ The fields of every register are listed in the following table.
 +================+=========+==================+==========+============+======================================================+
 | ID             | 31:8    | IDENTITY         | RO       | 0x4D4551   | fixed identity of the slice                          |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
-| ID             | 7:0     | TAPS             | RO       | T          | taps per filter, 0x0B at T = 11                      |
+| ID             | 7:0     | TAPS             | RO       | T          | taps per filter, 0x0D at T = 13                      |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 | CONTROL        | 0       | MASTER           | RW       | 0          | 1 for master, 0 for follower                         |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
@@ -393,7 +394,7 @@ whose logic is in reset accepts nothing.
 |                              | core performed before the reset      |                                      |
 +------------------------------+--------------------------------------+--------------------------------------+
 | reg_rdata                    | unchanged, or the read data of such  | 0                                    |
-|                              | an access                            |                                      |
+|                              | an access (0 for a write)            |                                      |
 +------------------------------+--------------------------------------+--------------------------------------+
 | smp_valid, smp_data,         | ignored                              | used                                 |
 | coef_in_valid, coef_in_data  |                                      |                                      |
@@ -550,12 +551,12 @@ section 7.
 | w)                                   | update counter clears at w+1, and detection starts at w+1 if         |
 |                                      | enabled. The spine loads the rounded accumulators from w+1, which    |
 |                                      | equal the chain set in use, so coef_out_data does not jump, and      |
-|                                      | coef_out_valid is high from w+2.                                     |
+|                                      | coef_out_valid is high from w+3.                                     |
 +--------------------------------------+----------------------------------------------------------------------+
 | MASTER cleared in traffic (write at  | Updates stop from edge w+1, and the correlator and any reload        |
 | edge w)                              | request clear at w+1. The spine holds the last master set until a    |
 |                                      | valid chain word arrives, and coef_out_valid follows coef_in_valid   |
-|                                      | two clocks later. A pending roll-back is refused.                    |
+|                                      | three clocks later. A pending roll-back is refused.                  |
 +--------------------------------------+----------------------------------------------------------------------+
 | MASTER or SING_ENABLE cleared with a | The request clears at the next edge and no reload is performed.      |
 | reload pending                       |                                                                      |
