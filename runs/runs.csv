@@ -22,3 +22,6 @@ meq_tile,place-4,d4e2086,placement,9.3,0,14.6,,,3477,25441,M5 straps every 2.7 u
 meq_tile,clock-3,d4e2086,clock tree,9.7,0,9.9,,,3580,26401,hold margin 10 ps; 891 hold buffers; insertion 144.7 to 174.2 ps at SS; SLVT 7.3%
 meq_tile,groute-3,d4e2086,global route,9.5,0,10.0,0,,3601,26433,11 track overflows against the adjusted capacity only; SLVT 6.8%
 meq_tile,route-3,d4e2086,detailed route,5.0,0,9.4,0,0,3601,26433,extracted; no antenna net; 48474 filler cells; SLVT 6.8%
+meq_slice,place-2,b2d1e06,placement,-165,-139687,2.0,,,,,reset synchronizer at mid-strip and pin registers fixed; trunk -155 to -165 ps; reset fan-out -162 ps
+meq_slice,groute-1,b2d1e06,global route,-766,-1796633,0.6,53726,,,,south band horizontal 155% of the adjusted capacity; trunk -766 ps; collection to hub error -438 ps
+meq_slice,route-1,984a202,detailed route,,,,,300111,,,not converged: 114361 shorts and 82840 end-of-line keep-out markers from the congested south band and hub; run stopped
