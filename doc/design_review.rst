@@ -17,120 +17,133 @@ a check.
 
 The findings, their fixes and the test or run that covers each are listed in the following table.
 Bench runs are named as the testbench selects them, and layout and sign-off runs by their purpose.
-The status is filled in as the tests and runs land.
+Each status is passed, failed or open, with the commit of the run on which it rests.
 
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status |
-+======+==========================================+==========+============================================+==========================+========+
-| R1   | Loading two half banks from the hub puts | high     | One 704-bit trunk from the spine source    | top global-route         | open   |
-|      | 704 + 352 + 352 = 1,408 nets across the  |          | register to every tile and the coef_out    | congestion; top          |        |
-|      | south band between t1 and t2, against    |          | register, a loop of 7 clocks and a south   | placement, trunk worst   |        |
-|      | about 700 to 890 usable M4 and M6 tracks |          | band of 32 um, with the fallback of S1.    | path; workload           |        |
-|      | in a 26 um band.                         |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R2   | A window store read inside the product   | high     | The read is launched one edge earlier and  | top placement, trunk     | open   |
-|      | cycle leaves about 410 ps, after the 240 |          | registered beside the gradient engine      | worst path; workload     |        |
-|      | ps derated register-file access, for the |          | (hub_win).                                 |                          |        |
-|      | read wiring and a complex 8 x 7 product  |          |                                            |                          |        |
-|      | that needs about 550 ps.                 |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R3   | A hub of 56 x 120 um holds about 6,700   | high     | A hub about 100 um wide with the register  | top placement, trunk     | open   |
-|      | um2, while the SRAMs with halos, 30,000  |          | files in two columns of three facing the   | worst path; top          |        |
-|      | cells at 68% and the hold buffers at 542 |          | logic, and a strip of about 790 x 126 um.  | global-route congestion  |        |
-|      | SRAM inputs need about 8,500 to 10,000   |          |                                            |                          |        |
-|      | um2.                                     |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R4   | 30 mW of SRAM power over the hub is      | high     | 0.5% in the tile and 2.5% in the top,      | ir check at both levels  | open   |
-|      | about 4.5 W/mm2 locally, and with one    |          | bumps as points on M9 under 16 um pads on  |                          |        |
-|      | point per bump the top share of the IR   |          | a 50 um grid, and the hub power spread     |                          |        |
-|      | drop is exceeded.                        |          | over at least five bump cells.             |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R5   | With t7 against the east edge only 48 um | medium   | A 10 um column east of t7 holds the        | pin placement check      | open   |
-|      | of edge remains for 833 coef_out pins,   |          | coef_out registers, and the chain pins use |                          |        |
-|      | 95% of the M4 and M6 slots, and coef_in  |          | the whole edge.                            |                          |        |
-|      | must match their y.                      |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R6   | A master reset alone drops               | high     | A follower loads only valid chain words    | follower                 | open   |
-|      | coef_out_valid, a follower that copies   |          | and holds its set otherwise, and           |                          |        |
-|      | the chain in every clock loads the       |          | coef_out_valid is low in reset until the   |                          |        |
-|      | invalid data, its outputs go to zero,    |          | first set leaves.                          |                          |        |
-|      | and after promotion it never adapts.     |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R7   | Holding updates for the 22-word copy     | high     | Live copy one word per clock, period at    | snapshot                 | open   |
-|      | breaks the 9-clock loop, a SNAP_PERIOD   |          | least 32, roll-back waits for a save,      |                          |        |
-|      | of 22 or less stops adaptation, and a    |          | updates discarded only during a restore,   |                          |        |
-|      | roll-back during a save has no outcome.  |          | and the spine held so that the tiles       |                          |        |
-|      |                                          |          | change sets in one clock.                  |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R8   | A core reset at 9 ns into a read gives   | medium   | reg_ack and the read-data register are     | reset_core; reset_cfg;   | open   |
-|      | the host reg_ack with reg_rdata = 0, a   |          | cfg_clk flops reset only by cfg_rst_n, the | reset_phase; reset_min   |        |
-|      | short reset repeats the access, and a    |          | outcome of every phase is specified, and   |                          |        |
-|      | host holding reg_req sees reg_ack fall   |          | both resets last at least 16 ns.           |                          |        |
-|      | and rise again.                          |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R9   | A gated register file opens only on      | medium   | Every clock-gate enable is ORed with the   | reset_min; four-state    | open   |
-|      | writes, which wait in reset, so MASTER   |          | reset, and the minimum reset length counts | reset simulation         |        |
-|      | and CMA_RADIUS keep old or unknown       |          | the gate latch.                            |                          |        |
-|      | values, the slot flags survive and the   |          |                                            |                          |        |
-|      | accumulators do not return to the reset  |          |                                            |                          |        |
-|      | set.                                     |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R10  | With scan_en held at 0 in func and at 1  | medium   | scan_en is free in scan_shift with a 2.0   | sign-off timing in       | open   |
-|      | in scan_shift it is constant in every    |          | ns input delay and held at 0 only in func. | scan_shift; scan shift   |        |
-|      | mode, so its paths to the scan and       |          |                                            | simulation               |        |
-|      | clock-gate test enables are never timed. |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R11  | Y converged onto the X tributary one     | medium   | Correlation at lags -2 to +2 symbols from  | singularity              | open   |
-|      | symbol late gives a zero-lag correlation |          | the symbols of one clock.                  |                          |        |
-|      | that grows only with the square root of  |          |                                            |                          |        |
-|      | the window, so the reload never fires.   |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R12  | At T = 10 the reversal maps the hxx peak | medium   | Only odd T (7, 9, 11, 13), centre tap (T - | singularity              | open   |
-|      | at tap 5 to hyy tap 4, half a symbol off |          | 1)/2.                                      |                          |        |
-|      | the X phase, and the centre tap is       |          |                                            |                          |        |
-|      | undefined.                               |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| R13  | The kit's single-port model ORs written  | medium   | The project's own SRAM models with the LEF | snapshot; workload       | open   |
-|      | data into the word and starts unknown,   |          | pin names and a write that replaces the    |                          |        |
-|      | so a roll-back loads unknown values, and |          | word.                                      |                          |        |
-|      | the register-file model has single-port  |          |                                            |                          |        |
-|      | pins.                                    |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| S1   | A bank register under each tile, the old | high     | Changed in the specification: a trunk      | top placement, trunk     | open   |
-|      | fallback for the broadcast, still feeds  |          | register stage at mid-strip with a         | worst path               |        |
-|      | the bank under tile 7 and the coef_out   |          | matching stage for the western tiles, all  |                          |        |
-|      | register over the full 690 um hop, so it |          | tiles and coef_out loading one clock       |                          |        |
-|      | cannot help where the hop fails.         |          | later, a loop of 8 and a chain delay of 3. |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| S2   | A reload in the middle of a save leaves  | medium   | A reload waits for a save in progress, and | singularity; snapshot    | open   |
-|      | the slot with Y words from before and    |          | no save starts in the reload clock.        |                          |        |
-|      | after the reload, and a save starting in |          |                                            |                          |        |
-|      | the reload clock copies a set that is    |          |                                            |                          |        |
-|      | changing.                                |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| S3   | If the rotation and the store addresses  | high     | The rotation and addresses run every clock | saturation; workload     | open   |
-|      | stall while smp_valid is low, a window   |          | with the valid bit carried, and only valid |                          |        |
-|      | meets the error of another word, and if  |          | updates move the accumulators, the gear    |                          |        |
-|      | they run without the valid bit, the gaps |          | count and the correlator.                  |                          |        |
-|      | move the accumulators, the gear count    |          |                                            |                          |        |
-|      | and the correlator.                      |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| S4   | A save falling due during a restore      | medium   | The save is skipped and changes no pointer | snapshot                 | open   |
-|      | copies a partly restored set, marks its  |          | or flag, and a roll-back wins a tie with a |                          |        |
-|      | slot written, advances the pointer and   |          | save in the same clock.                    |                          |        |
-|      | competes with the restore for the single |          |                                            |                          |        |
-|      | SRAM port.                               |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| S5   | A write accepted just before a core      | medium   | The core never acknowledges during reset,  | reset_core; reset_phase  | open   |
-|      | reset is performed and then cleared by   |          | and a request not yet acknowledged is      |                          |        |
-|      | the reset, or acknowledged while the     |          | performed once after the reset. An         |                          |        |
-|      | core is in reset, so the host cannot     |          | acknowledged write took effect either      |                          |        |
-|      | tell whether it took effect.             |          | before the reset, which then cleared it,   |                          |        |
-|      |                                          |          | or after it.                               |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
-| S6   | Summing every position pair available in | medium   | Exactly one product per lag per clock, so  | singularity              | open   |
-|      | one clock gives lag 0 more products than |          | every lag sums the same count.             |                          |        |
-|      | lag 2, so one threshold either fires     |          |                                            |                          |        |
-|      | early at lag 0 or misses a lag-two       |          |                                            |                          |        |
-|      | singularity.                             |          |                                            |                          |        |
-+------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------+
+The bench runs rest on the tile's sign-off run at commit f6cf528. It replays every slice run on the
+RTL and, at gate level, with the tile's synthesized and layout netlists in the slice, where each run
+starts from three random states and from all ones. The netlist checks are those of the Narthex-MEQ
+Netlist Checks, section 7, and they were run before the trunk register and the local reset
+registers were added. The slice has not yet been signed off, so every finding that needs the slice
+layout is still open.
+
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
++======+==========================================+==========+============================================+==========================+================================+
+| R1   | Loading two half banks from the hub puts | high     | One 832-bit trunk from the spine source    | top global-route         | open: slice layout in progress |
+|      | 832 + 416 + 416 = 1,664 nets across the  |          | register to tiles 0 to 3, registered again | congestion; top          |                                |
+|      | south band between t1 and t2, against    |          | at mid-strip for tiles 4 to 7 and the      | placement, trunk worst   |                                |
+|      | about 700 to 890 usable M4 and M6 tracks |          | coef_out register, loops of 7 and 8        | path; workload           |                                |
+|      | in a 26 um band.                         |          | clocks, and a south band of 32 um (S1).    |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R2   | A window store read inside the product   | high     | The read is launched one edge earlier and  | top placement, window    | open: slice layout in progress |
+|      | cycle leaves about 410 ps, after the 240 |          | registered beside the gradient engine      | store read path;         |                                |
+|      | ps derated register-file access, for the |          | (hub_win).                                 | workload                 |                                |
+|      | read wiring and a complex 8 x 7 product  |          |                                            |                          |                                |
+|      | that needs about 550 ps.                 |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R3   | A hub of 56 x 120 um holds about 6,700   | high     | A hub about 100 um wide with the register  | top placement, trunk     | open: slice layout in progress |
+|      | um2, while the SRAMs with halos, 30,000  |          | files in two columns of three facing the   | worst path; top          |                                |
+|      | cells at 68% and the hold buffers at 542 |          | logic, and a strip of about 790 x 126 um.  | global-route congestion  |                                |
+|      | SRAM inputs need about 8,500 to 10,000   |          |                                            |                          |                                |
+|      | um2.                                     |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R4   | 30 mW of SRAM power over the hub is      | high     | 0.5% in the tile and 2.5% in the top,      | ir check at both levels  | open: tile drop 0.247% against |
+|      | about 4.5 W/mm2 locally, and with one    |          | bumps as points on M9 under 16 um pads on  |                          | 0.5% (sign-off, f6cf528),      |
+|      | point per bump the top share of the IR   |          | a 50 um grid, and the hub power spread     |                          | slice not yet run              |
+|      | drop is exceeded.                        |          | over at least five bump cells.             |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R5   | With t7 against the east edge only 48 um | medium   | A 10 um column east of t7 holds the        | pin placement check      | open: the floorplan check      |
+|      | of edge remains for 833 coef_out pins,   |          | coef_out registers, and the chain pins use |                          | covers the tile pins and, in   |
+|      | 95% of the M4 and M6 slots, and coef_in  |          | the whole edge.                            |                          | the slice, the tile and SRAM   |
+|      | must match their y.                      |          |                                            |                          | orientations and channels, but |
+|      |                                          |          |                                            |                          | not the slice edge pins        |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R6   | A master reset alone drops               | high     | A follower loads only valid chain words    | follower                 | passed: follower (f6cf528)     |
+|      | coef_out_valid, a follower that copies   |          | and holds its set otherwise, and           |                          |                                |
+|      | the chain in every clock loads the       |          | coef_out_valid is low in reset until the   |                          |                                |
+|      | invalid data, its outputs go to zero,    |          | first set leaves.                          |                          |                                |
+|      | and after promotion it never adapts.     |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R7   | Holding updates for the 26-word copy     | high     | Live copy one word per clock, period at    | snapshot                 | passed: snapshot (f6cf528)     |
+|      | breaks the 9-clock loop, a SNAP_PERIOD   |          | least 32, roll-back waits for a save,      |                          |                                |
+|      | of 26 or less stops adaptation, and a    |          | updates discarded only during a restore,   |                          |                                |
+|      | roll-back during a save has no outcome.  |          | and the spine held so that each tile       |                          |                                |
+|      |                                          |          | changes sets in one clock.                 |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R8   | A core reset at 9 ns into a read gives   | medium   | reg_ack and the read-data register are     | reset_core; reset_cfg;   | passed: reset_core, reset_cfg, |
+|      | the host reg_ack with reg_rdata = 0, a   |          | cfg_clk flops reset only by cfg_rst_n, the | reset_phase; reset_min   | reset_phase and reset_min      |
+|      | short reset repeats the access, and a    |          | outcome of every phase is specified, and   |                          | (f6cf528)                      |
+|      | host holding reg_req sees reg_ack fall   |          | both resets last at least 16 ns.           |                          |                                |
+|      | and rise again.                          |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R9   | A gated register file opens only on      | medium   | Every clock-gate enable is ORed with the   | reset_min; four-state    | passed: reset_min from random  |
+|      | writes, which wait in reset, so MASTER   |          | reset, and the minimum reset length counts | reset simulation         | starts at gate level           |
+|      | and CMA_RADIUS keep old or unknown       |          | the gate latch.                            |                          | (f6cf528), four-state reset    |
+|      | values, the slot flags survive and the   |          |                                            |                          | simulation at both levels      |
+|      | accumulators do not return to the reset  |          |                                            |                          | (netlist checks)               |
+|      | set.                                     |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R10  | With scan_en held at 0 in func and at 1  | medium   | scan_en is free in scan_shift with a 2.0   | sign-off timing in       | passed: scan_shift timed in    |
+|      | in scan_shift it is constant in every    |          | ns input delay and held at 0 only in func. | scan_shift; scan shift   | the tile sign-off (f6cf528),   |
+|      | mode, so its paths to the scan and       |          |                                            | simulation               | scan shift simulation at both  |
+|      | clock-gate test enables are never timed. |          |                                            |                          | levels (netlist checks), slice |
+|      |                                          |          |                                            |                          | sign-off not yet run           |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R11  | Y converged onto the X tributary one     | medium   | Correlation at lags -2 to +2 symbols from  | singularity              | passed: singularity at all     |
+|      | symbol late gives a zero-lag correlation |          | the symbols of one clock.                  |                          | five lags (f6cf528)            |
+|      | that grows only with the square root of  |          |                                            |                          |                                |
+|      | the window, so the reload never fires.   |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R12  | At T = 10 the reversal maps the hxx peak | medium   | Only odd T (7, 9, 11, 13), centre tap (T - | TAPS in the package;     | passed: TAPS = 13 in the       |
+|      | at tap 5 to hyy tap 4, half a symbol off |          | 1)/2.                                      | model check; singularity | package (6a4b8b1), the model   |
+|      | the X phase, and the centre tap is       |          |                                            |                          | refuses any value but 7, 9, 11 |
+|      | undefined.                               |          |                                            |                          | and 13 (cases fb1184a),        |
+|      |                                          |          |                                            |                          | singularity (f6cf528)          |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| R13  | The kit's single-port model ORs written  | medium   | The project's own SRAM models with the LEF | snapshot; workload       | passed: snapshot and workload  |
+|      | data into the word and starts unknown,   |          | pin names and a write that replaces the    |                          | (f6cf528)                      |
+|      | so a roll-back loads unknown values, and |          | word.                                      |                          |                                |
+|      | the register-file model has single-port  |          |                                            |                          |                                |
+|      | pins.                                    |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| S1   | A bank register under each tile, the old | high     | Changed in the specification: a trunk      | top placement, trunk     | open: trunk register in the    |
+|      | fallback for the broadcast, still feeds  |          | register at mid-strip feeds tiles 4 to 7   | worst path               | RTL (75f529a), slice layout in |
+|      | the bank under tile 7 and the coef_out   |          | and coef_out one clock later, with no      |                          | progress                       |
+|      | register over the full 690 um hop, so it |          | matching stage for the western tiles,      |                          |                                |
+|      | cannot help where the hop fails.         |          | because that stage would put a second      |                          |                                |
+|      |                                          |          | 832-bit trunk across the western half of   |                          |                                |
+|      |                                          |          | the south band (R1). Loops of 7 and 8 and  |                          |                                |
+|      |                                          |          | a chain delay of 3.                        |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| S2   | A reload in the middle of a save leaves  | medium   | A reload waits for a save in progress, and | singularity; snapshot    | passed: singularity and        |
+|      | the slot with Y words from before and    |          | no save starts in the reload clock.        |                          | snapshot (f6cf528)             |
+|      | after the reload, and a save starting in |          |                                            |                          |                                |
+|      | the reload clock copies a set that is    |          |                                            |                          |                                |
+|      | changing.                                |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| S3   | If the rotation and the store addresses  | high     | The rotation and addresses run every clock | saturation; workload     | passed: saturation and         |
+|      | stall while smp_valid is low, a window   |          | with the valid bit carried, and only valid |                          | workload (f6cf528)             |
+|      | meets the error of another word, and if  |          | updates move the accumulators, the gear    |                          |                                |
+|      | they run without the valid bit, the gaps |          | count and the correlator.                  |                          |                                |
+|      | move the accumulators, the gear count    |          |                                            |                          |                                |
+|      | and the correlator.                      |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| S4   | A save falling due during a restore      | medium   | The save is skipped and changes no pointer | snapshot                 | passed: snapshot (f6cf528)     |
+|      | copies a partly restored set, marks its  |          | or flag, and a roll-back wins a tie with a |                          |                                |
+|      | slot written, advances the pointer and   |          | save in the same clock.                    |                          |                                |
+|      | competes with the restore for the single |          |                                            |                          |                                |
+|      | SRAM port.                               |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| S5   | A write accepted just before a core      | medium   | The core never acknowledges during reset,  | reset_core; reset_phase  | passed: reset_core and         |
+|      | reset is performed and then cleared by   |          | and a request not yet acknowledged is      |                          | reset_phase (f6cf528)          |
+|      | the reset, or acknowledged while the     |          | performed once after the reset. An         |                          |                                |
+|      | core is in reset, so the host cannot     |          | acknowledged write took effect either      |                          |                                |
+|      | tell whether it took effect.             |          | before the reset, which then cleared it,   |                          |                                |
+|      |                                          |          | or after it.                               |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| S6   | Summing every position pair available in | medium   | Exactly one product per lag per clock, so  | singularity              | passed: singularity at all     |
+|      | one clock gives lag 0 more products than |          | every lag sums the same count.             |                          | five lags (f6cf528)            |
+|      | lag 2, so one threshold either fires     |          |                                            |                          |                                |
+|      | early at lag 0 or misses a lag-two       |          |                                            |                          |                                |
+|      | singularity.                             |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
