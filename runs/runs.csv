@@ -25,3 +25,4 @@ meq_tile,route-3,d4e2086,detailed route,5.0,0,9.4,0,0,3601,26433,extracted; no a
 meq_slice,place-2,b2d1e06,placement,-165,-139687,2.0,,,,,reset synchronizer at mid-strip and pin registers fixed; trunk -155 to -165 ps; reset fan-out -162 ps
 meq_slice,groute-1,b2d1e06,global route,-766,-1796633,0.6,53726,,,,south band horizontal 155% of the adjusted capacity; trunk -766 ps; collection to hub error -438 ps
 meq_slice,route-1,984a202,detailed route,,,,,300111,,,not converged: 114361 shorts and 82840 end-of-line keep-out markers from the congested south band and hub; run stopped
+meq_slice,place-3,188e9af,placement,-14.5,-40,0.8,108878,,,108690,netlist with the trunk register and local reset registers (CI clone); trunk +103.5 ps; reset +123.3 ps; worst path in the gradient step shift; congestion estimate south band 186% horizontal
