@@ -31,7 +31,7 @@ ci:
 # ============================================================================
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/$*-function
 
 # ============================================================================
 # Constraints and taps on the placed layouts

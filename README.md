@@ -12,8 +12,8 @@ detection, the snapshot store on a 256x64 SRAM, the coefficient spine and the re
 
 ![Placed slice, first placement run](doc/figures/slice_placement.png)
 
-The tile is signed off. The slice is not: its first placement missed timing and its first route
-did not converge (see Status).
+The tile is signed off. The slice is not: it is placed within its timing budget, but its south band
+is congested and its first route did not converge (see Status).
 
 ## Targets and measured results
 
@@ -32,9 +32,9 @@ sign-off figures are from the whole run at commit f6cf528 (`runs/signoff_meq_til
 | Tile SLVT share | at most 28% | 6.8% | tile route-3, d4e2086 |
 | Tile router markers | 0 | 0 | tile route-3, d4e2086 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, f6cf528 |
-| Slice placed setup slack, SS | within -36 ps | -165 ps (old netlist) | slice place-2, b2d1e06 |
+| Slice placed setup slack, SS | within -36 ps | -14.5 ps | slice place-3, 188e9af |
 | Slice router markers | 0 | 300,111 (not converged) | slice route-1, 984a202 |
-| Channel between tiles | at most 10 um | 8.2 um | slice place-2, b2d1e06 |
+| Channel between tiles | at most 10 um | 8.4 um (widest) | slice place-3, 188e9af |
 | Slice static IR drop | at most 2.5% | not run | |
 | Placed instances | about 310,000 | about 309,200 (8 x 24,541 + 112,853) | place-1 of both levels |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% | slice coverage run, ea11595 |
@@ -48,9 +48,9 @@ and four-state reset checks of both levels' netlists (`doc/netlist_checks.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The slice misses placed timing. The trunk and the reset fan-out, which caused most of it, are now
-  registered again in the RTL (trunk register at mid-strip, local reset registers), but the slice
-  has not been placed on that netlist yet.
+- The slice meets placed timing (-14.5 ps against the -36 ps budget) since the trunk and the reset
+  were registered again at mid-strip and per region (`runs/slice_trunk_register.rst`), but it has
+  not been routed on that netlist.
 - The slice's south band and hub are congested (155% horizontal use in the band at global route),
   and its first detailed route did not converge. The bands are to be resized from the congestion
   map (`runs/slice_first_place_route.rst`).
@@ -63,7 +63,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes both levels, runs `signoff run ... --only lock,design,bench` on both, places both
+It synthesizes both levels, runs `signoff run ... --only lock,design,bench,mutants` on both, places both
 levels, runs `signoff run --early` on each placed layout and checks the floorplan and scan targets
 (`scripts/check_floorplan.py`). Other targets: `make cases` (bench vectors from the reference
 model), `make bench` and `make sim` (all bench runs), `make route-tile`, `make views-tile`,
