@@ -10,7 +10,8 @@ between a north and a south band, and a narrow column at its east end. Samples e
 edge and are registered over the tile row, symbols leave at the south edge under their tiles, and
 the coefficient chain crosses the strip from the west edge to the east edge. The hub holds the
 seven SRAMs and the adaptation logic. The spine trunk runs from the spine source register in the
-hub along the south band to every tile and to the coef_out registers in the east column.
+hub along the south band to tiles 0 to 3 and to the trunk register (trunk_q) at mid-strip, which
+feeds tiles 4 to 7 and the coef_out registers in the east column.
 
 Signals use M1 to M7. M8 and M9 carry the supply alone. The tiles own M1 to M6 over their area, so
 horizontal buses run in the bands and vertical top wires cross the tiles on M7.
@@ -224,4 +225,62 @@ delay and skew of each clock at each corner.
 9 Measured figures
 ==================
 
-MEASURED
+The figures below come from the first complete pass on the netlist without the trunk register,
+with the routed tile's views. The clock-tree and global-route stages time SS for setup and FF for
+hold, and the placement SS alone. The results of each stage are given in the following table.
+
++---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
+| Stage               | Setup SS  | TNS SS      | Hold SS | Setup FF  | Hold FF | Cells   | Util. |
+|                     | ps        | ns          | ps      | ps        | ps      |         |       |
++=====================+===========+=============+=========+===========+=========+=========+=======+
+| Placement           | -136.6    | -126.1      | 2.0     |           |         | 112,450 | 56%   |
++---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
+| Clock tree          | -132.2    | -104.7      | 13.0    | 101.6     | 0.7     | 110,584 | 55%   |
++---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
+| Global route        | -766.3    | -1,796.6    | 12.0    | -278.5    | 0.6     | 144,333 | 59%   |
++---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
+
+The detailed route left 300,111 markers (shorts and end-of-line keep-outs on M4 to M6, three in
+four of them in the south band), 202 wiring faults and no antenna violation. Extraction refuses a
+layout with shorts, so the routed design has no extracted timing.
+
+The spine trunk is the worst group, and it is listed in the following table (slack in ps).
+
++--------------------------+------------+------------+--------------+
+| Path group               | Placement  | Clock tree | Global route |
++==========================+============+============+==============+
+| Spine to coef_out        | -136.6     | -113.7     | -766.3       |
++--------------------------+------------+------------+--------------+
+| Spine to tile coef       | -125.9     | -110.7     | -689.0       |
++--------------------------+------------+------------+--------------+
+| Reset synchronizer       | -118.0     | -132.2     | -658.3       |
++--------------------------+------------+------------+--------------+
+| Sample pins to smp_q     | 353.9      | 183.4      | 26.9         |
++--------------------------+------------+------------+--------------+
+
+At global route the trunk still runs on M4 to M7, but the south band is used at up to 155% of its
+adjusted horizontal capacity, and 3,200 gcell edges have no free track. The nets detour, and setup
+repair on the global routes added about 34,000 buffers without gain. The measured clock tree is
+given in the following table (in ps).
+
++----------+--------+-----------------------+-------------------+-------------------+
+| Clock    | Corner | Insertion delay       | Register skew,    | Register skew,    |
+|          |        |                       | setup             | hold              |
++==========+========+=======================+===================+===================+
+| clk      | SS     | 163.5 to 405.2        | 201.6             | 174.4             |
++----------+--------+-----------------------+-------------------+-------------------+
+| clk      | FF     | 113.2 to 265.8        | 139.4             | 124.1             |
++----------+--------+-----------------------+-------------------+-------------------+
+| cfg_clk  | SS     | 119.8 to 140.8        | 26.3              | 12.5              |
++----------+--------+-----------------------+-------------------+-------------------+
+| cfg_clk  | FF     | 85.2 to 99.2          | 25.1              | 11.2              |
++----------+--------+-----------------------+-------------------+-------------------+
+
+The earliest clk arrival is at the tile clk pins and the latest at the window store's read clocks.
+With the tile's own tree (128 to 172 ps at SS, from its timing view) the tile registers are clocked
+at 279 ps and the spread over all clk registers is 126 ps. The tree builder spends the rest of the
+skew on timing, because no skew limit is set.
+
+The trunk register and the local reset registers took the placed worst slack to -14.5 ps on the
+next netlist, as given in the run record "Run record: slice trunk and reset registers". The bands
+have not yet been resized for the congestion, so that netlist has not been routed.

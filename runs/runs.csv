@@ -26,3 +26,4 @@ meq_slice,place-2,b2d1e06,placement,-165,-139687,2.0,,,,,reset synchronizer at m
 meq_slice,groute-1,b2d1e06,global route,-766,-1796633,0.6,53726,,,,south band horizontal 155% of the adjusted capacity; trunk -766 ps; collection to hub error -438 ps
 meq_slice,route-1,984a202,detailed route,,,,,300111,,,not converged: 114361 shorts and 82840 end-of-line keep-out markers from the congested south band and hub; run stopped
 meq_slice,place-3,188e9af,placement,-14.5,-40,0.8,108878,,,108690,netlist with the trunk register and local reset registers (CI clone); trunk +103.5 ps; reset +123.3 ps; worst path in the gradient step shift; congestion estimate south band 186% horizontal
+meq_slice,cts-1,984a202,clock tree,-132.2,-104679,0.7,,,57237,110584,hold at FF 0.7 ps and setup at FF 101.6 ps; clk insertion 163.5 to 405.2 ps at SS with 201.6 ps setup skew; trunk -113.7 ps by placement estimate
