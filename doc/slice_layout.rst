@@ -240,8 +240,8 @@ hold, and the placement SS alone. The results of each stage are given in the fol
 | Global route        | -766.3    | -1,796.6    | 12.0    | -278.5    | 0.6     | 144,333 | 59%   |
 +---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
 
-The detailed route left 300,111 markers (shorts and end-of-line keep-outs on M4 to M6, three in
-four of them in the south band), 202 wiring faults and no antenna violation. Extraction refuses a
+The detailed route left 300,111 markers (shorts and end-of-line keep-outs on M4 to M6, nine in
+ten of them in the south band), 202 wiring faults and no antenna violation. Extraction refuses a
 layout with shorts, so the routed design has no extracted timing.
 
 The spine trunk is the worst group, and it is listed in the following table (slack in ps).

@@ -57,3 +57,8 @@ because M7 over the tiles would take the vertical load off the bands.
 
 The slice has not been placed on the new netlist, so none of the figures above shows the effect of
 the trunk register or the local reset registers. No whole sign-off run of the slice has been made.
+
+Of the 299,910 markers in the final check, 268,414 (89%) lie in the south band and 26,504 (9%) in
+the hub. The GDS was merged with KLayout from this route only to try the merge: it holds the kit's
+cells and the tile's GDS, and the SRAMs are left as empty cells. It is not a candidate for
+sign-off.
