@@ -268,7 +268,8 @@ sign-off configuration with their reasons. They are listed in the following tabl
 Sign-off draws mutants from the RTL and counts one as caught when a run fails or hangs. The bars
 are 26 of 30 in the draw over all modules and 14 of 20 in control logic. The results are given in
 the following table. They were taken before the trunk register and the local reset registers were
-added and have not been repeated since.
+added. The check was repeated at both levels after that change, and passed, with the one slice
+survivor listed in section 6.
 
 +--------+---------+-----------------------+----------+-----------+-----------+-----------+
 | Level  | Draw    | Benches               | Caught   | Proved    | Set aside | Survivors |
@@ -321,6 +322,11 @@ The testbenches do not check the following.
   the snapshot SRAM and the window store are checked only through their effect on coef_out_data,
   sym_data and STATUS.
 * The tile's coefficient hold with coef_load low is checked only by the tile testbench, which is
-  not yet a bench of the tile's sign-off.
+  a further bench of the tile's sign-off and does not bind at a release.
+* The mutant run of the slice after the local reset registers were added (301 s, the check passed)
+  left one survivor in control logic: the local reset register of the gradient engine stuck at 1
+  as the reset condition of hub_vpipe_q. hub_vpipe_q is cleared by the valid pipeline within a few
+  clocks of a reset, so no run shows a stale valid bit. It is listed here as a miss and needs a
+  run that leaves a valid update in flight at the reset edge.
 * The model and the RTL are written from the same specification, so a misreading shared by both
   passes unseen.
