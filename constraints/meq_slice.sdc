@@ -134,8 +134,9 @@ if {$sdc_mode eq "func"} {
 
 if {$sdc_mode eq "func"} {
   # rst_n only clears the core reset synchronizer, whose release is
-  # retimed to clk, so its assertion is bounded to one clk period
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  # retimed to clk and which stands at mid-strip. A reset lasts at least
+  # 22 clk periods, so its assertion is bounded to two clk periods.
+  set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
   # An asynchronous assertion has no hold requirement against clk
   set_false_path -hold -from [get_ports rst_n]
 

@@ -166,6 +166,37 @@ foreach cell [concat $reset_sync $reset_inverters] {
 }
 
 # ============================================================================
+# Trunk register and local reset registers
+# ============================================================================
+
+# The trunk register stands in the south band between tiles 3 and 4, so
+# that the hub-to-trunk and trunk-to-east-end hops are each half the strip
+set tile3 [[$block findInst u_tile3] getBBox]
+set tile4 [[$block findInst u_tile4] getBBox]
+set trunk_x [expr {([$tile3 xMax] + [$tile4 xMin]) / 2}]
+set trunk_flops [lsort -dictionary [lmap cell [get_cells u_spine.trunk_*] {get_full_name $cell}]]
+set trunk_rows 100
+set trunk_columns [expr {([llength $trunk_flops] + $trunk_rows - 1) / $trunk_rows}]
+set trunk_pitch [dbu 1.512]
+set trunk_left [expr {$trunk_x - $trunk_columns * $trunk_pitch / 2}]
+set index 0
+foreach name $trunk_flops {
+  set inst [$block findInst $name]
+  set column [expr {$index / $trunk_rows}]
+  set row    [expr {2 + $index % $trunk_rows}]
+  seed $inst [expr {$trunk_left + $column * $trunk_pitch}] [expr {$bottom_row + $row * [dbu 0.270]}]
+  incr index
+}
+puts "trunk registers seeded: $index"
+
+# Local reset registers of the trunk and of the coef_out column stand with
+# the registers they reset; the others follow their loads in placement
+set local_trunk [$block findInst [get_full_name [lindex [get_cells u_spine.rst_local_q[1]*] 0]]]
+seed $local_trunk [expr {$trunk_left - $trunk_pitch}] [expr {$bottom_row + 52 * [dbu 0.270]}]
+set local_east [$block findInst [get_full_name [lindex [get_cells u_spine.rst_local_q[2]*] 0]]]
+seed $local_east [expr {[$core xMax] - [dbu 6.0]}] [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# ============================================================================
 # Regions for global placement
 # ============================================================================
 
