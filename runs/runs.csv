@@ -27,3 +27,5 @@ meq_slice,groute-1,b2d1e06,global route,-766,-1796633,0.6,53726,,,,south band ho
 meq_slice,route-1,984a202,detailed route,,,,,300111,,,not converged: 114361 shorts and 82840 end-of-line keep-out markers from the congested south band and hub; run stopped
 meq_slice,place-3,188e9af,placement,-14.5,-40,0.8,108878,,,108690,netlist with the trunk register and local reset registers (CI clone); trunk +103.5 ps; reset +123.3 ps; worst path in the gradient step shift; congestion estimate south band 186% horizontal
 meq_slice,cts-1,984a202,clock tree,-132.2,-104679,0.7,,,57237,110584,hold at FF 0.7 ps and setup at FF 101.6 ps; clk insertion 163.5 to 405.2 ps at SS with 201.6 ps setup skew; trunk -113.7 ps by placement estimate
+meq_slice,place-4,87a21e7,placement,-458.4,-97078,18.5,,,,113810,routed tile views in place of the provisional ones; trunk register and east local reset placed by the placer; rst_n to the synchronizer -46 ps
+meq_slice,place-5,a1e2edf,placement,-324.4,-9993,18.6,,,,,trunk register seeded between tiles 3 and 4, east local reset in its column; left: coef_out column reset -324 ps, SING_THRESHOLD to the correlator test -191 ps, trunk_v to tile 7's coef_load -170 ps, samples to tile 7 -116 ps

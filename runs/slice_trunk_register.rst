@@ -37,3 +37,25 @@ The worst path is now inside the gradient engine's step shift (grad_q to delta_q
 -36 ps budget of the placed design. The congestion estimate of the south band did not improve (186%
 horizontal use), so the bands still have to be resized before the slice is routed again. That
 placement was not routed.
+
+4 On the routed tile's views
+============================
+
+The figures above were taken with the provisional tile views that CI uses, which have no timing
+inside the tile's pins. Placed on the routed tile's views (run place-4) the slice gave -458 ps,
+because the trunk register and the local reset of the coef_out column had been left to the placer
+and drifted from their loads. Seeding the trunk register between tiles 3 and 4 and that local reset
+in the east column (place-5) gave -324 ps and a TNS of -10 ns, down from -97 ns. The paths left
+are listed in the following table.
+
+===============================================  ===========
+Path                                             Slack
+===============================================  ===========
+u_spine.rst_local_q[2] to coef_out_vq            -324.4 ps
+SING_THRESHOLD register to reload_req            -190.6 ps
+trunk_vq to tile 7 coef_load                     -169.6 ps
+smp_q to tile 7 window pins                      -115.8 ps
+===============================================  ===========
+
+Each is a long one-clock wire into a pin whose view carries the tile's port buffer, or a compare
+across half the strip. They were not worked on further in this run.

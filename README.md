@@ -12,8 +12,8 @@ detection, the snapshot store on a 256x64 SRAM, the coefficient spine and the re
 
 ![Placed slice, first placement run](doc/figures/slice_placement.png)
 
-The tile is signed off. The slice is not: it is placed within its timing budget, but its south band
-is congested and its first route did not converge (see Status).
+The tile is signed off. The slice is not: it misses its placed timing budget, its south band is
+congested and its first route did not converge (see Status).
 
 ## Targets and measured results
 
@@ -32,7 +32,7 @@ sign-off figures are from the whole run at commit f6cf528 (`runs/signoff_meq_til
 | Tile SLVT share | at most 28% | 6.8% | tile route-3, d4e2086 |
 | Tile router markers | 0 | 0 | tile route-3, d4e2086 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, f6cf528 |
-| Slice placed setup slack, SS | within -36 ps | -14.5 ps | slice place-3, 188e9af |
+| Slice placed setup slack, SS | within -36 ps | -324 ps on the routed tile's views (-14.5 ps on provisional tile views) | slice place-5 and place-3 |
 | Slice router markers | 0 | 300,111 (not converged) | slice route-1, 984a202 |
 | Channel between tiles | at most 10 um | 8.4 um (widest) | slice place-3, 188e9af |
 | Slice static IR drop | at most 2.5% | not run | |
@@ -48,9 +48,12 @@ and four-state reset checks of both levels' netlists (`doc/netlist_checks.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The slice meets placed timing (-14.5 ps against the -36 ps budget) since the trunk and the reset
-  were registered again at mid-strip and per region (`runs/slice_trunk_register.rst`), but it has
-  not been routed on that netlist.
+- The slice misses placed timing: -324 ps at SS on the routed tile's views (run place-5). The trunk
+  and the reset were registered again at mid-strip and per region (`runs/slice_trunk_register.rst`),
+  which met the budget on the provisional tile views (-14.5 ps, place-3), but the real views, whose
+  input pins carry the tile's port buffers, leave the coef_out column's local reset, the
+  correlator's threshold test, trunk_v to the eastern tiles and the samples to tile 7 short.
+  CI places the slice on provisional tile views because it does not build the routed tile.
 - The slice's south band and hub are congested (155% horizontal use in the band at global route),
   and its first detailed route did not converge. The bands are to be resized from the congestion
   map (`runs/slice_first_place_route.rst`).
