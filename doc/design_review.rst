@@ -29,7 +29,7 @@ layout is still open.
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
 +======+==========================================+==========+============================================+==========================+================================+
-| R1   | Loading two half banks from the hub puts | high     | One 832-bit trunk from the spine source    | top global-route         | open: slice layout in progress |
+| R1   | Loading two half banks from the hub puts | high     | One 832-bit trunk from the spine source    | top global-route         | failed: band 155%, groute-1    |
 |      | 832 + 416 + 416 = 1,664 nets across the  |          | register to tiles 0 to 3, registered again | congestion; top          |                                |
 |      | south band between t1 and t2, against    |          | at mid-strip for tiles 4 to 7 and the      | placement, trunk worst   |                                |
 |      | about 700 to 890 usable M4 and M6 tracks |          | coef_out register, loops of 7 and 8        | path; workload           |                                |
