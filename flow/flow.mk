@@ -39,6 +39,7 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_TILE_FILES) $(SLICE_SDC) \
 SLICE_PLACE_INPUTS     := $(SLICE_BUILD)/floorplan.def $(SLICE_TILE_FILES) $(SLICE_SDC) \
                           flow/slice/common.tcl flow/slice/place.tcl flow/slice/scan_stitch.tcl \
                           flow/slice/reports.tcl flow/slice/congestion.tcl flow/slice/trunk.tcl flow/slice/reset_tree.tcl \
+                          flow/slice/band_chains.tcl \
                           flow/slice/congestion.py $(SLICE_BUILD)/regions.tcl $(SLICE_BUILD)/plan.tcl
 
 # Later stages read both corners and report the clocks

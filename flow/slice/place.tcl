@@ -189,6 +189,34 @@ foreach name $trunk_flops {
 }
 puts "trunk registers seeded: $index"
 
+# The reset gate in front of each trunk and coef_out register stands beside
+# it, so that the trunk reaches the register's own column and the gate is
+# not pulled halfway along the band
+proc seed_gate {flop} {
+  set net [[$flop findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    if {[regexp {^(AND|NOR|NAND|OR|AO|OA|INV)} [[$gate getMaster] getName]]} {
+      lassign [$flop getLocation] x y
+      seed $gate [expr {$x + [[$flop getMaster] getWidth] + [dbu 0.054]}] $y
+      return 1
+    }
+  }
+  return 0
+}
+
+set gates 0
+foreach cell [get_cells {u_spine.trunk_* u_spine.coef_out_*}] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {[lsearch -exact $seeded $inst] >= 0 && [$inst findITerm D] ne "NULL"} {
+    incr gates [seed_gate $inst]
+  }
+}
+puts "register gates seeded: $gates"
+
 # Local reset registers of the trunk and of the coef_out column stand with
 # the registers they reset; the others follow their loads in placement
 set local_trunk [$block findInst [get_full_name [lindex [get_cells u_spine.rst_local_q[1]*] 0]]]
@@ -250,6 +278,7 @@ foreach region $regions {
 # Repair and legalization
 # ============================================================================
 
+source [file dirname [info script]]/band_chains.tcl
 source [file dirname [info script]]/reset_tree.tcl
 source [file dirname [info script]]/trunk.tcl
 estimate_parasitics -placement

@@ -4,14 +4,15 @@
 # ----------------------------------------------------------------------------
 
 # M4 and M6 carry the band's horizontal wires at well under the average
-# signal resistance, so the trunk from the spine source register to the
+# signal resistance, so the trunk from the spine and trunk registers to the
 # tiles and the east column is held to M4 to M7
 set trunk_layers M4-M7
 
-# Nets from the spine source register through buffers and inverters
+# Nets from the spine and trunk registers through buffers and inverters
 proc trunk_nets {} {
   set nets {}
-  set front [get_nets -of_objects [get_pins -of_objects [get_cells u_spine.spine_q*] -filter "direction == output"]]
+  set sources [get_cells {u_spine.spine_q* u_spine.trunk_q* u_spine.spine_vq* u_spine.trunk_vq*}]
+  set front [get_nets -of_objects [get_pins -of_objects $sources -filter "direction == output"]]
   while {[llength $front] > 0} {
     lappend nets {*}$front
     set next {}
@@ -26,6 +27,22 @@ proc trunk_nets {} {
   return $nets
 }
 
-set trunk [trunk_nets]
+# Short nets inside the trunk register block stay free, because held to M4
+# they took the block's M4 tracks from the trunk itself
+proc net_span {net} {
+  set xs {}
+  foreach pin [get_pins -of_objects $net] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double([dbu 1.0])}]
+}
+
+set trunk [lmap net [trunk_nets] {expr {[net_span $net] > 20.0 ? $net : [continue]}}]
 set_net_routing -layers $trunk_layers $trunk
 puts "trunk: [llength $trunk] nets on $trunk_layers"
