@@ -9,29 +9,69 @@ CI_DIR := $(BUILD)/signoff-cfg/ci
 CI_PLACED_meq_tile  := $(BUILD)/tile/2_2_place.def
 CI_PLACED_meq_slice := $(BUILD)/slice/place.def
 
+# Routed figures; a later file overrides an earlier one
+CI_ROUTED_meq_tile  := $(BUILD)/tile/reports/4_2_route.figures $(BUILD)/tile/reports/final.figures
+CI_ROUTED_meq_slice := $(BUILD)/slice/reports/route.figures
+
 FLOORPLAN_CHECK := scripts/check_floorplan.py
+ROUTED_CHECK    := scripts/check_routed.py
+
+# The netlist checks are given the final routed layouts by name. Their
+# defaults take the last stage present, which after a failed route would
+# be an earlier one.
+CI_CHECK_VARS := CHECK_DEF_meq_tile=$(BUILD)/tile/final.def \
+                 CHECK_DEF_meq_slice=$(BUILD)/slice/final.def \
+                 CHECK_TILE_LEF=$(BUILD)/tile/views/meq_tile.lef
+
+# Checks read the layouts as they stand, so that a stage that failed is
+# not started again from a check
+CI_AS_BUILT := $(addprefix -o ,$(BUILD)/tile/2_2_place.odb $(BUILD)/tile/final.odb \
+                               $(BUILD)/slice/place.odb $(BUILD)/slice/final.odb)
 
 # ============================================================================
 # Entry
 # ============================================================================
 
 # Synthesis comes first in a make of its own, so that the layout stages
-# see its netlists. Every later step runs even after a failure, and the
-# entry fails if any did.
+# see its netlists. The function checks and the layouts then run side by
+# side. Every sub-make shares the two job slots, so that no more than two
+# recipes run at once: sign-off beside one layout stage (5 threads at
+# most) or one netlist check (2 threads).
 ci:
 	$(MAKE) tools-check
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	$(MAKE) synth
-	$(MAKE) -k ci-function-meq_tile ci-function-meq_slice \
-	  ci-early-meq_tile ci-early-meq_slice ci-floorplan
+	$(MAKE) -k -j2 ci-function ci-layout
 
 # ============================================================================
 # Sources and bench
 # ============================================================================
 
+ci-function:
+	$(MAKE) -k ci-function-meq_tile ci-function-meq_slice
+
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*-function
+
+# ============================================================================
+# Layouts and their checks
+# ============================================================================
+
+# The slice is made in a make of its own, because it takes the tile's
+# views only if they exist when its make starts, and it is not made at
+# all when the tile fails. The checks run in any case and fail on a
+# layout that is missing. The entry fails if any step did.
+ci-layout:
+	@status=0; \
+	if $(MAKE) views-tile; then \
+	  $(MAKE) gds-slice || status=1; \
+	else \
+	  echo "ci: slice layout not made, because the tile has no views"; status=1; \
+	fi; \
+	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-early-meq_tile ci-early-meq_slice ci-floorplan \
+	  ci-routed-meq_tile ci-routed-meq_slice equiv-tile equiv-slice || status=1; \
+	exit $$status
 
 # ============================================================================
 # Constraints and taps on the placed layouts
@@ -41,6 +81,7 @@ ci-early-meq_tile: $(CI_PLACED_meq_tile)
 ci-early-meq_slice: $(CI_PLACED_meq_slice)
 
 ci-early-%:
+	@test -f $(CI_PLACED_$*) || { echo "ci: no placed layout of $*"; exit 1; }
 	signoff run signoff/$*.toml --early $(CI_PLACED_$*) --out $(CI_DIR)/$*-early
 
 # ============================================================================
@@ -51,4 +92,12 @@ ci-early-%:
 ci-floorplan: $(FLOORPLAN_CHECK) $(CI_PLACED_meq_tile) $(CI_PLACED_meq_slice)
 	python3 $(FLOORPLAN_CHECK)
 
-.PHONY: ci ci-floorplan
+# ============================================================================
+# Router markers and slack of the routed layouts
+# ============================================================================
+
+# A marker or a negative slack fails unless signoff/pending lists it
+ci-routed-%: $(ROUTED_CHECK)
+	python3 $(ROUTED_CHECK) --level $* --figures $(CI_ROUTED_$*)
+
+.PHONY: ci ci-function ci-layout ci-floorplan
