@@ -13,8 +13,9 @@ BUILD := build
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/netlist_checks.mk
+-include scripts/signoff.mk
 
 help:
-	@echo "make cases | bench | synth | place | signoff-early | ci"
+	@echo "make cases | bench | synth | place | signoff-early | ci | signoff"
 
 .PHONY: help
