@@ -53,7 +53,6 @@ Open, each listed in `signoff/pending` with its figure:
   which met the budget on the provisional tile views (-14.5 ps, place-3), but the real views, whose
   input pins carry the tile's port buffers, leave the coef_out column's local reset, the
   correlator's threshold test, trunk_v to the eastern tiles and the samples to tile 7 short.
-  CI places the slice on provisional tile views because it does not build the routed tile.
 - The slice's south band and hub are congested (155% horizontal use in the band at global route),
   and its first detailed route did not converge. The bands are to be resized from the congestion
   map (`runs/slice_first_place_route.rst`).
@@ -66,11 +65,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes both levels, runs `signoff run ... --only lock,design,bench,mutants` on both, places both
-levels, runs `signoff run --early` on each placed layout and checks the floorplan and scan targets
-(`scripts/check_floorplan.py`). Other targets: `make cases` (bench vectors from the reference
-model), `make bench` and `make sim` (all bench runs), `make route-tile`, `make views-tile`,
-`make place-slice`, `make netlist-checks` (equivalence, scan shift, four-state reset).
+It synthesizes both levels and then runs two groups side by side. The first runs
+`signoff run ... --only lock,design,bench,coverage,mutants` on both levels. The second lays out the
+tile through detailed routing, GDS and its hand-off views, and then the slice through detailed
+routing and GDS on those views. On the layouts it runs `signoff run --early` on each placed layout,
+the floorplan and scan target check (`scripts/check_floorplan.py`), the router marker and slack
+check of each routed level (`scripts/check_routed.py`, which lets through only the misses that
+`signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
+the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
+views, and `make ci` fails at the end if any step did. A run from a clean checkout takes about N
+minutes.
+
+`make signoff` makes the full sign-off and is not run in CI. It brings both levels up to date from
+synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of both), runs
+`signoff run` in full on the tile and then on the slice, and then runs the floorplan check,
+`scripts/check_routed.py` on both levels, `make netlist-checks` and `make flat-timing`. It also goes
+on after a failure and fails at the end if anything failed.
+
+Other targets: `make cases` (bench vectors from the reference model), `make bench` and `make sim`
+(all bench runs), `make route-tile`, `make views-tile`, `make place-slice`, `make gds-slice`,
+`make netlist-checks` (equivalence, scan shift, four-state reset).
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF PASS counts
 as signed off. Synthesis, layout, simulation and equivalence tools, their versions and which runs
