@@ -184,3 +184,13 @@ flat-timing             slice after its tree, not routed          0 of 103,637 s
 levels, and takes about 75 s. It runs every check even after a failure and fails if any did.
 ``make flat-timing`` needs both levels routed. From the trial runs it should take about 30 s with
 extraction.
+
+``make ci`` runs ``make equiv-tile equiv-slice`` with ``CHECK_DEF_meq_tile`` and
+``CHECK_DEF_meq_slice`` set to ``build/tile/final.def`` and ``build/slice/final.def``, so that a
+slice whose route failed is never checked on an earlier stage. On the routed tile the two tile runs
+took 21 s together. Beside them it runs ``scripts/check_routed.py`` on the router figures of each
+level, which fails on a router marker or a negative setup or hold slack at SS or FF unless
+``signoff/pending`` lists it as ``<level>-routed-<figure>``, and on a missing file, figure or line
+that it cannot read. That check was seen to fail on a copy of the tile's figures with
+setup_wns_ss_ps at -5.0 ps and on one without hold_wns_ff_ps
+(``python3 scripts/check_routed.py --level meq_tile --figures FILE``).
