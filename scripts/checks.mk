@@ -34,9 +34,9 @@ CI_AS_BUILT := $(addprefix -o ,$(BUILD)/tile/2_2_place.odb $(BUILD)/tile/final.o
 
 # Synthesis comes first in a make of its own, so that the layout stages
 # see its netlists. The function checks and the layouts then run side by
-# side. Every sub-make shares the two job slots, so that no more than two
-# recipes run at once: sign-off beside one layout stage (5 threads at
-# most) or one netlist check (2 threads).
+# side. No more than two recipes run at once, so that sign-off runs beside
+# one layout stage or one or two netlist checks, each at its pinned thread
+# count.
 ci:
 	$(MAKE) tools-check
 	rm -rf $(CI_DIR)
@@ -60,12 +60,14 @@ ci-function-%:
 
 # The slice is made in a make of its own, because it takes the tile's
 # views only if they exist when its make starts, and it is not made at
-# all when the tile fails. The checks run in any case and fail on a
-# layout that is missing. The entry fails if any step did.
+# all when the tile fails. The layout makes run serially, because the
+# slice's place stage reads files of its floorplan that no rule names. The
+# checks run in any case and fail on a layout that is missing. The entry
+# fails if any step did.
 ci-layout:
 	@status=0; \
-	if $(MAKE) views-tile; then \
-	  $(MAKE) gds-slice || status=1; \
+	if $(MAKE) -j1 views-tile; then \
+	  $(MAKE) -j1 gds-slice || status=1; \
 	else \
 	  echo "ci: slice layout not made, because the tile has no views"; status=1; \
 	fi; \
