@@ -737,16 +737,60 @@ class LagProbe:
             self.count = count
 
 
-def build_singularity():
+class TestProbe:
+    """Records every threshold test: edge, largest magnitude, request after it."""
+
+    def __init__(self):
+        self.tests = []
+        self.pending = None
+        self.problems = []
+
+    def sample(self, model, c):
+        sing = model.singularity.r
+        if self.pending is not None:
+            self.tests.append((c, self.pending, sing.reload_req))
+        self.pending = None
+        if sing.test_pending:
+            self.pending = int(np.abs(sing.corr_final).sum(axis=1).max())
+
+    def at(self, edge):
+        return next((test for test in self.tests if test[0] == edge), None)
+
+
+SING_LOW = 60000
+SING_HIGH = 0xFFFFFFFF
+
+
+def threshold_search(case, after, offset):
+    """First cfg cycle from after whose threshold write performs offset edges
+    before a test that SING_LOW would fail and SING_HIGH would pass."""
+    trial = simulate(case)
+    tests = next(item for item in trial.probes if isinstance(item, TestProbe)).tests
+    failing = {edge for edge, magnitude, _ in tests if magnitude > SING_LOW}
+    return next(j for j in range(after, after + 200) if perform_edge(j) + offset in failing)
+
+
+def build_singularity(timed=None):
     segment = 400
     start = 300
     lags = (-2, -1, 0, 1, 2)
-    cycles = start + segment * len(lags) + 60
+    timing = 580
+    timing_start = start + segment * len(lags)
+    cycles = timing_start + timing + 60
+
+    # The timed writes are placed from trial runs, the second one with the
+    # first write in place, because a reload moves every later test
+    if timed is None:
+        late = threshold_search(build_singularity({}), cfg_after_clk(timing_start) + 24, 1)
+        early = threshold_search(build_singularity({"late": late}), late + 24, 2)
+        timed = {"late": late, "early": early}
+
     case = Case("singularity", cycles, "Y input equal to X shifted by -2 to +2 symbols, "
-                "reloads at each lag, a reload request waiting for a save")
+                "reloads at each lag, a reload request waiting for a save, threshold "
+                "writes one and two edges before a test")
     prologue(case)
     case.configure(12, [(mm.ADDR_STEP, 0x000C0C0C), (mm.ADDR_SING_WINDOW, 5),
-                        (mm.ADDR_SING_THRESHOLD, 60000), (mm.ADDR_SNAP_PERIOD, 32)])
+                        (mm.ADDR_SING_THRESHOLD, SING_LOW), (mm.ADDR_SNAP_PERIOD, 32)])
 
     # Uneven starting set loaded from the chain
     rng = np.random.default_rng(707)
@@ -767,6 +811,22 @@ def build_singularity():
 
     lag_probe = LagProbe()
     case.probes.append(lambda: lag_probe)
+    test_probe = TestProbe()
+    case.probes.append(lambda: test_probe)
+
+    # Threshold timing. The test takes SING_THRESHOLD from a copy register, so
+    # a write performed one edge before a test is not yet seen by it and a
+    # write performed two edges before is. Each low write lands on a test
+    # whose sums are above SING_LOW, with SING_HIGH in force before it.
+    case.traffic(channel.shifted_pair_words(805, cycles, 0), timing_start, cycles)
+    case.write(mm.ADDR_SING_THRESHOLD, SING_HIGH, cfg_after_clk(timing_start))
+    if "late" in timed:
+        case.write(mm.ADDR_SING_THRESHOLD, SING_LOW, timed["late"], "late", exact=True)
+        case.write(mm.ADDR_SING_THRESHOLD, SING_HIGH, timed["late"] + 14, "late_high")
+        case.read(mm.ADDR_STATUS, timed["late"] + 14)
+    if "early" in timed:
+        case.write(mm.ADDR_SING_THRESHOLD, SING_LOW, timed["early"], "early", exact=True)
+        case.read(mm.ADDR_STATUS, timed["early"] + 10)
 
     def reload_each_lag(result):
         problems = []
@@ -783,7 +843,25 @@ def build_singularity():
                 problems.append(f"lag {lag}: reloads found lags {seen}")
         return problems
 
+    def threshold_timing(result):
+        problems = []
+        writes = result.edges("write_06")
+        for name, offset, request in (("late", 1, 0), ("early", 2, 1)):
+            edge = perform_edge(result.accesses[name].raised)
+            test = test_probe.at(edge + offset)
+            if edge not in writes:
+                problems.append(f"{name} threshold write not performed at {edge}")
+            elif test is None or test[1] <= SING_LOW or test[2] != request:
+                problems.append(f"{name} threshold write at {edge}: test {test}")
+        late = perform_edge(result.accesses["late"].raised)
+        high = perform_edge(result.accesses["late_high"].raised)
+        if not any(late + 1 < edge < high and request for edge, _, request in test_probe.tests):
+            problems.append("late threshold write never used")
+        return problems
+
     case.checks.append(reload_each_lag)
+    if "early" in timed:
+        case.checks.append(threshold_timing)
     case.required |= {"reload", "reload_waits_save"}
     return case
 

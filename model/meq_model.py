@@ -556,10 +556,12 @@ LAG_PAIRS = ((2, 0), (1, 0), (1, 1), (1, 2), (1, 3))
 
 
 class Singularity:
+    THRESHOLD_RESET = RegisterFile.RESET["sing_threshold"]
+
     def __init__(self):
         self.r = Regs(prod=zeros(5, 2), prod_v=0, corr=zeros(5, 2), cnt=0,
                       corr_final=zeros(5, 2), test_pending=0, reload_req=0,
-                      reload_count=0)
+                      reload_count=0, threshold=self.THRESHOLD_RESET)
 
     def products(self, sym_data):
         x = np.stack([sym_data[k, 0] for k, _ in LAG_PAIRS])
@@ -572,8 +574,11 @@ class Singularity:
         if in_reset:
             return Regs(prod=zeros(5, 2), prod_v=0, corr=zeros(5, 2), cnt=0,
                         corr_final=zeros(5, 2), test_pending=0, reload_req=0,
-                        reload_count=0)
+                        reload_count=0, threshold=self.THRESHOLD_RESET)
         n = r.copy()
+
+        # Local copy of SING_THRESHOLD, one edge behind the register file
+        n.threshold = threshold
 
         # Lag products
         n.prod = self.products(sym_data)
@@ -600,7 +605,7 @@ class Singularity:
         # Threshold test
         if r.test_pending:
             magnitude = np.abs(r.corr_final).sum(axis=1)
-            if (magnitude > threshold).any():
+            if (magnitude > r.threshold).any():
                 n.reload_req = 1
             n.test_pending = 0
 
@@ -711,9 +716,13 @@ class Snapshot:
             n.restore_running = 1
             n.read_index = 0
         if r.restore_running and r.read_index < self.words:
+            # Only a random start state reaches a read and a write at one
+            # edge. The write takes the port and the read data holds, as in
+            # the SRAM, so that such a start runs on to its first reset.
             if r.wvalid:
-                raise AssertionError("snapshot SRAM read and write at one edge")
-            n.rd_out = r.sram[32 * r.rb_slot + r.read_index]
+                events.append("unspecified_snapshot_read_and_write")
+            else:
+                n.rd_out = r.sram[32 * r.rb_slot + r.read_index]
             n.read_valid = 1
             n.read_word = r.read_index
             n.read_index = r.read_index + 1

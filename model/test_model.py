@@ -176,6 +176,50 @@ def test_reload_maps_taps():
     assert checked
 
 
+def test_threshold_copy_one_edge_late():
+    stim, cfg_rst_n = stimulus(700)
+    stim.rst_n[400:430] = 0
+    values = (0x00012345, 0xFFFFFFFF, 0, 0x00ABCDEF)
+    accesses = [write(mm.ADDR_SING_THRESHOLD, value, at)
+                for value, at in zip(values, (20, 30, 72, 76))]
+    log = StateLog(lambda m: (m.regfile.r.sing_threshold, m.singularity.r.threshold,
+                              m.core_reset.in_reset()))
+    model, host, _ = simulate(stim, cfg_rst_n, accesses, log)
+    assert host.finished()
+
+    # Copy after edge c = register file after edge c-1, or the reset value
+    # when the core is in reset at edge c
+    for c in range(31, len(log.values)):
+        copy = log.values[c][1]
+        if log.values[c - 1][2]:
+            assert copy == 0x00100000
+        else:
+            assert copy == log.values[c - 1][0]
+    seen = {value[1] for value in log.values[31:]}
+    assert set(values) | {0x00100000} <= seen
+
+
+def test_threshold_test_uses_copy():
+    unit = mm.Singularity()
+    unit.r.test_pending = 1
+    unit.r.corr_final = np.array([[100, -20]] + [[0, 0]] * 4)
+    sym = np.zeros((mm.POSITIONS, 2, 2), dtype=np.int64)
+
+    # Copy above the sums, new register value below: no request yet
+    unit.r.threshold = 120
+    after = unit.step(False, True, False, sym, 0, 5, 119, [])
+    assert after.reload_req == 0 and after.threshold == 119
+
+    # The next test sees the lower value
+    unit.r = after
+    unit.r.test_pending = 1
+    after = unit.step(False, True, False, sym, 0, 5, 119, [])
+    assert after.reload_req == 1
+
+    # Reset value of the copy
+    assert unit.step(True, True, False, sym, 0, 5, 0, []).threshold == 0x00100000
+
+
 # ----------------------------------------------------------------------------
 # Snapshot round trip
 # ----------------------------------------------------------------------------

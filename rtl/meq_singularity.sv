@@ -40,6 +40,7 @@ module meq_singularity
   logic               test_pending_q;
   logic               reload_req_q;
   logic [7:0]         reload_count_q;
+  logic [31:0]        threshold_q;
   logic [64*LAGS-1:0] product;
   logic [60*LAGS-1:0] corr_sum;
   logic [LAGS-1:0]    over;
@@ -156,6 +157,21 @@ module meq_singularity
   assign window_done = cnt_q >= window_last;
 
   // ==========================================================================
+  // Threshold copy
+  // ==========================================================================
+
+  // SING_THRESHOLD lives in the hub, about 250 um west of the test. The copy
+  // takes that wire out of the compare path, so a new value reaches the test
+  // one edge later than the register file.
+  always_ff @(posedge clk) begin
+    if (!rst_local_q) begin
+      threshold_q <= 32'h0010_0000;
+    end else begin
+      threshold_q <= sing_threshold;
+    end
+  end
+
+  // ==========================================================================
   // Threshold test
   // ==========================================================================
 
@@ -171,7 +187,7 @@ module meq_singularity
 
     assign magnitude = {2'b00, re ^ {30{re[29]}}} + {2'b00, im ^ {30{im[29]}}} + {31'd0, re[29]} + {31'd0, im[29]};
 
-    assign over[l] = magnitude > sing_threshold;
+    assign over[l] = magnitude > threshold_q;
   end
 
   // ==========================================================================
