@@ -413,6 +413,11 @@ clear. At the next edge, if the magnitude abs(re) + abs(im) of any final sum is 
 SING_THRESHOLD, the reload request is set. The earliest reload is therefore four edges after the symbol output register holds the
 last symbols of a window.
 
+The test reads a copy of SING_THRESHOLD that the correlator registers at every edge, because the
+register file sits in the hub about 250 um away. A new SING_THRESHOLD value is therefore used by
+the test from the second clk edge after the core's write, and a test at the first edge after the
+write still uses the old value.
+
 A reload is performed at the first edge where the request is set, no save is running, no restore
 is running and no restore starts. At that edge every Y accumulator is loaded from the X
 accumulators as they are before the edge: hyy[n] from conj(hxx[T-1-n]) and hyx[n] from
