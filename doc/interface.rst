@@ -340,7 +340,8 @@ The fields of every register are listed in the following table.
 | SING_WINDOW    | 3:0     | W                | RW       | 8          | correlation window of 2^min(W, 12) valid clocks      |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 | SING_THRESHOLD | 31:0    | THRESHOLD        | RW       | 0x00100000 | a reload is requested when the magnitude of a lag's  |
-|                |         |                  |          |            | sum is above this value                              |
+|                |         |                  |          |            | sum is above this value; a new value is used from    |
+|                |         |                  |          |            | the second clk edge after the write                  |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 | SNAP_PERIOD    | 15:0    | P                | RW       | 0x0400     | snapshot period of max(P, 32) clocks                 |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+

@@ -178,8 +178,9 @@ there. At most 12 runs are allowed, and all of them together must simulate in Ve
 |             |       |     |           | a roll-back in follower mode, reloads waiting for a        |
 |             |       |     |           | restore, saves skipped during a restore                    |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| singularity | 2,360 | 429 | 0.11      | Y equal to X shifted by -2 to +2 symbols with a reload at  |
-|             |       |     |           | each lag, and a reload request waiting for a save          |
+| singularity | 2,940 | 534 | 0.11      | Y equal to X shifted by -2 to +2 symbols with a reload at  |
+|             |       |     |           | each lag, a reload request waiting for a save, and         |
+|             |       |     |           | SING_THRESHOLD writes one and two edges before a test      |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
 | saturation  | 2,000 | 363 | 0.17      | Full-scale samples and chain coefficients, saturating      |
 |             |       |     |           | accumulators, 200-clock valid gaps in which adaptation,    |
@@ -190,7 +191,7 @@ there. At most 12 runs are allowed, and all of them together must simulate in Ve
 |             |       |     |           | and back-to-back accesses                                  |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
 
-The runs hold 20,608 clk cycles and 12.3 MB of vectors in total. The snapshot run sets
+The runs hold 21,188 clk cycles and 12.6 MB of vectors in total. The snapshot run sets
 SNAP_PERIOD to 33 and to 20 with SNAP_ENABLE cleared, so the period counter starts from 0 at each
 new period. Because a period below the running count leaves the wrap of the counter open, the
 period is never lowered while the counter runs. Each of the two settings is followed by a
@@ -232,7 +233,8 @@ Line and branch coverage is measured by sign-off over the ten slice runs, at the
 tile, which is measured where it stands in the slice (u_tile0). The first measurement was taken
 before the snapshot run used periods other than 32, the second at the commit that adds the two
 exclusions below, and the third after the trunk register and the local reset registers were
-added. The tile did not change with them and was not measured again. The results are given in the
+added, and the fourth after the correlator's copy of SING_THRESHOLD was added (commit 84d22a3). The
+tile did not change with them and was not measured again. The results are given in the
 following table.
 
 +--------+------------+---------------------+---------------------+
@@ -243,6 +245,8 @@ following table.
 | Slice  | after      | 100% (524 of 524)   | 100% (193 of 193)   |
 +--------+------------+---------------------+---------------------+
 | Slice  | trunk      | 100% (564 of 564)   | 100% (199 of 199)   |
++--------+------------+---------------------+---------------------+
+| Slice  | threshold  | 100% (569 of 569)   | 100% (201 of 201)   |
 +--------+------------+---------------------+---------------------+
 | Tile   | before     | 100% (75 of 75)     | 100% (20 of 20)     |
 +--------+------------+---------------------+---------------------+
