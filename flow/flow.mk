@@ -46,10 +46,15 @@ SLICE_PLACE_INPUTS     := $(SLICE_BUILD)/floorplan.def $(SLICE_TILE_FILES) $(SLI
 SLICE_CORNER_FILES     := $(SLICE_TILE_FILES) $(SLICE_TILE_VIEWS)/meq_tile_ff.lib $(SLICE_SDC) \
                           flow/slice/common.tcl flow/slice/corners.tcl flow/slice/reports.tcl \
                           flow/slice/trunk.tcl scripts/clock_report.tcl
-SLICE_ROUTE_SECONDS    := 1800
+SLICE_ROUTE_SECONDS    := 2700
 SLICE_LATE_ENV         := $(SLICE_ENV) SLICE_CLOCK_REPORT=scripts/clock_report.tcl \
                           SLICE_ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS)
 SLICE_LATE_RUN         := $(SLICE_LATE_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(SLICE_THREADS) -exit
+
+# Detailed routing takes most of the slice's run time and scales with threads
+SLICE_ROUTE_THREADS    := 8
+SLICE_ROUTE_RUN        := $(SLICE_LATE_ENV) SLICE_THREADS=$(SLICE_ROUTE_THREADS) $(LAYOUT_TOOL) -no_init \
+                          -no_splash -threads $(SLICE_ROUTE_THREADS) -exit
 SLICE_CTS_INPUTS       := $(SLICE_BUILD)/place.def $(SLICE_CORNER_FILES) flow/slice/cts.tcl
 SLICE_GROUTE_INPUTS    := $(SLICE_BUILD)/cts.def $(SLICE_CORNER_FILES) flow/slice/groute.tcl \
                           flow/slice/congestion.tcl
@@ -75,7 +80,7 @@ $(eval $(call slice_stamp,floorplan,$(SLICE_FLOORPLAN_INPUTS)))
 $(eval $(call slice_stamp,place,$(SLICE_PLACE_INPUTS)))
 $(eval $(call slice_stamp,cts,$(SLICE_CTS_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call slice_stamp,groute,$(SLICE_GROUTE_INPUTS),$(SLICE_LATE_ENV)))
-$(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV)))
+$(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 
 # ============================================================================
 # Slice: provisional tile views
@@ -98,7 +103,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.sum
 	$(SLICE_RUN) flow/slice/floorplan.tcl > $(SLICE_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(SLICE_BUILD)/floorplan.log; exit 1; }
 
-$(SLICE_BUILD)/floorplan.def: $(SLICE_BUILD)/floorplan.odb
+$(SLICE_BUILD)/floorplan.def $(SLICE_BUILD)/plan.tcl $(SLICE_BUILD)/regions.tcl: $(SLICE_BUILD)/floorplan.odb
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.sum
 	$(SLICE_RUN) flow/slice/place.tcl > $(SLICE_BUILD)/place.log 2>&1 \
@@ -128,7 +133,7 @@ $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/groute.sum
 $(SLICE_BUILD)/groute.def $(SLICE_BUILD)/groute.guide: $(SLICE_BUILD)/groute.odb
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.sum
-	$(SLICE_LATE_RUN) flow/slice/route.tcl > $(SLICE_BUILD)/route.log 2>&1 \
+	$(SLICE_ROUTE_RUN) flow/slice/route.tcl > $(SLICE_BUILD)/route.log 2>&1 \
 	  || { tail -20 $(SLICE_BUILD)/route.log; exit 1; }
 	@cat $(SLICE_BUILD)/reports/route_checks.txt $(SLICE_BUILD)/reports/route_corners.txt
 

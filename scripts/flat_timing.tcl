@@ -80,6 +80,12 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 
 report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $out/hold.txt
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
 
+# Skew and insertion delay across both levels
+if {$propagated} {
+  set clock_report_file $out/clocks.txt
+  source [file dirname [info script]]/clock_report.tcl
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 

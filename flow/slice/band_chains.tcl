@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Each long bus bit becomes one wire along its band, cut by a repeater at
-# every station, and every sink hangs on the nearest station before it. Left
+# every station, and every sink hangs on the nearest station. Left
 # to repair, a bit with sinks at two tiles and the trunk register got one
 # buffer tree per sink, which put two to three wires of each bit across the
 # south band. The chain nets are kept out of later repair.
@@ -13,12 +13,13 @@ set chain_reach   30.0
 set chain_count   0
 set chain_buffers 0
 
-# The first tile stands at the hub's edge, so its station is the first
+# Stations stand at the tiles' western edges. Under the tiles' centres they
+# put the spine's last hop and the trunk's first across the same stretch
+# around the trunk register and doubled the band's use there.
 set stations {}
 foreach site $tile_sites {
   lappend stations [expr {[lindex $site 1] + 1.0}]
 }
-lappend stations [expr {$row_end + 1.0}]
 
 proc pin_xy {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -41,9 +42,15 @@ proc chain_plan {driver_x sinks direction} {
     if {$direction * ($x - $driver_x) <= $chain_reach} {
       continue
     }
+    # The nearest station short of the sink, so that no chain runs past a
+    # sink and back
     set index -1
     for {set i 0} {$i < [llength $plan]} {incr i} {
-      if {$direction * ($x - [lindex $plan $i 0]) >= 0} {
+      set station [lindex $plan $i 0]
+      if {$direction * ($x - $station) < 0} {
+        continue
+      }
+      if {$index < 0 || abs($x - $station) < abs($x - [lindex $plan $index 0])} {
         set index $i
       }
     }
@@ -120,6 +127,16 @@ proc invert_far_sinks {output inverted flop_x} {
   }
 }
 
+# A spine or trunk bit runs on the row of its trunk register, so that the
+# chains pass the register block straight through
+set trunk_rows [dict create]
+foreach cell [get_cells u_spine.trunk_q*] {
+  if {[regexp {trunk_q\\?\[(\d+)\\?\]} [get_full_name $cell] -> bit]} {
+    lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+    dict set trunk_rows $bit [expr {$y / double([dbu 1.0]) + 0.135}]
+  }
+}
+
 # The flop's own output net and the nets behind a buffer or an inverter on it
 proc chain_flops {pattern low high tag} {
   set rows [expr {int(($high - $low) / 0.270)}]
@@ -134,6 +151,10 @@ proc chain_flops {pattern low high tag} {
       }
     }
     set y [expr {$low + 0.135 + (($index * 37) % $rows) * 0.270}]
+    if {[regexp {(spine|trunk)_q\\?\[(\d+)\\?\]} [get_full_name $flop] -> kind bit]
+        && [dict exists $::trunk_rows $bit]} {
+      set y [dict get $::trunk_rows $bit]
+    }
     lassign [[$::block findInst [get_full_name $flop]] getLocation] flop_x flop_y
 
     # A buffer or inverter behind the flop stands by it, so that the chain
@@ -152,6 +173,17 @@ proc chain_flops {pattern low high tag} {
   }
 }
 
+# Nets driven by block output pins
+proc chain_pins {pattern low high tag} {
+  set rows [expr {int(($high - $low) / 0.270)}]
+  set index 0
+  foreach pin [get_pins $pattern] {
+    set y [expr {$low + 0.135 + (($index * 37) % $rows) * 0.270}]
+    chain_net [get_nets -of_objects $pin] $y $tag
+    incr index
+  }
+}
+
 # ============================================================================
 # South band: spine and trunk, data and valid
 # ============================================================================
@@ -162,6 +194,13 @@ chain_flops u_spine.spine_q*  $south_low $south_high spine
 chain_flops u_spine.trunk_q*  $south_low $south_high trunk
 chain_flops u_spine.spine_vq* $south_low $south_high spine
 chain_flops u_spine.trunk_vq* $south_low $south_high trunk
+
+# Settings that reach every tile or the correlator
+chain_flops u_register_file.*  $south_low $south_high setting
+
+# Tile errors to their collection registers and on to the hub
+chain_pins  u_tile*/err*        $south_low $south_high error
+chain_flops u_error_collect.coll_q* $south_low $south_high error
 
 # ============================================================================
 # North band: samples and their history

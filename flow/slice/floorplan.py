@@ -15,13 +15,13 @@ import re
 # ============================================================================
 
 NORTH_BAND     = 28.0
-SOUTH_BAND     = 42.0
+SOUTH_BAND     = 50.0
 EAST_COLUMN    = 14.0
 CHANNEL        = 8.0
 WEST_COLUMN    = 6.5
 SRAM_HALO      = 2.0
-SRAM_CHANNEL   = 10.0
-HUB_UTIL       = 0.55
+SRAM_CHANNEL   = 14.0
+HUB_UTIL       = 0.45
 HUB_MIN_LOGIC  = 24.0
 
 # Placement grids: rows, and the lowest common step of the site and M4/M5 tracks

@@ -175,9 +175,9 @@ set tile3 [[$block findInst u_tile3] getBBox]
 set tile4 [[$block findInst u_tile4] getBBox]
 set trunk_x [expr {([$tile3 xMax] + [$tile4 xMin]) / 2}]
 set trunk_flops [lsort -dictionary [lmap cell [get_cells u_spine.trunk_*] {get_full_name $cell}]]
-set trunk_rows 100
+set trunk_rows 150
 set trunk_columns [expr {([llength $trunk_flops] + $trunk_rows - 1) / $trunk_rows}]
-set trunk_pitch [dbu 1.512]
+set trunk_pitch [dbu 4.320]
 set trunk_left [expr {$trunk_x - $trunk_columns * $trunk_pitch / 2}]
 set index 0
 foreach name $trunk_flops {

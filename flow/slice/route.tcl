@@ -60,4 +60,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set stage route
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage
+
+# Figures that the routed-layout check reads
+set figures [open $reports/route.figures w]
+puts $figures [format "%-20s %d" router_markers [marker_count $reports/route_drc_final.rpt]]
+foreach corner {ss ff} {
+  puts $figures [format "%-20s %.1f" setup_wns_${corner}_ps [worst_slack -max -corner $corner]]
+  puts $figures [format "%-20s %.1f" hold_wns_${corner}_ps [worst_slack -min -corner $corner]]
+}
+close $figures
 source $::env(SLICE_CLOCK_REPORT)

@@ -43,6 +43,8 @@ proc net_span {net} {
   return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double([dbu 1.0])}]
 }
 
-set trunk [lmap net [trunk_nets] {expr {[net_span $net] > 20.0 ? $net : [continue]}}]
+# The repeater chains of the other band buses go with the trunk
+set chains [get_nets -quiet chain_*]
+set trunk [lmap net [concat [trunk_nets] $chains] {expr {[net_span $net] > 20.0 ? $net : [continue]}}]
 set_net_routing -layers $trunk_layers $trunk
 puts "trunk: [llength $trunk] nets on $trunk_layers"
