@@ -60,6 +60,7 @@ SLICE_GROUTE_INPUTS    := $(SLICE_BUILD)/cts.def $(SLICE_CORNER_FILES) flow/slic
                           flow/slice/congestion.tcl
 SLICE_ROUTE_INPUTS     := $(SLICE_BUILD)/groute.def $(SLICE_BUILD)/groute.guide $(SLICE_CORNER_FILES) \
                           flow/slice/route.tcl
+SLICE_ECO_INPUTS       := $(SLICE_BUILD)/final.odb $(SLICE_CORNER_FILES) flow/slice/eco.tcl
 SLICE_GDS_FILES        := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                           $(SLICE_TILE_VIEWS)/meq_tile.gds
 
@@ -81,6 +82,7 @@ $(eval $(call slice_stamp,place,$(SLICE_PLACE_INPUTS)))
 $(eval $(call slice_stamp,cts,$(SLICE_CTS_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call slice_stamp,groute,$(SLICE_GROUTE_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
+$(eval $(call slice_stamp,eco,$(SLICE_ECO_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 
 # ============================================================================
 # Slice: provisional tile views
@@ -139,10 +141,18 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.sum
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
 
+# Timing repair on the routed layout, whose changed nets alone are routed again
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
+	$(SLICE_ROUTE_RUN) flow/slice/eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/eco.log; exit 1; }
+	@cat $(SLICE_BUILD)/reports/eco_checks.txt $(SLICE_BUILD)/reports/eco_corners.txt
+
+$(SLICE_BUILD)/eco.def: $(SLICE_BUILD)/eco.odb
+
 # The SRAMs have abstracts alone, and the tile stays empty until its own
 # GDS is written
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/slice/gds.py
-	python3 flow/slice/gds.py --def $(SLICE_BUILD)/final.def \
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/eco.def flow/slice/gds.py
+	python3 flow/slice/gds.py --def $(SLICE_BUILD)/eco.def \
 	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
 	  --gds $(SLICE_GDS_FILES) \
@@ -162,9 +172,9 @@ doc/figures/slice_placement.png: $(SLICE_BUILD)/place.def flow/slice/picture.tcl
 signoff/meq_slice.bumps.toml: $(SLICE_BUILD)/floorplan.def flow/slice/bumps.py
 	python3 flow/slice/bumps.py --def $(SLICE_BUILD)/floorplan.def --out $@
 
-doc/figures/slice_route.png: $(SLICE_BUILD)/final.def flow/slice/picture.tcl
+doc/figures/slice_route.png: $(SLICE_BUILD)/eco.def flow/slice/picture.tcl
 	mkdir -p $(@D)
-	SLICE_DEF=$(SLICE_BUILD)/final.def SLICE_IMAGE=$@ SLICE_RESOLUTION=0.6 $(SLICE_ENV) \
+	SLICE_DEF=$(SLICE_BUILD)/eco.def SLICE_IMAGE=$@ SLICE_RESOLUTION=0.6 $(SLICE_ENV) \
 	  QT_QPA_PLATFORM=offscreen $(SLICE_VIEWER) -no_init -no_splash -threads $(SLICE_THREADS) \
 	  -exit flow/slice/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
 
@@ -173,11 +183,12 @@ place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
 groute-slice: $(SLICE_BUILD)/groute.odb
 route-slice: $(SLICE_BUILD)/final.odb
+eco-slice: $(SLICE_BUILD)/eco.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 figure-slice: doc/figures/slice_placement.png doc/figures/slice_route.png
 bumps-slice: signoff/meq_slice.bumps.toml
 
-.PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice gds-slice \
+.PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice eco-slice gds-slice \
         figure-slice bumps-slice
 
 # ============================================================================

@@ -11,7 +11,7 @@ CI_PLACED_meq_slice := $(BUILD)/slice/place.def
 
 # Routed figures; a later file overrides an earlier one
 CI_ROUTED_meq_tile  := $(BUILD)/tile/reports/4_2_route.figures $(BUILD)/tile/reports/final.figures
-CI_ROUTED_meq_slice := $(BUILD)/slice/reports/route.figures
+CI_ROUTED_meq_slice := $(BUILD)/slice/reports/route.figures $(BUILD)/slice/reports/eco.figures
 
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 ROUTED_CHECK    := scripts/check_routed.py
@@ -20,13 +20,14 @@ ROUTED_CHECK    := scripts/check_routed.py
 # defaults take the last stage present, which after a failed route would
 # be an earlier one.
 CI_CHECK_VARS := CHECK_DEF_meq_tile=$(BUILD)/tile/final.def \
-                 CHECK_DEF_meq_slice=$(BUILD)/slice/final.def \
+                 CHECK_DEF_meq_slice=$(BUILD)/slice/eco.def \
                  CHECK_TILE_LEF=$(BUILD)/tile/views/meq_tile.lef
 
 # Checks read the layouts as they stand, so that a stage that failed is
 # not started again from a check
 CI_AS_BUILT := $(addprefix -o ,$(BUILD)/tile/2_2_place.odb $(BUILD)/tile/final.odb \
-                               $(BUILD)/slice/place.odb $(BUILD)/slice/final.odb)
+                               $(BUILD)/slice/place.odb $(BUILD)/slice/final.odb \
+                               $(BUILD)/slice/eco.odb)
 
 # ============================================================================
 # Entry

@@ -19,7 +19,7 @@ CHECK_SYNTH_meq_slice ?= $(BUILD)/synth/meq_slice/synth.v
 CHECK_DEF_meq_tile    ?= $(lastword $(sort $(wildcard $(BUILD)/tile/[0-9]_[0-9]_*.def)) \
                                     $(wildcard $(BUILD)/tile/final.def))
 CHECK_DEF_meq_slice   ?= $(lastword $(wildcard $(addprefix $(BUILD)/slice/, \
-                           place.def cts.def groute.def final.def)))
+                           place.def cts.def groute.def final.def eco.def)))
 
 # Abstract of the hardened tile that the slice layout was built with
 CHECK_TILE_LEF        ?= $(firstword $(wildcard $(BUILD)/tile/views/meq_tile.lef) \

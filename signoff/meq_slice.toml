@@ -12,7 +12,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/meq_slice/synth.v"
-def   = "build/slice/final.def"
+def   = "build/slice/eco.def"
 gds   = "build/slice/final.gds"
 
 # ============================================================================
