@@ -20,7 +20,7 @@ signoff:
 	@status=0; \
 	if $(MAKE) -j1 synth && $(MAKE) -j1 views-tile; then \
 	  $(MAKE) -j1 -k figure-tile || status=1; \
-	  $(MAKE) -j1 -k gds-slice figure-slice || status=1; \
+	  $(MAKE) -j1 -k gds-slice figure-slice bumps-slice || status=1; \
 	else \
 	  echo "signoff: layouts not made, because an earlier level failed"; status=1; \
 	fi; \

@@ -117,7 +117,7 @@ proc invert_far_sinks {output inverted flop_x} {
     incr invert_count
     set iterm [sta::sta_to_db_pin $pin]
     set gate  [odb::dbInst_create $block $master chain_invert_$invert_count]
-    set net   [odb::dbNet_create $block chain_invert_$invert_count]
+    set net   [odb::dbNet_create $block chain_inverted_$invert_count]
     $gate setLocation [dbu $x] [dbu $y]
     $gate setPlacementStatus PLACED
     $iterm disconnect
