@@ -5,21 +5,22 @@ Narthex-MEQ Slice Layout
 1 Design
 ========
 
-The slice (meq_slice) is a strip with the hub at its west end, one row of the eight hardened tiles
-between a north and a south band, and a narrow column at its east end. Samples enter at the north
-edge and are registered over the tile row, symbols leave at the south edge under their tiles, and
-the coefficient chain crosses the strip from the west edge to the east edge. The hub holds the
-seven SRAMs and the adaptation logic. The spine trunk runs from the spine source register in the
-hub along the south band to tiles 0 to 3 and to the trunk register (trunk_q) at mid-strip, which
-feeds tiles 4 to 7 and the coef_out registers in the east column.
+The slice (meq_slice) is a strip of 821.664 x 147.960 um with the hub at its west end, one row of
+the eight hardened tiles between a north and a south band, and a narrow column at its east end.
+Samples enter at the north edge and are registered over the tile row, symbols leave at the south
+edge under their tiles, and the coefficient chain crosses the strip from the west edge to the east
+edge. The hub holds the seven SRAMs and the adaptation logic. The spine trunk runs from the spine
+source register in the hub along the south band to tiles 0 to 3 and to the trunk register (trunk_q)
+between tiles 3 and 4, which feeds tiles 4 to 7 and the coef_out registers in the east column. The
+long buses of both bands run as repeater chains with one station at the western edge of each tile.
 
-Signals use M1 to M7. M8 and M9 carry the supply alone. The tiles own M1 to M6 over their area, so
-horizontal buses run in the bands and vertical top wires cross the tiles on M7.
+Signals are routed on M2 to M7 and clocks on M4 to M7, with M1 used for pin access alone. M8 and M9
+carry the supply alone. The tiles own M1 to M6 over their area, so horizontal buses run in the
+bands and vertical top wires cross the tiles on M7.
 
 .. figure:: figures/slice_placement.png
 
-   Placed slice of the first placement run, north at the top. The hub with its SRAM columns
-   is at the west end.
+   Placed slice of run place-6, north at the top.
 
 2 Outline
 =========
@@ -34,27 +35,28 @@ table (all in um).
 +--------------------------+---------------------------------------+---------------+
 | Quantity                 | Rule                                  | Value         |
 +==========================+=======================================+===============+
-| South band               | 34.0, up to whole rows                | 34.020        |
+| South band               | 50.0, up to whole rows                | 50.220        |
 +--------------------------+---------------------------------------+---------------+
 | Tile                     | tile LEF                              | 75.600 x      |
 |                          |                                       | 69.660        |
 +--------------------------+---------------------------------------+---------------+
 | North band               | 28.0, the strip rounded up to rows    | 28.080        |
 +--------------------------+---------------------------------------+---------------+
-| Strip height             | south band + tile + north band        | 131.760       |
+| Strip height             | south band + tile + north band        | 147.960       |
 +--------------------------+---------------------------------------+---------------+
 | Tile pitch               | tile + 8.0 channel, on a 0.432 step   | 83.376 to     |
 |                          |                                       | 83.808        |
 +--------------------------+---------------------------------------+---------------+
-| Tile row end             | hub + 7 pitches + tile                | 783.216       |
+| Tile row end             | hub + 7 pitches + tile                | 807.408       |
 +--------------------------+---------------------------------------+---------------+
-| East column              | 10.0, up to the 0.432 step            | 10.368        |
+| East column              | 14.0, up to the 0.432 step            | 14.256        |
 +--------------------------+---------------------------------------+---------------+
-| Strip width              | row end + east column                 | 793.584       |
+| Strip width              | row end + east column                 | 821.664       |
 +--------------------------+---------------------------------------+---------------+
 
 The 0.432 um step is a whole number of sites (8 x 0.054 um) and of M5 tracks (9 x 0.048 um), so
-every tile keeps its pins on the top's tracks.
+every tile keeps its pins on the top's tracks. The channels between the tiles are 7.776 or
+8.208 um wide.
 
 2.2 Hub width
 -------------
@@ -70,14 +72,16 @@ its fan-out belongs to. The derivation is given in the following table.
 +-----------------------------------+--------------------------------------------+--------------+
 | One fakeram_256x64                | (16.72 + 4) x (42.0 + 4)                   | 953 um²      |
 +-----------------------------------+--------------------------------------------+--------------+
-| Hub logic                         | gradient, accumulators, spine, snapshot,   | 7,669 um²    |
+| Hub logic                         | gradient, accumulators, spine, snapshot,   | 8,244 um²    |
 |                                   | window store, register port and file, top  |              |
 +-----------------------------------+--------------------------------------------+--------------+
-| Hub area at 60% utilization       | 3,326 + 7,669 / 0.60                       | 16,108 um²   |
+| Hub area at 45% utilization       | 3,326 + 8,244 / 0.45                       | 21,646 um²   |
 +-----------------------------------+--------------------------------------------+--------------+
-| Hub width                         | area / 131.760, up to the 0.432 step       | 122.256 um   |
+| Hub width                         | area / 147.960, up to the 0.432 step       | 146.448 um   |
 +-----------------------------------+--------------------------------------------+--------------+
-| Least width                       | SRAM columns with channels, + 24 um logic  | 85.9 um      |
+| Least width                       | 6.5 um west column, two SRAM columns with  | 93.9 um      |
+|                                   | 14 um channels, snapshot SRAM, + 24 um     |              |
+|                                   | logic                                      |              |
 +-----------------------------------+--------------------------------------------+--------------+
 
 The cell areas of the units are listed in the following table (from the synthesis netlist).
@@ -85,46 +89,68 @@ The cell areas of the units are listed in the following table (from the synthesi
 +--------------------+---------+------------+--------------------+
 | Unit               | Cells   | Area um²   | Region             |
 +====================+=========+============+====================+
-| u_gradient         | 29,619  | 3,927.1    | hub                |
+| u_gradient         | 31,322  | 4,064.5    | hub                |
 +--------------------+---------+------------+--------------------+
-| u_accumulators     | 14,368  | 2,035.9    | hub                |
+| u_accumulators     | 14,280  | 2,028.9    | hub                |
 +--------------------+---------+------------+--------------------+
-| u_spine            | 6,958   | 1,076.9    | hub                |
+| u_spine            | 8,807   | 1,470.5    | hub                |
 +--------------------+---------+------------+--------------------+
-| u_snapshot         | 1,559   | 241.8      | hub                |
+| u_snapshot         | 1,495   | 241.9      | hub                |
 +--------------------+---------+------------+--------------------+
-| u_window_store     | 780     | 184.9      | hub                |
+| u_window_store     | 778     | 185.1      | hub                |
 +--------------------+---------+------------+--------------------+
-| u_singularity      | 8,039   | 1,202.0    | south band         |
+| u_singularity      | 8,260   | 1,216.2    | south band         |
 +--------------------+---------+------------+--------------------+
-| u_feed             | 3,452   | 663.9      | north band         |
+| u_feed             | 3,515   | 677.8      | north band         |
 +--------------------+---------+------------+--------------------+
-| coef_out registers | 2,504   | 414.0      | east column        |
+| coef_out registers | 2,019   | 392.9      | east column        |
 +--------------------+---------+------------+--------------------+
-| Other units        | 2,771   | 324.1      | hub and south band |
+| Other units        | 3,913   | 375.1      | hub and south band |
 +--------------------+---------+------------+--------------------+
-| Total              | 70,050  | 10,066.6   |                    |
+| Total              | 74,389  | 10,652.9   |                    |
 +--------------------+---------+------------+--------------------+
 
-The bands are far emptier than the hub (north 3.6%, south 5.9%, east column 30.3%). Their height
-is set by the routing tracks that the window fan-out and the trunk need, not by cells.
+The hub is filled to 44.9%, and the bands are far emptier (north 3.7%, south 4.0%, east column
+18.6%). Their size is set by the routing tracks that the window fan-out, the trunk and the other
+chained buses need, not by cells.
 
 3 Floorplan
 ===========
 
-The six two-port SRAMs stand as two columns of three in the hub, with the single-port snapshot
-SRAM east of them. All are mirrored (MY) so that their pin edges face east towards the gradient
-engine and the accumulators. The hub logic is held in an exclusive region during global placement,
-and the correlator under tiles 2 to 5. Both regions are removed before repair, so that repair
-buffers can stand anywhere. Tap cells are placed every 25 um in every row, with 2 um halos round
-the SRAMs.
+3.1 Macros and regions
+----------------------
 
-Several registers are placed by the script before global placement and stay fixed through the
-later stages, because their place follows from the data flow. They are listed in the following
+The six two-port SRAMs stand as two columns of three in the hub, 14 um apart, with the
+single-port snapshot SRAM east of them. All are mirrored (MY) so that their pin edges face east
+towards the gradient engine and the accumulators. The macro sites are given in the following
+table (origins in um).
+
++------------------------------+--------------------------------------------+------------------------+
+| Macros                       | x                                          | y                      |
++==============================+============================================+========================+
+| u_tile0 to u_tile7           | 146.448, 230.256, 313.632, 397.440,        | 50.220                 |
+|                              | 480.816, 564.624, 648.000, 731.808         |                        |
++------------------------------+--------------------------------------------+------------------------+
+| Register-file SRAMs 0 to 2   | 8.640                                      | 28.080, 60.480, 92.880 |
++------------------------------+--------------------------------------------+------------------------+
+| Register-file SRAMs 3 to 5   | 31.104                                     | 28.080, 60.480, 92.880 |
++------------------------------+--------------------------------------------+------------------------+
+| Snapshot SRAM                | 53.568                                     | 54.000                 |
++------------------------------+--------------------------------------------+------------------------+
+
+The hub logic is held in an exclusive region during global placement, and the correlator under
+tiles 2 to 5. Both regions are removed before repair, so that repair buffers can stand anywhere.
+Tap cells are placed every 25 um in every row, with 2 um halos round the SRAMs.
+
+3.2 Seeded cells
+----------------
+
+Several registers and gates are placed by the script before global placement and stay fixed
+through the later stages, because their place follows from the data flow. They are listed in the following
 table.
 
 +-----------------------------+------------------------------------------+--------------------------------------+
-| Registers                   | Place                                    | Reason                               |
+| Cells                       | Place                                    | Reason                               |
 +=============================+==========================================+======================================+
 | u_feed.smp_q, smp_vq        | top three rows, under their north pin,   | the input budget leaves no room for  |
 |                             | with the synchronous reset gate beside   | a wire across the strip              |
@@ -133,13 +159,70 @@ table.
 +-----------------------------+------------------------------------------+--------------------------------------+
 | u_spine.coef_out_q          | east column, at the height of their pin  | output budget                        |
 +-----------------------------+------------------------------------------+--------------------------------------+
-| u_reset_sync                | mid-strip, middle of the south band      | its fan-out spans half the strip     |
-|                             |                                          | each way                             |
+| u_reset_sync and the        | mid-strip, middle of the south band      | its fan-out spans half the strip     |
+| inverters behind it         |                                          | each way                             |
++-----------------------------+------------------------------------------+--------------------------------------+
+| u_spine.trunk_q, trunk_vq   | south band between tiles 3 and 4, a      | the hub-to-trunk and trunk-to-east   |
+|                             | block of 150 rows by 6 columns at a      | hops are each half the strip         |
+|                             | 4.32 um pitch, from the third row        |                                      |
++-----------------------------+------------------------------------------+--------------------------------------+
+| Reset gates of the trunk    | beside their register                    | the trunk reaches the register's own |
+| and coef_out registers      |                                          | column, and the gate is not pulled   |
+|                             |                                          | along the band                       |
++-----------------------------+------------------------------------------+--------------------------------------+
+| u_spine.rst_local_q[1]      | one column west of the trunk block       | resets the trunk registers           |
++-----------------------------+------------------------------------------+--------------------------------------+
+| u_spine.rst_local_q[2]      | east column, at mid-height               | resets the coef_out registers        |
 +-----------------------------+------------------------------------------+--------------------------------------+
 
-The synchronized core reset reaches about 8,000 gates. The buffers that synthesis put on it are
-removed, and its loads are grouped by place: each 24 x 16 um bin with four or more loads gets a
-buffer at its centre, and the bins of each 98 um column share a second buffer.
+Run place-6 seeded 1,495 pin registers, 833 trunk registers and 1,666 register gates. The other
+local reset registers follow their loads in placement.
+
+3.3 Repeater chains
+-------------------
+
+Each bit of a long bus runs as one wire along its band, cut by a repeater (BUFx4f) at every
+station. A station stands at the western edge of each tile. Every sink more than 30 um from the
+driver hangs on the nearest station short of it, so no chain runs past a sink and back. Synthesis
+feeds some far sinks from the flop's output and others from the inverter behind it, which would
+put both polarities of a bit along the band. Each far sink of the flop's output is therefore given
+an inverter of its own on the inverted net, and one chain carries the bit. The chain nets are
+excluded from later repair.
+
+Before the chains were added (run place-5), repair built one buffer tree for each sink of a bit,
+and 1,900 to 2,000 nets crossed a cut of the south band for the 832 trunk bits. The stations
+stand at the tiles' western edges rather than under their centres, where they put the spine's last
+hop and the trunk's first on the same stretch around the trunk register and doubled the band's use
+there. The chained buses are listed in the following table.
+
++---------------------------------+-------------------------------------+--------------------------------+
+| Bus                             | Drivers                             | Band and rows                  |
++=================================+=====================================+================================+
+| Spine and trunk, data and valid | u_spine.spine_q, trunk_q, spine_vq, | south, on the row of the bit's |
+|                                 | trunk_vq                            | trunk register                 |
++---------------------------------+-------------------------------------+--------------------------------+
+| Register-file settings          | u_register_file registers           | south, spread over the band    |
++---------------------------------+-------------------------------------+--------------------------------+
+| Tile errors                     | err pins of u_tile0 to u_tile7      | south, spread over the band    |
++---------------------------------+-------------------------------------+--------------------------------+
+| Error collection                | u_error_collect.coll_q              | south, spread over the band    |
++---------------------------------+-------------------------------------+--------------------------------+
+| Sample feed                     | u_feed.smp_q, ws1_q, ws2_q          | north, spread over the band    |
++---------------------------------+-------------------------------------+--------------------------------+
+
+In run place-6 the chains numbered 3,292 with 11,304 repeaters and 1,939 sink inverters. Every
+chain net and every trunk net with a span of more than 20 um is then held to M4 to M7 (17,805 nets
+in place-6). The short nets inside the trunk register block stay free, because held to M4 they
+took the block's M4 tracks from the trunk itself.
+
+3.4 Core reset
+--------------
+
+The buffers that synthesis put on the synchronized core reset are removed, because they were
+grouped by name and not by place. Its loads are then grouped by place for both polarities. Each
+24 x 16 um bin with four or more loads gets a buffer at the centre of its loads, and the bins of
+each 98 um column share a second buffer. In run place-6 the tree got one bin buffer and eight
+column buffers, and repair carries the column nets from mid-strip.
 
 4 Pins
 ======
@@ -191,12 +274,12 @@ Every flop except the four synchronizer flops is swapped for its scan twin after
 and the chains are stitched by place after the first global placement. The clk flops are cut into
 sixteen chains in strips along the die, each taken south to north and north to south in columns
 of 4 um, and chain i ends in a low-transparent lock-up latch ahead of tile i/2's scan input. The
-chains are listed in the following table.
+chains of run place-6 are listed in the following table.
 
 +-----------+---------------------------+--------------------+--------------------------+
 | Chains    | Flops                     | Top flops          | Ends in                  |
 +===========+===========================+====================+==========================+
-| 0 to 15   | clk flops, by place       | 634 to 637 each    | lock-up latch, then the  |
+| 0 to 15   | clk flops, by place       | 692 to 693 each    | lock-up latch, then the  |
 |           |                           |                    | tile chain i mod 2       |
 +-----------+---------------------------+--------------------+--------------------------+
 | 16        | cfg_clk flops             | 79                 | scan_out[16]             |
@@ -210,77 +293,169 @@ No chain ends on the first stage of a synchronizer.
 clk enters at the centre of the south edge. The tree builder takes its root there and balances the
 eight tile clk pins, by the insertion delay that the tile's timing views state, against the top's
 register trees. The tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root), with
-sink clusters of at most 24 registers and 40 um, and its wires are estimated on M5.
+sink clusters of at most 24 registers and 40 um. Its wires are estimated on M5 and routed on M4 to
+M7.
 
 The SRAM clock pins are taken off their nets before the tree is built, because the tree builder
 would otherwise put them on the macro tree with the tiles and clock them ahead of the registers
 that exchange data with them. After the tree each pin is joined to the leaf net of the nearest
-register that shared its clock. The cfg_clk tree stays in the hub with the register port.
+register that shared its clock (13 pins in run cts-2). The cfg_clk tree stays in the hub with the
+register port.
 
 After the tree the constraints are read again with the tree marked as built, so that the port
 budgets count from the registers' mean clock arrival. Setup and hold are then repaired with SS for
-setup and FF for hold, with 5 ps of hold margin. scripts/clock_report.tcl reports the insertion
-delay and skew of each clock at each corner.
+setup and FF for hold, with 5 ps of hold margin. A clock report gives the insertion delay and skew
+of each clock at each corner after every later stage.
 
-9 Measured figures
-==================
+9 Routing
+=========
 
-The figures below come from the first complete pass on the netlist without the trunk register,
-with the routed tile's views. The clock-tree and global-route stages time SS for setup and FF for
-hold, and the placement SS alone. The results of each stage are given in the following table.
+The global route after the tree uses M2 to M7 for signals and M4 to M7 for clocks, with the
+capacity of every layer reduced by a quarter. The design is repaired on the global routes (design
+rules, setup, and hold with 5 ps of margin), legalized, and the changed nets are routed again. The
+detailed route follows the global route's guides on M2 to M7, and fillers of all three thresholds
+are placed after it. The router's final check, the antenna check and a wiring check are written
+for every routed layout.
 
-+---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
-| Stage               | Setup SS  | TNS SS      | Hold SS | Setup FF  | Hold FF | Cells   | Util. |
-|                     | ps        | ns          | ps      | ps        | ps      |         |       |
-+=====================+===========+=============+=========+===========+=========+=========+=======+
-| Placement           | -136.6    | -126.1      | 2.0     |           |         | 112,450 | 56%   |
-+---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
-| Clock tree          | -132.2    | -104.7      | 13.0    | 101.6     | 0.7     | 110,584 | 55%   |
-+---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
-| Global route        | -766.3    | -1,796.6    | 12.0    | -278.5    | 0.6     | 144,333 | 59%   |
-+---------------------+-----------+-------------+---------+-----------+---------+---------+-------+
+A scripted ECO then repairs setup and hold (with 5 ps of hold margin) on the routed layout and
+legalizes the cells. Every net of a cell that was added, moved or resized loses its wires, because
+the router keeps the wires of a net without checking that they still reach its pins. Those nets
+are routed again in detail (65,109 nets in run eco-2), the fillers are placed again, and the
+checks are repeated. The GDS and the routed picture are taken from the ECO's layout. The GDS is
+merged with KLayout from the kit's cell layouts and the tile's GDS, and the SRAMs, which have
+abstract views alone, stay empty cells.
 
-The detailed route left 300,111 markers (shorts and end-of-line keep-outs on M4 to M6, nine in
-ten of them in the south band), 202 wiring faults and no antenna violation. Extraction refuses a
-layout with shorts, so the routed design has no extracted timing.
+.. figure:: figures/slice_route.png
 
-The spine trunk is the worst group, and it is listed in the following table (slack in ps).
+   Routed slice after the ECO of run eco-2, north at the top.
 
-+--------------------------+------------+------------+--------------+
-| Path group               | Placement  | Clock tree | Global route |
-+==========================+============+============+==============+
-| Spine to coef_out        | -136.6     | -113.7     | -766.3       |
-+--------------------------+------------+------------+--------------+
-| Spine to tile coef       | -125.9     | -110.7     | -689.0       |
-+--------------------------+------------+------------+--------------+
-| Reset synchronizer       | -118.0     | -132.2     | -658.3       |
-+--------------------------+------------+------------+--------------+
-| Sample pins to smp_q     | 353.9      | 183.4      | 26.9         |
-+--------------------------+------------+------------+--------------+
+10 Measured figures
+===================
 
-At global route the trunk still runs on M4 to M7, but the south band is used at up to 155% of its
-adjusted horizontal capacity, and 3,200 gcell edges have no free track. The nets detour, and setup
-repair on the global routes added about 34,000 buffers without gain. The measured clock tree is
-given in the following table (in ps).
+The figures below come from the runs of the current layout at commit b501a23 (place-6, cts-2,
+groute-2, route-2 and eco-2), all on the routed tile's views. Placement is timed at SS alone, and
+the later stages at both corners. The results of each stage are given in the following table
+(slack in ps).
 
-+----------+--------+-----------------------+-------------------+-------------------+
-| Clock    | Corner | Insertion delay       | Register skew,    | Register skew,    |
-|          |        |                       | setup             | hold              |
-+==========+========+=======================+===================+===================+
-| clk      | SS     | 163.5 to 405.2        | 201.6             | 174.4             |
-+----------+--------+-----------------------+-------------------+-------------------+
-| clk      | FF     | 113.2 to 265.8        | 139.4             | 124.1             |
-+----------+--------+-----------------------+-------------------+-------------------+
-| cfg_clk  | SS     | 119.8 to 140.8        | 26.3              | 12.5              |
-+----------+--------+-----------------------+-------------------+-------------------+
-| cfg_clk  | FF     | 85.2 to 99.2          | 25.1              | 11.2              |
-+----------+--------+-----------------------+-------------------+-------------------+
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Stage                        | Run      | Setup SS | TNS SS     | Hold SS | Setup FF | Hold FF | Util. |
++==============================+==========+==========+============+=========+==========+=========+=======+
+| Placement, after repair      | place-6  | -11.5    | -22.2      | 18.4    |          |         | 50%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Placement, on its global     | place-6  | -19.8    | -367.7     | 18.2    |          |         | 50%   |
+| route after repair           |          |          |            |         |          |         |       |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Clock tree, after repair     | cts-2    | -47.6    | -2,034.6   | -50.3   | 114.3    | -39.0   | 48%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Global route, after repair   | groute-2 | -66.8    | -14,057.5  | -22.1   | 84.2     | -36.4   | 50%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Detailed route               | route-2  | -4.0     | -5.6       | -47.4   | 190.3    | -51.4   | 50%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| ECO                          | eco-2    | -0.0     | 0.0        | 15.6    | 83.7     | 5.3     | 48%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
 
-The earliest clk arrival is at the tile clk pins and the latest at the window store's read clocks.
-With the tile's own tree (128 to 172 ps at SS, from its timing view) the tile registers are clocked
-at 279 ps and the spread over all clk registers is 126 ps. The tree builder spends the rest of the
-skew on timing, because no skew limit is set.
+Note that route-2 and eco-2 were not timed on extracted parasitics. The extraction that both runs
+make was not passed to the timer, so route-2 was timed without wire parasitics and eco-2 on wire
+estimates. Their slack, and the ECO's repair, are therefore not yet measured on the routed wires.
+The ECO's setup slack at SS rounds to zero with no negative total. Both routed layouts have no
+router violation, no antenna violation and no wiring fault.
 
-The trunk register and the local reset registers took the placed worst slack to -14.5 ps on the
-next netlist, as given in the run record "Run record: slice trunk and reset registers". The bands
-have not yet been resized for the congestion, so that netlist has not been routed.
+The layout of eco-2 holds 108,351 top cells, counted in its DEF with fillers, tap cells and macros
+left out. Of these, 17,795 (16.4%) are SLVT cells, 11,166 are scan flops and 16 are lock-up
+latches. The cell area is 58,141 um² at 48% utilization.
+
+The congestion after repair is given in the following table, as gcell edges over the adjusted
+capacity and the tracks by which they exceed it.
+
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Band        | Direction  | place-6 edges | place-6       | place-6 worst | groute-2      | groute-2      | groute-2      |
+|             |            |               | tracks over   | use           | edges         | tracks over   | worst use     |
++=============+============+===============+===============+===============+===============+===============+===============+
+| South band  | horizontal | 425           | 711           | 144%          | 44            | 57            | 123%          |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| South band  | vertical   |               |               |               | 1             | 2             | 150%          |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Hub         | horizontal | 129           | 131           | 150%          | 87            | 93            | 112%          |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Hub         | vertical   | 4             | 5             | 112%          | 23            | 23            | 106%          |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| North band  | horizontal | 9             | 9             | 105%          | 1             | 1             | 107%          |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| East column | horizontal |               |               |               | 2             | 2             | 106%          |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| East column | vertical   | 14            | 14            | 90%           |               |               |               |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+| Total       |            | 581           | 870           |               | 158           | 178           |               |
++-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
+
+Against the full track count, groute-2 left 2 gcell edges with more wires than tracks, as its log
+states. The first global route of the slice (groute-1, on a 34 um south band) had an overflow of
+53,726 and its south band at 155% of the adjusted horizontal capacity, and its detailed route
+(route-1) did not converge. Those runs are described in the run record "Run record: first slice
+place and route".
+
+The long-wire path groups are listed in the following table (setup slack in ps). The spine to
+coef_out group has no path, because the coef_out registers load from the trunk register.
+
++--------------------------+------------+------------+------------+
+| Path group               | place-6    | groute-2   | eco-2      |
++==========================+============+============+============+
+| Spine to tile coef       | 100.9      | 81.3       | 36.1       |
++--------------------------+------------+------------+------------+
+| Reset synchronizer       | 93.8       | 165.8      | 106.0      |
++--------------------------+------------+------------+------------+
+| Correlator products      | 37.0       | 6.5        | 13.7       |
++--------------------------+------------+------------+------------+
+| Feed across the strip    | 158.4      | 100.4      | 32.1       |
++--------------------------+------------+------------+------------+
+| Tile error to collect    | 74.2       | 41.1       | 18.5       |
++--------------------------+------------+------------+------------+
+| Collect to hub error     | 103.0      | 78.8       | 76.5       |
++--------------------------+------------+------------+------------+
+| Samples to tiles         | 162.3      | 90.8       | 74.0       |
++--------------------------+------------+------------+------------+
+
+The wire length of the detailed route of run route-2 is given in the following table. M4 and M6,
+the bands' horizontal layers, carry about three fifths of it, and M7, which held no wire in the
+first route, now carries a tenth.
+
++-------+----------------+--------+
+| Layer | Wire length um | Share  |
++=======+================+========+
+| M2    | 139,179        | 7%     |
++-------+----------------+--------+
+| M3    | 164,987        | 8%     |
++-------+----------------+--------+
+| M4    | 615,186        | 31%    |
++-------+----------------+--------+
+| M5    | 224,393        | 11%    |
++-------+----------------+--------+
+| M6    | 584,556        | 29%    |
++-------+----------------+--------+
+| M7    | 220,671        | 11%    |
++-------+----------------+--------+
+| Total | 1,948,972      |        |
++-------+----------------+--------+
+
+The clock tree of run eco-2 is given in the following table (in ps, rising edges). Like the slack
+of that run, it is timed on wire estimates.
+
++----------+--------+------------------+------------------+-------------------+-------------------+
+| Clock    | Corner | Insertion delay  | With the tiles'  | Register skew,    | Register skew,    |
+|          |        | at clock pins    | own tree         | setup             | hold              |
++==========+========+==================+==================+===================+===================+
+| clk      | SS     | 173.7 to 475.4   | 263.4 to 475.4   | 192.7             | -190.1            |
++----------+--------+------------------+------------------+-------------------+-------------------+
+| clk      | FF     | 114.7 to 297.4   | 170.3 to 297.4   | 125.4             | -115.4            |
++----------+--------+------------------+------------------+-------------------+-------------------+
+| cfg_clk  | SS     | 125.2 to 146.4   | 125.2 to 146.4   | 26.6              | -12.5             |
++----------+--------+------------------+------------------+-------------------+-------------------+
+| cfg_clk  | FF     | 89.5 to 103.6    | 89.5 to 103.6    | 25.1              | -10.9             |
++----------+--------+------------------+------------------+-------------------+-------------------+
+
+The earliest clk arrival is at the tile clk pins and the latest at the window store's SRAM clock
+pins, which hang on the leaf nets of the hub registers.
+
+No timing of the slice on extracted parasitics has been made yet, and this document gives no
+sign-off result. The whole sign-off run of the slice is recorded separately, and its results are
+not repeated here.
