@@ -106,6 +106,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.sum
 	  || { tail -20 $(SLICE_BUILD)/floorplan.log; exit 1; }
 
 $(SLICE_BUILD)/floorplan.def $(SLICE_BUILD)/plan.tcl $(SLICE_BUILD)/regions.tcl: $(SLICE_BUILD)/floorplan.odb
+	@test -f $@
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.sum
 	$(SLICE_RUN) flow/slice/place.tcl > $(SLICE_BUILD)/place.log 2>&1 \
@@ -116,6 +117,7 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.sum
 	@cat $(SLICE_BUILD)/reports/place_repaired_paths.txt
 
 $(SLICE_BUILD)/place.def: $(SLICE_BUILD)/place.odb
+	@test -f $@
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
 	$(SLICE_LATE_RUN) flow/slice/cts.tcl > $(SLICE_BUILD)/cts.log 2>&1 \
@@ -123,6 +125,7 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
 	@cat $(SLICE_BUILD)/reports/cts_corners.txt
 
 $(SLICE_BUILD)/cts.def: $(SLICE_BUILD)/cts.odb
+	@test -f $@
 
 $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/groute.sum
 	$(SLICE_LATE_RUN) flow/slice/groute.tcl > $(SLICE_BUILD)/groute.log 2>&1 \
@@ -133,6 +136,7 @@ $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/groute.sum
 	@cat $(SLICE_BUILD)/reports/groute_corners.txt
 
 $(SLICE_BUILD)/groute.def $(SLICE_BUILD)/groute.guide: $(SLICE_BUILD)/groute.odb
+	@test -f $@
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.sum
 	$(SLICE_ROUTE_RUN) flow/slice/route.tcl > $(SLICE_BUILD)/route.log 2>&1 \
@@ -140,6 +144,7 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.sum
 	@cat $(SLICE_BUILD)/reports/route_checks.txt $(SLICE_BUILD)/reports/route_corners.txt
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
+	@test -f $@
 
 # Timing repair on the routed layout, whose changed nets alone are routed again
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
@@ -148,6 +153,10 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
 	@cat $(SLICE_BUILD)/reports/eco_checks.txt $(SLICE_BUILD)/reports/eco_corners.txt
 
 $(SLICE_BUILD)/eco.def: $(SLICE_BUILD)/eco.odb
+	@test -f $@
+
+# A file that its stage writes beside the database has a recipe of its own,
+# so that make looks at its date again once the stage has run
 
 # The SRAMs have abstracts alone, and the tile stays empty until its own
 # GDS is written

@@ -84,6 +84,7 @@ report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
 if {$propagated} {
   set clock_report_file $out/clocks.txt
   source [file dirname [info script]]/clock_report.tcl
+  set out $::env(FLAT_OUT)
 }
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

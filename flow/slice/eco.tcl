@@ -16,7 +16,12 @@ set block [ord::get_db_block]
 # Extracted parasitics and the cells before repair
 # ============================================================================
 
+# Timing reads the extraction only through a SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_before.spef
+}
 set stage eco_before
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage
@@ -95,6 +100,10 @@ puts $checks [format "%-20s %d" wiring_faults [check_wiring]]
 close $checks
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco.spef
+}
 set stage eco
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage

@@ -56,7 +56,12 @@ report_wire_length -summary > $reports/route_wires.rpt
 # Extracted timing
 # ============================================================================
 
+# Timing reads the extraction only through a SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route.spef
+}
 set stage route
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage
