@@ -102,9 +102,32 @@ reason = "asynchronous resets, each cleared into its own two-flop reset synchron
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched during layout"
+
+# ============================================================================
+# Allowed structures
+# ============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches ahead of each tile's scan input, added when the top's chains are stitched"
+
+# Tap n of position k reads sample 2k + (13 - T) / 2 + n, so the last tap of
+# position 3 reads sample 18 at every legal T
+[[allow]]
+what   = "unread_input"
+names  = [
+  "smp_data[532]", "smp_data[533]", "smp_data[534]", "smp_data[535]", "smp_data[536]",
+  "smp_data[537]", "smp_data[538]", "smp_data[539]", "smp_data[540]", "smp_data[541]",
+  "smp_data[542]", "smp_data[543]", "smp_data[544]", "smp_data[545]", "smp_data[546]",
+  "smp_data[547]", "smp_data[548]", "smp_data[549]", "smp_data[550]", "smp_data[551]",
+  "smp_data[552]", "smp_data[553]", "smp_data[554]", "smp_data[555]", "smp_data[556]",
+  "smp_data[557]", "smp_data[558]", "smp_data[559]"
+]
+reason = "sample 19 (bits 532 to 559) lies beyond every window"
 
 # ============================================================================
 # Coverage
