@@ -102,7 +102,7 @@ reason = "asynchronous resets, each cleared into its own two-flop reset synchron
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched during layout"
 
