@@ -56,6 +56,15 @@ sizes that follow from T are listed in the following table.
 | Chain word                     | 832 bits (13 taps)     | 832        |
 +--------------------------------+------------------------+------------+
 
+1.2 RTL freeze
+--------------
+
+The RTL of both levels is frozen at commit 84d22a3, the last change that a layout report called
+for (the correlator's copy of SING_THRESHOLD, section 6). Both levels were routed, streamed to GDS
+and run through the whole sign-off on that RTL, and the bench reaches 100% of its lines and
+branches. A later RTL change needs a reason from a report, a review finding or a failing test, and
+is recorded with that reason in the run record of RTL changes.
+
 2 Number formats
 ================
 
@@ -885,6 +894,12 @@ pitches of the kit: 45 nm on M2 (six tracks per row), 48 nm on M4 and 64 nm on M
   leaves room for the last trunk buffers and the pin escape on M4.
 * Trunk hops: the spine source register near the east side of the hub and the trunk register at
   mid-strip each drive about 330 um of trunk, half of the single hop of section 4.1.
+
+These are the first estimates. Routing showed that the repair buffers doubled the trunk's wires
+unless each bit runs as one chain of repeaters, and the bands were then resized from the
+congestion map. As built, the south band is 50 um, the east column 14 um and the hub 146.4 um, and
+the strip measures 821.7 x 148.0 um. The Narthex-MEQ Slice Layout gives the sizes as built and
+their derivation.
 
 11.3 Pins
 ---------
