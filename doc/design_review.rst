@@ -29,22 +29,22 @@ layout is still open.
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
 +======+==========================================+==========+============================================+==========================+================================+
-| R1   | Loading two half banks from the hub puts | high     | One 832-bit trunk from the spine source    | top global-route         | failed: band 155%, groute-1    |
-|      | 832 + 416 + 416 = 1,664 nets across the  |          | register to tiles 0 to 3, registered again | congestion; top          |                                |
-|      | south band between t1 and t2, against    |          | at mid-strip for tiles 4 to 7 and the      | placement, trunk worst   |                                |
-|      | about 700 to 890 usable M4 and M6 tracks |          | coef_out register, loops of 7 and 8        | path; workload           |                                |
+| R1   | Loading two half banks from the hub puts | high     | One 832-bit trunk from the spine source    | top global-route         | passed: one wire per trunk bit |
+|      | 832 + 416 + 416 = 1,664 nets across the  |          | register to tiles 0 to 3, registered again | congestion; top          | in a 50 um band, 2 edges over  |
+|      | south band between t1 and t2, against    |          | at mid-strip for tiles 4 to 7 and the      | placement, trunk worst   | at groute-2, 0 router markers  |
+|      | about 700 to 890 usable M4 and M6 tracks |          | coef_out register, loops of 7 and 8        | path; workload           | at route-3 (b501a23, 54b5ce1)  |
 |      | in a 26 um band.                         |          | clocks, and a south band of 32 um (S1).    |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| R2   | A window store read inside the product   | high     | The read is launched one edge earlier and  | top placement, window    | open: slice layout in progress |
-|      | cycle leaves about 410 ps, after the 240 |          | registered beside the gradient engine      | store read path;         |                                |
-|      | ps derated register-file access, for the |          | (hub_win).                                 | workload                 |                                |
+| R2   | A window store read inside the product   | high     | The read is launched one edge earlier and  | top placement, window    | passed: window store read      |
+|      | cycle leaves about 410 ps, after the 240 |          | registered beside the gradient engine      | store read path;         | +61.5 ps at SS on the routed   |
+|      | ps derated register-file access, for the |          | (hub_win).                                 | workload                 | slice (eco-3, 54b5ce1)         |
 |      | read wiring and a complex 8 x 7 product  |          |                                            |                          |                                |
 |      | that needs about 550 ps.                 |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| R3   | A hub of 56 x 120 um holds about 6,700   | high     | A hub about 100 um wide with the register  | top placement, trunk     | open: slice layout in progress |
-|      | um2, while the SRAMs with halos, 30,000  |          | files in two columns of three facing the   | worst path; top          |                                |
-|      | cells at 68% and the hold buffers at 542 |          | logic, and a strip of about 790 x 126 um.  | global-route congestion  |                                |
-|      | SRAM inputs need about 8,500 to 10,000   |          |                                            |                          |                                |
+| R3   | A hub of 56 x 120 um holds about 6,700   | high     | A hub about 100 um wide with the register  | top placement, trunk     | passed: hub 146.4 um at 45%,   |
+|      | um2, while the SRAMs with halos, 30,000  |          | files in two columns of three facing the   | worst path; top          | strip 821.7 x 148.0 um, placed |
+|      | cells at 68% and the hold buffers at 542 |          | logic, and a strip of about 790 x 126 um.  | global-route congestion  | -19.8 ps, 0 router markers     |
+|      | SRAM inputs need about 8,500 to 10,000   |          |                                            |                          | (place-6, eco-3, 54b5ce1)      |
 |      | um2.                                     |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | R4   | 30 mW of SRAM power over the hub is      | high     | 0.5% in the tile and 2.5% in the top,      | ir check at both levels  | open: tile drop 0.247% against |
@@ -106,9 +106,9 @@ layout is still open.
 |      | the register-file model has single-port  |          |                                            |                          |                                |
 |      | pins.                                    |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| S1   | A bank register under each tile, the old | high     | Changed in the specification: a trunk      | top placement, trunk     | open: trunk register in the    |
-|      | fallback for the broadcast, still feeds  |          | register at mid-strip feeds tiles 4 to 7   | worst path               | RTL (75f529a), slice layout in |
-|      | the bank under tile 7 and the coef_out   |          | and coef_out one clock later, with no      |                          | progress                       |
+| S1   | A bank register under each tile, the old | high     | Changed in the specification: a trunk      | top placement, trunk     | passed: spine to tile coef     |
+|      | fallback for the broadcast, still feeds  |          | register at mid-strip feeds tiles 4 to 7   | worst path               | +97.6 ps at SS on the routed   |
+|      | the bank under tile 7 and the coef_out   |          | and coef_out one clock later, with no      |                          | slice (eco-3, 54b5ce1)         |
 |      | register over the full 690 um hop, so it |          | matching stage for the western tiles,      |                          |                                |
 |      | cannot help where the hop fails.         |          | because that stage would put a second      |                          |                                |
 |      |                                          |          | 832-bit trunk across the western half of   |                          |                                |

@@ -29,3 +29,10 @@ meq_slice,place-3,188e9af,placement,-14.5,-40,0.8,108878,,,108690,netlist with t
 meq_slice,cts-1,984a202,clock tree,-132.2,-104679,0.7,,,57237,110584,hold at FF 0.7 ps and setup at FF 101.6 ps; clk insertion 163.5 to 405.2 ps at SS with 201.6 ps setup skew; trunk -113.7 ps by placement estimate
 meq_slice,place-4,87a21e7,placement,-458.4,-97078,18.5,,,,113810,routed tile views in place of the provisional ones; trunk register and east local reset placed by the placer; rst_n to the synchronizer -46 ps
 meq_slice,place-5,a1e2edf,placement,-324.4,-9993,18.6,,,,,trunk register seeded between tiles 3 and 4, east local reset in its column; left: coef_out column reset -324 ps, SING_THRESHOLD to the correlator test -191 ps, trunk_v to tile 7's coef_load -170 ps, samples to tile 7 -116 ps
+meq_slice,place-6,b501a23,placement,-19.8,-367.7,18.2,,,60515,112087,band buses on repeater chains; south band 50 um; -11.5 ps before the placement's global route; 581 gcells over the adjusted capacity
+meq_slice,cts-2,b501a23,clock tree,-47.6,-2034.6,-39.0,,,,116345,hold at FF; clk insertion 209.2 to 352.0 ps at SS; SRAM clock pins on the register tree
+meq_slice,groute-2,b501a23,global route,-66.8,-14057.5,-36.4,2,,60408,131146,hold at FF; 2 gcell edges over their tracks after repair; left: feed window select and gradient products
+meq_slice,route-2,b501a23,detailed route,-4.0,-5.6,-51.4,,0,60408,,hold at FF; timed without wire parasitics because the extraction was not read through a SPEF
+meq_slice,eco-2,b501a23,ECO,-0.0,0,5.3,,0,58141,108351,hold at FF; repaired and timed on estimates; SLVT 16.4%; first whole sign-off (signoff-1) ran on this layout
+meq_slice,route-3,54b5ce1,detailed route,-47.1,-3720.2,-8.6,,0,60429,,hold at FF; first routed slice timed on its extraction
+meq_slice,eco-3,54b5ce1,ECO,-4.8,-24.0,-8.6,,0,60429,119371,hold at FF; extracted; 220 hold buffers; SLVT 17.3%; second whole sign-off (signoff-2) ran on this layout
