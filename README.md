@@ -10,15 +10,19 @@ and output polarization) and the slice top (`meq_slice`) with the sample feed, t
 six 64x64 register files, the gradient engine, the accumulators with gear-shift, singularity
 detection, the snapshot store on a 256x64 SRAM, the coefficient spine and the register port.
 
-![Placed slice, first placement run](doc/figures/slice_placement.png)
+![Routed slice after the ECO, run eco-3](doc/figures/slice_route.png)
 
-The tile is signed off. The slice is not: it misses its placed timing budget, its south band is
-congested and its first route did not converge (see Status).
+The tile is signed off. The slice is placed, routed with no router violation, streamed to GDS and
+run through the sign-off command in full, which it does not pass yet: its routed setup and hold
+slack are a few picoseconds short, its input ports have no buffers and the equivalence checks
+cannot take the scan lock-up latches ahead of the tiles. Neither whole run of the slice reached its
+last groups (the IR drop among them), see Status. The RTL is frozen at commit 84d22a3.
 
 ## Targets and measured results
 
 The figures below come from the runs named in the last column (`runs/runs.csv`); the tile's
-sign-off figures are from the whole run at commit f6cf528 (`runs/signoff_meq_tile.txt`).
+sign-off figures are from the whole run at commit f6cf528, repeated with the same figures at commit
+491ac54 (`runs/signoff_meq_tile.txt`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -32,32 +36,50 @@ sign-off figures are from the whole run at commit f6cf528 (`runs/signoff_meq_til
 | Tile SLVT share | at most 28% | 6.8% | tile route-3, d4e2086 |
 | Tile router markers | 0 | 0 | tile route-3, d4e2086 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, f6cf528 |
-| Slice placed setup slack, SS | within -36 ps | -324 ps on the routed tile's views (-14.5 ps on provisional tile views) | slice place-5 and place-3 |
-| Slice router markers | 0 | 300,111 (not converged) | slice route-1, 984a202 |
-| Channel between tiles | at most 10 um | 8.4 um (widest) | slice place-3, 188e9af |
-| Slice static IR drop | at most 2.5% | not run | |
-| Placed instances | about 310,000 | about 309,200 (8 x 24,541 + 112,853) | place-1 of both levels |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% | slice coverage run, ea11595 |
+| Slice placed setup slack, SS | within -36 ps | -19.8 ps | slice place-6, b501a23 |
+| Slice setup slack, SS, extracted | at least 0 | -2.0 ps (sign-off); -4.8 ps (flow) | signoff-2 and eco-3, 54b5ce1 |
+| Slice hold slack, FF, extracted | at least 0 | -11.7 ps (sign-off); -8.6 ps (flow) | signoff-2 and eco-3, 54b5ce1 |
+| Slice router markers | 0 | 0 | slice route-3 and eco-3, 54b5ce1 |
+| Slice global route | no overflow | 2 gcell edges over their tracks after repair | slice groute-2, b501a23 |
+| Channel between tiles | at most 10 um | 8.2 um (widest) | slice place-6, b501a23 |
+| Slice SLVT share | at most 28% | 17.3% | slice eco-3, 54b5ce1 |
+| Slice static IR drop | at most 2.5% | not measured: neither whole run reached its ir group | signoff-1 and signoff-2 |
+| Slice DRC and LVS | clean | DRC and LVS pass | signoff-2, eco-3 at 9f1237b |
+| Placed instances | about 310,000 | about 330,800 (8 x 26,433 + 119,371) | tile route-3, slice eco-3 |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% (569 lines, 201 branches) | slice coverage, 84d22a3 |
 | Mutants caught (slice, tile) | 85% and 70% control | 30/30 and 20/20 (before the trunk register); 30/30 and 16/16 | mutant runs, c20b2b5 and 77b8d69 |
 
 ## Status
 
-Closed: the specification, reference model and testbench; the RTL of both levels at 13 taps; the
-tile through routing, GDS, hand-off views and a passing whole sign-off run; equivalence, scan shift
-and four-state reset checks of both levels' netlists (`doc/netlist_checks.rst`).
+Closed: the specification, reference model and testbench; the RTL of both levels at 13 taps, frozen
+at commit 84d22a3 (the specification, section 1.2); the tile through routing, GDS, hand-off views
+and a passing whole sign-off run (rerun at commit 491ac54 with the same figures); the slice through
+placement, clock tree, global and detailed routing with 0 router violations, a scripted ECO, the GDS
+merge with the tile's GDS, and DRC, LVS, power, grid, crossings, gate simulation and mutants in
+its whole sign-off runs; equivalence, scan shift and
+four-state reset checks of both levels' routed netlists (`doc/netlist_checks.rst`). The slice's
+first routed runs and its whole sign-off are recorded in `runs/slice_first_route.rst`.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The slice misses placed timing: -324 ps at SS on the routed tile's views (run place-5). The trunk
-  and the reset were registered again at mid-strip and per region (`runs/slice_trunk_register.rst`),
-  which met the budget on the provisional tile views (-14.5 ps, place-3), but the real views, whose
-  input pins carry the tile's port buffers, leave the coef_out column's local reset, the
-  correlator's threshold test, trunk_v to the eastern tiles and the samples to tile 7 short.
-- The slice's south band and hub are congested (155% horizontal use in the band at global route),
-  and its first detailed route did not converge. The bands are to be resized from the congestion
-  map (`runs/slice_first_place_route.rst`).
-- No whole sign-off run of the slice has been made, so its drop, power, DRC and LVS are unmeasured.
-- RTL freeze has not been declared.
+- The routed slice misses setup by 2.0 ps at SS (tile 7's symbol to the correlator) and hold by
+  11.7 ps at FF on one scan chain hop in sign-off (signoff-2 on eco-3); the flow reads -4.8 ps and
+  -8.6 ps. Sign-off read -23.0 ps of setup on eco-2, which was repaired on estimates.
+- Both whole sign-off runs of the slice ended in their timing audit, the first killed by the
+  out-of-memory killer after 88 minutes and the second by the session's stop after 80, so clocks,
+  sdc, constrained, exceptions, ir, routing, levels and record have not reported for the slice
+  (`runs/signoff_meq_slice_1.txt`, `runs/signoff_meq_slice_2.txt`).
+- 528 input ports of the slice meet logic with no buffer, because its pin registers stand at the
+  pins; the tile's flow buffers its ports before repair and the slice's does not yet.
+- The clock slew reaches 0.328 ns at 17 clock pins of the window store's read registers against
+  0.32 ns, and scan_en misses hold by 40.2 ps in scan_shift, which the flow does not repair.
+- The sign-off's equivalence and RTL checks compare the tiles' scan_in pins, which the top's chains
+  reach through lock-up latches; the configuration can exempt only ports, so these rows start with
+  'tool:' and the project's own equivalence of the routed slice stands in.
+- Flat timing across both levels (`make flat-timing` on eco-3 and the routed tile, each corner in a
+  session of its own) reads setup -11.0 ps at SS (the same gradient path, and coef_in_data[463] to
+  its pin register at -10.5 ps) and hold -10.7 ps at FF (the same scan chain hop), with clk arriving
+  275.9 to 487.0 ps after the pin at SS across both levels.
 
 ## Building and testing
 
@@ -73,8 +95,10 @@ the floorplan and scan target check (`scripts/check_floorplan.py`), the router m
 check of each routed level (`scripts/check_routed.py`, which lets through only the misses that
 `signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
 the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
-views, and `make ci` fails at the end if any step did. A run from a clean checkout takes about N
-minutes.
+views, and `make ci` fails at the end if any step did. A run from a clean checkout at commit
+5dab2f0 took 16.9 minutes on 15 cores and gave the routed figures of eco-3. The slice's layout
+runs through an ECO stage after detailed routing (`make eco-slice`), and its GDS, picture and
+sign-off read that stage's layout.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels up to date from
 synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of both), runs
