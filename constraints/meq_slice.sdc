@@ -3,10 +3,18 @@
 # Timing constraints of the equalizer slice
 # ----------------------------------------------------------------------------
 
-# Mode is func unless SDC_MODE names scan_shift
+# Mode is func unless SDC_MODE names scan_shift or layout
 set sdc_mode func
 if {[info exists ::env(SDC_MODE)]} { set sdc_mode $::env(SDC_MODE) }
 if {[info exists ::SDC_MODE]} { set sdc_mode $::SDC_MODE }
+
+# The layout flow times func with scan_en left free, so that the scan_en
+# tree gets hold repair and a port buffer; sign-off holds it in each mode
+set scan_en_free 0
+if {$sdc_mode eq "layout"} {
+  set sdc_mode     func
+  set scan_en_free 1
+}
 
 # ============================================================================
 # Clocks
@@ -44,7 +52,7 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Case analysis
 # ============================================================================
 
-if {$sdc_mode eq "func"} {
+if {$sdc_mode eq "func" && !$scan_en_free} {
   # Scan shift is off in functional operation
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -109,6 +117,20 @@ if {$sdc_mode eq "func"} {
   set_input_delay  {*}$cfg_outside -min 0   $cfg_scan_in
   set_output_delay {*}$cfg_outside -max 100 $cfg_scan_out
   set_output_delay {*}$cfg_outside -min 0   $cfg_scan_out
+
+  # The free scan_en of the layout flow has the scan_shift mode's earliest
+  # arrival, and its latest leaves the tree most of a func period. Each
+  # register takes it on its own clock, as in scan shift, where both clocks
+  # run in step, so the paths from one clock to the other are left out.
+  if {$scan_en_free} {
+    set scan_en_port [get_ports scan_en]
+    set_input_delay {*}$clk_outside -max 100 $scan_en_port
+    set_input_delay {*}$clk_outside -min 0   $scan_en_port
+    set_input_delay {*}$cfg_outside -max 100 -add_delay $scan_en_port
+    set_input_delay {*}$cfg_outside -min 0   -add_delay $scan_en_port
+    set_false_path -from [get_clocks clk]     -through $scan_en_port -to [get_clocks cfg_clk]
+    set_false_path -from [get_clocks cfg_clk] -through $scan_en_port -to [get_clocks clk]
+  }
 
 } else {
 

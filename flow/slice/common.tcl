@@ -41,6 +41,9 @@ proc read_views {} {
 # Constraints and wires
 # ============================================================================
 
+# Every stage times func with scan_en free, as the constraints' layout mode
+set ::SDC_MODE layout
+
 proc read_constraints {} {
   global platform
   read_sdc $::env(SLICE_SDC)

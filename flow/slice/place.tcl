@@ -6,6 +6,10 @@
 source [file dirname [info script]]/common.tcl
 read_views
 read_db $build/floorplan.odb
+
+# Placement times func with scan_en held. Left free, its one net of 11,000
+# loads is timing-driven placement's worst and pulls the hub's logic apart.
+set ::SDC_MODE func
 read_constraints
 source $build/plan.tcl
 
@@ -281,8 +285,19 @@ foreach region $regions {
 source [file dirname [info script]]/band_chains.tcl
 source [file dirname [info script]]/reset_tree.tcl
 source [file dirname [info script]]/trunk.tcl
+
+# Every switching input gets a buffer of its own at the pin. buffer_ports
+# leaves out scan_en, which is held here, so its buffer is inserted alone.
+# Outputs leave their pin registers directly.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+set scan_en_box [[$block findBTerm scan_en] getBBox]
+set scan_en_at [list [expr {[$scan_en_box xCenter] / double([dbu 1.0])}] \
+                     [expr {[$scan_en_box yCenter] / double([dbu 1.0])}]]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -location $scan_en_at \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 
 # Pin registers, their reset gates and the reset synchronizer stay where
