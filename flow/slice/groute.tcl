@@ -22,8 +22,10 @@ estimate_parasitics -global_routing
 source [file dirname [info script]]/reports.tcl
 corner_figures $stage
 
+# No repair_design here: on global-route parasitics it put 17,580 buffers
+# on nets over the tiles for edges that no limit asks for, and took setup
+# from -119 to -564 ps; the nets met their slew and load limits without it
 global_route -start_incremental
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
