@@ -229,6 +229,28 @@ set local_east [$block findInst [get_full_name [lindex [get_cells u_spine.rst_lo
 seed $local_east [expr {[$core xMax] - [dbu 6.0]}] [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # ============================================================================
+# First window stage
+# ============================================================================
+
+# The first window stage stands in the north band at mid-strip, so that the
+# sample words of every position reach it in half the strip and the second
+# stage carries them on to the hub
+set ws1_flops [lsort -dictionary [lmap cell [get_cells {u_feed.ws1_q* u_feed.ws_sel_q*}] {get_full_name $cell}]]
+set ws1_rows 84
+set ws1_columns [expr {([llength $ws1_flops] + $ws1_rows - 1) / $ws1_rows}]
+set ws1_left [expr {$trunk_x - $ws1_columns * $trunk_pitch / 2}]
+set ws1_bottom [dbu [expr {$die_height - $north_band + 1.08}]]
+set index 0
+foreach name $ws1_flops {
+  set inst [$block findInst $name]
+  set column [expr {$index / $ws1_rows}]
+  set row    [expr {$index % $ws1_rows}]
+  seed $inst [expr {$ws1_left + $column * $trunk_pitch}] [expr {$ws1_bottom + $row * [dbu 0.270]}]
+  incr index
+}
+puts "first window stage seeded: $index"
+
+# ============================================================================
 # Regions for global placement
 # ============================================================================
 
