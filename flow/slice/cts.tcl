@@ -63,9 +63,9 @@ puts "sram clock pins taken off: [expr {[llength $sram_hangs] / 2}]"
 set_cts_config -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # The routed leaves in the hub came out over the clock slew limit of 320 ps
-# at the window store's read registers, so the leaves aim lower
-clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -max_sink_slew 250
+# at the window store's read registers, so the tree aims lower
+set_max_transition 200 -clock_path [all_clocks]
+clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 foreach {iterm register} $sram_hangs {
   $iterm connect [[$register findITerm CLK] getNet]

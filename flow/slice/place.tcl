@@ -308,18 +308,15 @@ source [file dirname [info script]]/band_chains.tcl
 source [file dirname [info script]]/reset_tree.tcl
 source [file dirname [info script]]/trunk.tcl
 
-# Every switching input gets a buffer of its own at the pin. buffer_ports
-# leaves out scan_en, which is held here, so its buffer is inserted alone.
-# Outputs leave their pin registers directly.
+# Every switching input gets a buffer of its own at the pin, and outputs
+# leave their pin registers directly. Port buffering and repair_design
+# leave a net under case analysis alone, so scan_en is released for them
+# and gets its port buffer and tree.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
-set scan_en_box [[$block findBTerm scan_en] getBBox]
-set scan_en_at [list [expr {[$scan_en_box xCenter] / double([dbu 1.0])}] \
-                     [expr {[$scan_en_box yCenter] / double([dbu 1.0])}]]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -location $scan_en_at \
-  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Pin registers, their reset gates and the reset synchronizer stay where
