@@ -100,11 +100,14 @@ reason = "asynchronous resets, each cleared into its own two-flop reset synchron
 # Inserted logic
 # ============================================================================
 
+# The top's chains reach each tile's scan_in pins through lock-up latches.
+# With scan_en at 0 a tile ignores scan_in, as the tile's own equivalence
+# shows, so those pins are held as the synthesized netlist ties them.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and their chains stitched during layout"
+reason = "scan flops are swapped in and their chains stitched during layout, ahead of the tiles through lock-up latches"
 
 # ============================================================================
 # Allowed structures
