@@ -36,3 +36,20 @@ meq_slice,route-2,b501a23,detailed route,-4.0,-5.6,-51.4,,0,60408,,hold at FF; t
 meq_slice,eco-2,b501a23,ECO,-0.0,0,5.3,,0,58141,108351,hold at FF; repaired and timed on estimates; SLVT 16.4%; first whole sign-off (signoff-1) ran on this layout
 meq_slice,route-3,54b5ce1,detailed route,-47.1,-3720.2,-8.6,,0,60429,,hold at FF; first routed slice timed on its extraction
 meq_slice,eco-3,54b5ce1,ECO,-4.8,-24.0,-8.6,,0,60429,119371,hold at FF; extracted; 220 hold buffers; SLVT 17.3%; second whole sign-off (signoff-2) ran on this layout
+meq_slice,place-7,b712f10 trial,clock tree,-609.0,-65962.2,5.4,,,,,trial of the layout mode with scan_en on clk alone: scan_en to the cfg_clk registers of chain 16 timed clk to cfg_clk (-643.7 ps at global route); stopped at global route
+meq_slice,place-8,b712f10 trial,placement,-50.4,-3203.9,23.9,,,,,scan_en free in placement and timed on each register's own clock; clock tree -89.4 ps in the gradient engine; stopped after the tree
+meq_slice,place-9,b712f10 trial,placement,-60.4,-5062.2,25.1,,,,,scan_en held in placement; buffers on inputs and outputs; -9.7 ps before its global route in the same scripts with inputs alone
+meq_slice,groute-3,b712f10 trial,global route,-149.2,-147903.3,-29.8,,,,,hold at FF; repair_design on global-route parasitics put 17580 buffers on nets over the tiles and took setup from -119.1 to -564.2 ps; route-of-trial -112.4 ps
+meq_slice,place-6r,b712f10 trial,placement,-19.8,-367.7,18.2,,,60630,112087,place-6's scripts in the new build: the same figures as place-6
+meq_slice,groute-4,b712f10 trial,global route,-50.4,-3115.8,-25.0,,,,,hold at FF; groute-3's clock tree without repair_design; no net over a limit; the one hold miss is coll_q[56] to ws2_q[187] SI on a dont_touch chain net
+meq_slice,place-10,5547763,placement,-75.8,-20629.8,23.0,,,60998,118448,input buffers (1427) and the scan_en port buffer; -9.7 ps before its global route
+meq_slice,cts-3,5547763,clock tree,-0.0,0.0,5.4,,,58611,113949,hold at FF; leaves aimed at 250 ps
+meq_slice,groute-5,5547763,global route,-94.2,-6133.0,2.7,2,,58748,115546,hold at FF; no repair_design; 2 gcell edges over their tracks; left: feed window select ws_sel_q to ws1_q
+meq_slice,route-4,5547763,detailed route,-16.7,-96.8,0.9,,0,58748,,hold at FF; extracted
+meq_slice,eco-4,5547763,ECO,-0.0,0.0,6.3,,0,58918,117810,hold at FF; extracted; two rounds with 5 ps setup and 12 ps hold margin; 2276 hold buffers and 3 scan hold pads; SLVT 13.3% of 105803 logic cells; cells counted with taps and without macros; third whole sign-off (signoff-3) ran on this layout and was stopped after power
+meq_slice,groute-d,d025c85 trial,global route,-45.0,-931.8,5.9,,,,,hold at FF; first window stage seeded at mid-strip on place-10's other scripts; the window select no longer among the worst paths
+meq_slice,place-11,3a0c33d,placement,-45.6,-1774.7,22.0,,,60786,113396,first window stage at mid-strip; scan_en's case analysis lifted for port buffering and repair_design; -23.8 ps before its global route
+meq_slice,cts-4,3a0c33d,clock tree,-0.0,0.0,5.9,,,58456,113507,hold at FF; tree slew aim set_max_transition -clock_path 200 ps
+meq_slice,groute-6,3a0c33d,global route,-72.6,-9311.6,7.0,0,,58622,115570,hold at FF; every gcell edge within its tracks; left: spine to tile 3 and the window store's write pointer to the register files
+meq_slice,route-5,3a0c33d,detailed route,-31.6,-511.8,7.1,,0,58622,,hold at FF; extracted
+meq_slice,eco-5,3a0c33d,ECO,-0.0,0.0,13.2,,0,58721,116817,hold at FF; extracted; 1261 hold buffers and 1 scan hold pad in two rounds; SLVT 12.5% of 104810 logic cells; cells counted with taps and without macros; whole sign-off signoff-4 runs on this layout
