@@ -125,30 +125,44 @@ therefore no parasitics, and they are listed in ``annotation.txt``.
 7 Results
 =========
 
-The runs below were made on the routed tile (``build/tile/final.def``) and the slice after its clock
-tree (``build/slice/cts.def``). The following table gives the result and the wall time of each
-check.
+The runs below were made on the routed tile (``build/tile/final.def``) and the routed slice after
+its ECO (``build/slice/eco.def``, run eco-5, commit 3a0c33d). The following table gives the result
+and the wall time of each check.
 
 ========================  ====================================================  =========
 Check                     Result                                                Time
 ========================  ====================================================  =========
-equiv-meq_tile-synth      equivalent                                            9.0 s
-equiv-meq_tile-layout     equivalent                                            10.4 s
-equiv-meq_slice-synth     equivalent                                            24.0 s
-equiv-meq_slice-layout    equivalent                                            20.3 s
-scan-shift-tile           2 chains of 1,329 and 1,330, 2,659 flops              0.4 s
-scan-shift-slice          16 chains of 1,964 to 1,966 and one of 79, 31,531     2.3 s
-                          flops
-reset-sim-tile            no unknown output in 64 clocks                        0.1 s
-reset-sim-slice           no unknown output in 64 clocks                        1.1 s
+equiv-meq_tile-synth      equivalent                                            10.6 s
+equiv-meq_tile-layout     equivalent                                            10.7 s
+equiv-meq_slice-synth     equivalent                                            29.9 s
+equiv-meq_slice-layout    equivalent                                            33.0 s
+scan-shift-tile           2 chains, the longest of 1,330, 2,659 flops           0.4 s
+scan-shift-slice          17 chains, the longest of 2,023, 32,438 flops with    3.2 s
+                          the tiles' chains
+reset-sim-tile            no unknown output in 64 clocks                        0.2 s
+reset-sim-slice           no unknown output in 64 clocks                        1.4 s
 ========================  ====================================================  =========
 
-``make netlist-checks`` runs all eight in 75 s, including the layout netlists and the reference
-netlists.
+Flat timing on the same layouts found all 110,454 signal nets of the slice and all 30,593 of the
+tile routed. Its results are given in the following table, with those of the earlier layout eco-4
+(commit 5547763).
 
-Flat timing has not run on routed layouts, because the slice is not yet routed. Extraction of the
-routed tile took 1.9 s and found all 30,528 signal nets routed. The following table gives the
-trial with estimated parasitics, which fails on negative slack as intended.
+=============================  ==========  =========  =========  =========  =========
+Layouts                        Clocks      SS setup   SS hold    FF setup   FF hold
+=============================  ==========  =========  =========  =========  =========
+Tile routed, slice eco-4       propagated  -10.5 ps   27.9 ps    80.7 ps    4.1 ps
+Tile routed, slice eco-5       propagated  -3.7 ps    22.6 ps    54.9 ps    8.6 ps
+=============================  ==========  =========  =========  =========  =========
+
+The SS corner fails on both layouts. On eco-4 the worst path ran from the feed's window select
+(u_feed.ws_sel_q[1]) along the strip to the first window stage (u_feed.ws1_q[358]), which the flow's
+own extraction read at -0.0 ps. On eco-5 four paths miss, the worst from the spine register
+u_spine.spine_q[577] to coef_cross_q[161] inside u_tile3, where the top's flow sees only the tile's
+timing view. The miss is listed in the pending list. On eco-5 clk arrives 272.5 to 422.6 ps after
+its pin at SS across both levels. Each corner took 16 to 25 s.
+
+The trial with estimated parasitics, which fails on negative slack as intended, gave the following
+figures before the slice was routed.
 
 =============================  ==========  =========  =========  =========  =========
 Layouts                        Clocks      SS setup   SS hold    FF setup   FF hold
@@ -156,10 +170,6 @@ Layouts                        Clocks      SS setup   SS hold    FF setup   FF h
 Tile and slice placed          ideal       -120.8 ps  1.6 ps     88.6 ps    -6.3 ps
 Tile routed, slice after tree  propagated  -167.0 ps  -17.2 ps   71.0 ps    -54.1 ps
 =============================  ==========  =========  =========  =========  =========
-
-In the second run the worst setup paths run from the spine registers to the coefficient registers of
-u_tile7, and the worst hold paths from smp_data to the sample input registers. Each corner took
-about 10 s.
 
 Every check was also seen to fail on a faulty input, made as a copy of a layout netlist in
 ``build/verif2/fault``. The following table lists these runs.
@@ -182,11 +192,10 @@ flat-timing             slice after its tree, not routed          0 of 103,637 s
 
 ``make netlist-checks`` needs the synthesized netlists and at least the placed layouts of both
 levels, and takes about 75 s. It runs every check even after a failure and fails if any did.
-``make flat-timing`` needs both levels routed. From the trial runs it should take about 30 s with
-extraction.
+``make flat-timing`` needs both levels routed, and took under a minute with extraction.
 
 ``make ci`` runs ``make equiv-tile equiv-slice`` with ``CHECK_DEF_meq_tile`` and
-``CHECK_DEF_meq_slice`` set to ``build/tile/final.def`` and ``build/slice/final.def``, so that a
+``CHECK_DEF_meq_slice`` set to ``build/tile/final.def`` and ``build/slice/eco.def``, so that a
 slice whose route failed is never checked on an earlier stage. On the routed tile the two tile runs
 took 21 s together. Beside them it runs ``scripts/check_routed.py`` on the router figures of each
 level, which fails on a router marker or a negative setup or hold slack at SS or FF unless

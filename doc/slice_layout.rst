@@ -20,7 +20,7 @@ bands and vertical top wires cross the tiles on M7.
 
 .. figure:: figures/slice_placement.png
 
-   Placed slice of run place-6, north at the top.
+   Placed slice of run place-11, north at the top.
 
 2 Outline
 =========
@@ -166,6 +166,10 @@ table.
 |                             | block of 150 rows by 6 columns at a      | hops are each half the strip         |
 |                             | 4.32 um pitch, from the third row        |                                      |
 +-----------------------------+------------------------------------------+--------------------------------------+
+| u_feed.ws1_q, ws_sel_q      | north band at the trunk register's x, a  | the sample words of every position   |
+|                             | block of 84 rows at a 4.32 um pitch      | reach it in half the strip, and      |
+|                             |                                          | ws2_q takes them on to the hub       |
++-----------------------------+------------------------------------------+--------------------------------------+
 | Reset gates of the trunk    | beside their register                    | the trunk reaches the register's own |
 | and coef_out registers      |                                          | column, and the gate is not pulled   |
 |                             |                                          | along the band                       |
@@ -177,6 +181,10 @@ table.
 
 Run place-6 seeded 1,495 pin registers, 833 trunk registers and 1,666 register gates. The other
 local reset registers follow their loads in placement.
+
+Every switching input then gets a BUFx2 at its pin (1,427 in run place-10), and outputs leave their
+pin registers directly. scan_en is held during placement, and port buffering and repair_design
+leave a net under case analysis alone, so its case analysis is lifted for those two steps.
 
 3.3 Repeater chains
 -------------------
@@ -293,8 +301,9 @@ No chain ends on the first stage of a synchronizer.
 clk enters at the centre of the south edge. The tree builder takes its root there and balances the
 eight tile clk pins, by the insertion delay that the tile's timing views state, against the top's
 register trees. The tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root), with
-sink clusters of at most 24 registers and 40 um. Its wires are estimated on M5 and routed on M4 to
-M7.
+sink clusters of at most 24 registers and 40 um, and it aims at a slew of 200 ps
+(set_max_transition -clock_path). The clock slew limit is 320 ps, and with the tree builder's own
+aim the routed leaves at the window store's read registers reached 328 ps (eco-3). Its wires are estimated on M5 and routed on M4 to M7.
 
 The SRAM clock pins are taken off their nets before the tree is built, because the tree builder
 would otherwise put them on the macro tree with the tiles and clock them ahead of the registers
@@ -303,37 +312,49 @@ register that shared its clock (13 pins in run cts-2). The cfg_clk tree stays in
 register port.
 
 After the tree the constraints are read again with the tree marked as built, so that the port
-budgets count from the registers' mean clock arrival. Setup and hold are then repaired with SS for
-setup and FF for hold, with 5 ps of hold margin. A clock report gives the insertion delay and skew
+budgets count from the registers' mean clock arrival. From the tree on, every stage times the
+constraints' layout mode. It is func with scan_en free, with an input delay of 0 to 100 ps on each
+clock and no path from one clock's delay to the other clock's registers, because in scan_shift
+both clocks run in step. The scan_en tree thus gets the hold repair that scan_shift needs.
+Placement times func with scan_en held, because the net of 11,000 loads otherwise leads
+timing-driven placement. Setup and hold are then repaired with SS for setup and FF for hold, with
+5 ps of hold margin. A clock report gives the insertion delay and skew
 of each clock at each corner after every later stage.
 
 9 Routing
 =========
 
 The global route after the tree uses M2 to M7 for signals and M4 to M7 for clocks, with the
-capacity of every layer reduced by a quarter. The design is repaired on the global routes (design
-rules, setup, and hold with 5 ps of margin), legalized, and the changed nets are routed again. The
+capacity of every layer reduced by a quarter. The design is repaired on the global routes (setup,
+and hold with 5 ps of margin), legalized, and the changed nets are routed again. repair_design is
+left out at this stage. On global-route parasitics it buffered 16,841 nets over the tiles that
+broke no limit and took setup from -119 to -564 ps (groute-3). The
 detailed route follows the global route's guides on M2 to M7, and fillers of all three thresholds
 are placed after it. The router's final check, the antenna check and a wiring check are written
 for every routed layout.
 
-A scripted ECO then repairs setup and hold (with 5 ps of hold margin) on the routed layout and
-legalizes the cells. Every net of a cell that was added, moved or resized loses its wires, because
-the router keeps the wires of a net without checking that they still reach its pins. Those nets
-are routed again in detail (65,109 nets in run eco-2 and 2,716 in eco-3), the fillers are placed again, and the
-checks are repeated. The GDS and the routed picture are taken from the ECO's layout. The GDS is
+A scripted ECO then repairs the routed layout in two rounds. Each round extracts the layout, reads
+the SPEF at both corners, repairs setup with 5 ps of margin and hold with 12 ps, and legalizes the
+cells. A scan hop whose first net is a repeater-chain net, which repair leaves alone, gets one
+BUFx2 on its SI pin for each 10 ps that it lacks, at most four. Every net of a cell that was
+added, moved or resized loses its wires, because the router keeps the wires of a net without
+checking that they still reach its pins. Those nets are routed again in detail (4,078 and 361
+nets in the two rounds of eco-4, 2,977 and 261 in eco-5). The fillers are then placed again, and the checks are
+repeated. The GDS and the routed picture are taken from the ECO's layout. The GDS is
 merged with KLayout from the kit's cell layouts and the tile's GDS, and the SRAMs, which have
 abstract views alone, stay empty cells.
 
 .. figure:: figures/slice_route.png
 
-   Routed slice after the ECO of run eco-3, north at the top.
+   Routed slice after the ECO of run eco-5, north at the top.
 
 10 Measured figures
 ===================
 
-The figures below come from the runs of the current layout at commit b501a23 (place-6, cts-2,
-groute-2, route-2 and eco-2), all on the routed tile's views. Placement is timed at SS alone, and
+The figures below come from the runs at commit b501a23 (place-6, cts-2, groute-2, route-2 and
+eco-2), at commit 54b5ce1 (route-3 and eco-3), at commit 5547763 (place-10, cts-3, groute-5,
+route-4 and eco-4) and of the current layout at commit 3a0c33d (place-11, cts-4, groute-6, route-5
+and eco-5), all on the routed tile's views. Placement is timed at SS alone, and
 the later stages at both corners. The results of each stage are given in the following table
 (slack in ps).
 
@@ -357,14 +378,42 @@ the later stages at both corners. The results of each stage are given in the fol
 +------------------------------+----------+----------+------------+---------+----------+---------+-------+
 | ECO, extracted               | eco-3    | -4.8     | -24.0      | 8.9     | 95.5     | -8.6    | 50%   |
 +------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Placement, after repair      | place-10 | -9.7     | -38.4      | 24.2    |          |         | 50%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Placement, on its global     | place-10 | -75.8    | -20,629.8  | 23.0    |          |         | 51%   |
+| route after repair           |          |          |            |         |          |         |       |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Clock tree, after repair     | cts-3    | -0.0     | 0.0        | 17.9    | 79.1     | 5.4     | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Global route, after repair   | groute-5 | -94.2    | -6,133.0   | 16.9    | 76.5     | 2.7     | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Detailed route, extracted    | route-4  | -16.7    | -96.8      | 18.6    | 87.2     | 0.9     | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| ECO, extracted               | eco-4    | -0.0     | 0.0        | 31.3    | 87.2     | 6.3     | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Placement, after repair      | place-11 | -23.8    | -93.0      | 24.2    |          |         | 50%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Placement, on its global     | place-11 | -45.6    | -1,774.7   | 22.0    |          |         | 50%   |
+| route after repair           |          |          |            |         |          |         |       |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Clock tree, after repair     | cts-4    | -0.0     | 0.0        | 19.0    | 107.4    | 5.9     | 48%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Global route, after repair   | groute-6 | -72.6    | -9,311.6   | 18.6    | 66.4     | 7.0     | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| Detailed route, extracted    | route-5  | -31.6    | -511.8     | 18.6    | 64.6     | 7.1     | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
+| ECO, extracted               | eco-5    | -0.0     | 0.0        | 31.5    | 64.5     | 13.2    | 49%   |
++------------------------------+----------+----------+------------+---------+----------+---------+-------+
 
 Note that route-2 and eco-2 were not timed on extracted parasitics. The extraction that both runs
 make was not passed to the timer, so route-2 was timed without wire parasitics and eco-2 on wire
 estimates. The route and ECO stages now read the extraction through a SPEF at both corners, and
 route-3 and eco-3 (commit 54b5ce1, same placement, clock tree and global route) are timed on the
-routed wires. eco-3 is the slice's current layout, with 119,371 top cells of which 17.3% are SLVT.
-The ECO's setup slack at SS rounds to zero with no negative total. Both routed layouts have no
-router violation, no antenna violation and no wiring fault.
+routed wires. eco-5 is the slice's current layout, with 104,810 top logic cells and 12,007 tap
+cells, counted in its DEF without fillers and macros. 13,121 of the logic cells (12.5%) are SLVT.
+Its setup slack at SS rounds to zero with no negative total. Every routed layout has no router violation, no antenna violation and no wiring
+fault. The changes from eco-3 to eco-5 are described in the run record "Run record: slice timing
+closure".
 
 The layout of eco-2 holds 108,351 top cells, counted in its DEF with fillers, tap cells and macros
 left out. Of these, 17,795 (16.4%) are SLVT cells, 11,166 are scan flops and 16 are lock-up
@@ -394,8 +443,8 @@ capacity and the tracks by which they exceed it.
 | Total       |            | 581           | 870           |               | 158           | 178           |               |
 +-------------+------------+---------------+---------------+---------------+---------------+---------------+---------------+
 
-Against the full track count, groute-2 left 2 gcell edges with more wires than tracks, as its log
-states. The first global route of the slice (groute-1, on a 34 um south band) had an overflow of
+Against the full track count, groute-2 and groute-5 each left 2 gcell edges with more wires than
+tracks, as their logs state, and groute-6 left none. The first global route of the slice (groute-1, on a 34 um south band) had an overflow of
 53,726 and its south band at 155% of the adjusted horizontal capacity, and its detailed route
 (route-1) did not converge. Those runs are described in the run record "Run record: first slice
 place and route".
