@@ -48,9 +48,9 @@ layout is still open.
 |      | um2.                                     |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | R4   | 30 mW of SRAM power over the hub is      | high     | 0.5% in the tile and 2.5% in the top,      | ir check at both levels  | open: tile drop 0.247% against |
-|      | about 4.5 W/mm2 locally, and with one    |          | bumps as points on M9 under 16 um pads on  |                          | 0.5% (sign-off, f6cf528),      |
-|      | point per bump the top share of the IR   |          | a 50 um grid, and the hub power spread     |                          | slice not yet run              |
-|      | drop is exceeded.                        |          | over at least five bump cells.             |                          |                                |
+|      | about 4.5 W/mm2 locally, and with one    |          | bumps as points on M9 under 16 um pads on  |                          | 0.5% (f6cf528); slice drop     |
+|      | point per bump the top share of the IR   |          | a 50 um grid, and the hub power spread     |                          | VDD 7.06%, VSS 19.36% (fails,  |
+|      | drop is exceeded.                        |          | over at least five bump cells.             |                          | signoff-4, 3a0c33d)            |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | R5   | With t7 against the east edge only 48 um | medium   | A 10 um column east of t7 holds the        | pin placement check      | open: the floorplan check      |
 |      | of edge remains for 833 coef_out pins,   |          | coef_out registers, and the chain pins use |                          | covers the tile pins and, in   |
@@ -87,7 +87,8 @@ layout is still open.
 |      | in scan_shift it is constant in every    |          | ns input delay and held at 0 only in func. | scan_shift; scan shift   | the tile sign-off (f6cf528),   |
 |      | mode, so its paths to the scan and       |          |                                            | simulation               | scan shift simulation at both  |
 |      | clock-gate test enables are never timed. |          |                                            |                          | levels (netlist checks), slice |
-|      |                                          |          |                                            |                          | sign-off not yet run           |
+|      |                                          |          |                                            |                          | scan_shift hold +100.6 ps at   |
+|      |                                          |          |                                            |                          | FF (signoff-4, 3a0c33d)        |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | R11  | Y converged onto the X tributary one     | medium   | Correlation at lags -2 to +2 symbols from  | singularity              | passed: singularity at all     |
 |      | symbol late gives a zero-lag correlation |          | the symbols of one clock.                  |                          | five lags (f6cf528)            |

@@ -146,3 +146,31 @@ at FF).
 groute-6 left every gcell edge within its tracks. Its worst paths ran from the spine to tile 3 and
 from the window store's write pointer to the register files, and the ECO closed them. eco-5 holds
 104,810 logic cells, 12.5% of them SLVT, and 12,007 tap cells.
+
+8 Sign-off
+==========
+
+The third whole run (signoff-3, on eco-4) passed every group up to power, equivalence and RTL
+comparison included, once the configuration held the tiles' scan_in pins at 0 in functional mode.
+It was stopped after 57 minutes so that the whole run could be given to eco-5
+(``runs/signoff_meq_slice_3.txt``). The fourth run (signoff-4, on eco-5) is excerpted in
+``runs/signoff_meq_slice_4.txt``. Its electrical limits and its hold in both modes now pass, and
+two groups fail on the design.
+
+::
+
+    fail setup/func/SS: -0.000749 ns (at least 0), u_tile7/err[1] to u_error_collect.coll_q[113]$_DFF_P_/D
+    fail drop/VDD: 7.0589 % (at most 2.5), 49.4 mV at u_window_store.u_bank4.u_sram (35.284, 74.4)
+    fail drop/VSS: 19.356 % (at most 2.5), 135 mV at u_window_store.u_bank1.u_sram (12.82, 74.4)
+
+The setup miss runs from tile 7's error output through seven repeaters of the tile error chain,
+whose nets are dont_touch, so the ECO could not resize them. The next fix is to let the ECO size
+chain repeaters on paths that miss.
+
+The IR drop was measured for the first time. With 0.303 W in the slice, VSS drops 114 to 135 mV
+along the hub's west end, whose nearest VSS bump is 38 um away, and 15 to 20 mV over most of the
+strip; VDD drops 34 to 49 mV at the register files and up to 20 mV elsewhere. Both are over the
+2.5% share of the top (17.5 mV) in places well away from the hub, so the M8 and M9 straps (1.6 um)
+and the hub's supply have to be designed again; the run did not test a fix. The pending rows of the
+port buffers, the clock slew and hold, which no longer failed, also counted as failures in this
+run and were removed after it.
