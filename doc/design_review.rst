@@ -87,7 +87,7 @@ layout is still open.
 |      | in scan_shift it is constant in every    |          | ns input delay and held at 0 only in func. | scan_shift; scan shift   | the tile sign-off (f6cf528),   |
 |      | mode, so its paths to the scan and       |          |                                            | simulation               | scan shift simulation at both  |
 |      | clock-gate test enables are never timed. |          |                                            |                          | levels (netlist checks), slice |
-|      |                                          |          |                                            |                          | scan_shift hold +100.6 ps at   |
+|      |                                          |          |                                            |                          | scan_shift hold +12.3 ps at    |
 |      |                                          |          |                                            |                          | FF (signoff-4, 3a0c33d)        |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | R11  | Y converged onto the X tributary one     | medium   | Correlation at lags -2 to +2 symbols from  | singularity              | passed: singularity at all     |

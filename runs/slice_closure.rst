@@ -153,15 +153,20 @@ from the window store's write pointer to the register files, and the ECO closed 
 The third whole run (signoff-3, on eco-4) passed every group up to power, equivalence and RTL
 comparison included, once the configuration held the tiles' scan_in pins at 0 in functional mode.
 It was stopped after 57 minutes so that the whole run could be given to eco-5
-(``runs/signoff_meq_slice_3.txt``). The fourth run (signoff-4, on eco-5) is excerpted in
-``runs/signoff_meq_slice_4.txt``. Its electrical limits and its hold in both modes now pass, and
-two groups fail on the design.
+(``runs/signoff_meq_slice_3.txt``). The fourth run (signoff-4, on eco-5) is excerpted in ``runs/signoff_meq_slice_4.txt``. It read
+the configuration of commit e3159fb and the pending list as committed at 33a8be3, and took
+2 hours. It is the first whole run of the slice to reach its verdict: SIGNOFF FAIL, with 25 groups
+passed. Its electrical limits and its hold in both modes pass (+12.3 ps at FF), and four groups
+fail on the design.
 
 ::
 
     fail setup/func/SS: -0.000749 ns (at least 0), u_tile7/err[1] to u_error_collect.coll_q[113]$_DFF_P_/D
     fail drop/VDD: 7.0589 % (at most 2.5), 49.4 mV at u_window_store.u_bank4.u_sram (35.284, 74.4)
     fail drop/VSS: 19.356 % (at most 2.5), 135 mV at u_window_store.u_bank1.u_sram (12.82, 74.4)
+    fail slew/func/TT: 135.06 ps (at most 60), u_gradient.hub_err_q[111]$_SDFF_PP0_/CLK; 168 of 11186 pins over
+    fail port_skew/func/SS/clk: 0.061378 ns (at most 0.03635), u_window_store.hub_win_q[38]$_DFF_P_/CLK at 0.3821, mean 0.3207
+    error run: runs/signoff.csv has no row for meq_slice: run once with --record, and commit it
 
 The setup miss runs from tile 7's error output through seven repeaters of the tile error chain,
 whose nets are dont_touch, so the ECO could not resize them. The next fix is to let the ECO size
@@ -171,6 +176,11 @@ The IR drop was measured for the first time. With 0.303 W in the slice, VSS drop
 along the hub's west end, whose nearest VSS bump is 38 um away, and 15 to 20 mV over most of the
 strip; VDD drops 34 to 49 mV at the register files and up to 20 mV elsewhere. Both are over the
 2.5% share of the top (17.5 mV) in places well away from the hub, so the M8 and M9 straps (1.6 um)
-and the hub's supply have to be designed again; the run did not test a fix. The pending rows of the
-port buffers, the clock slew and hold, which no longer failed, also counted as failures in this
-run and were removed after it.
+and the hub's supply have to be designed again; the run did not test a fix.
+
+The clocks group reported for the first time. The limit on clock-pin slew at TT is 60 ps, and the
+tree, which aims at 200 ps at SS, leaves 168 pins over it; the next tree must aim at that limit.
+One port register of the window store (hub_win_q[38]) is clocked 61.4 ps after the port
+registers' mean at SS, against 36.35 ps. No whole run of the slice has been made with --record, so
+runs/signoff.csv has no row for it. The pending rows of the port buffers, the clock slew and hold,
+which no longer failed, also counted as failures in this run and were removed after it.

@@ -10,19 +10,23 @@ and output polarization) and the slice top (`meq_slice`) with the sample feed, t
 six 64x64 register files, the gradient engine, the accumulators with gear-shift, singularity
 detection, the snapshot store on a 256x64 SRAM, the coefficient spine and the register port.
 
-![Routed slice after the ECO, run eco-3](doc/figures/slice_route.png)
+![Routed slice after the ECO, run eco-5](doc/figures/slice_route.png)
 
 The tile is signed off. The slice is placed, routed with no router violation, streamed to GDS and
-run through the sign-off command in full, which it does not pass yet: its routed setup and hold
-slack are a few picoseconds short, its input ports have no buffers and the equivalence checks
-cannot take the scan lock-up latches ahead of the tiles. Neither whole run of the slice reached its
-last groups (the IR drop among them), see Status. The RTL is frozen at commit 84d22a3.
+run through the sign-off command in full (signoff-4 on the layout eco-5), which it does not pass:
+its static IR drop is far over the limit at the west end of the hub (VDD 7.1%, VSS 19.4% against
+2.5%), 168 clock pins are over the 60 ps clock slew limit at TT, one port register is clocked
+25 ps outside the port skew limit, and one path misses setup by 0.75 ps at SS. 25 groups passed,
+hold, the electrical limits, DRC, LVS and equivalence among them. See Status. The RTL is frozen at
+commit 84d22a3.
 
 ## Targets and measured results
 
-The figures below come from the runs named in the last column (`runs/runs.csv`); the tile's
-sign-off figures are from the whole run at commit f6cf528, repeated with the same figures at commit
-491ac54 (`runs/signoff_meq_tile.txt`).
+The figures below come from the runs named in the last column (`runs/runs.csv`). The tile's
+sign-off figures are from the whole run at commit f6cf528, repeated with the same figures at
+commits 491ac54 and fb90048 (`runs/signoff_meq_tile.txt`). The slice's come from the layout eco-5,
+made by the scripts of commit 3a0c33d, and its whole sign-off run signoff-4
+(`runs/signoff_meq_slice_4.txt`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,17 +39,19 @@ sign-off figures are from the whole run at commit f6cf528, repeated with the sam
 | Tile starting utilization | 68% | 68% at floorplan, 73.1% routed | tile route-3, d4e2086 |
 | Tile SLVT share | at most 28% | 6.8% | tile route-3, d4e2086 |
 | Tile router markers | 0 | 0 | tile route-3, d4e2086 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, f6cf528 |
-| Slice placed setup slack, SS | within -36 ps | -19.8 ps | slice place-6, b501a23 |
-| Slice setup slack, SS, extracted | at least 0 | -2.0 ps (sign-off); -4.8 ps (flow) | signoff-2 and eco-3, 54b5ce1 |
-| Slice hold slack, FF, extracted | at least 0 | -11.7 ps (sign-off); -8.6 ps (flow) | signoff-2 and eco-3, 54b5ce1 |
-| Slice router markers | 0 | 0 | slice route-3 and eco-3, 54b5ce1 |
-| Slice global route | no overflow | 2 gcell edges over their tracks after repair | slice groute-2, b501a23 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, f6cf528 and fb90048 |
+| Slice placed setup slack, SS | within -36 ps | -23.8 ps after repair, -45.6 ps on its global route | slice place-11, 3a0c33d |
+| Slice setup slack, SS, extracted | at least 0 | -0.75 ps, 1 endpoint (sign-off); -0.0 ps (flow) | signoff-4 and eco-5, 3a0c33d |
+| Slice hold slack, FF, extracted | at least 0 | +12.3 ps in func and scan_shift (sign-off); +13.2 ps (flow) | signoff-4 and eco-5, 3a0c33d |
+| Slice router markers | 0 | 0 | slice route-5 and eco-5, 3a0c33d |
+| Slice global route | no overflow | every gcell edge within its tracks after repair | slice groute-6, 3a0c33d |
 | Channel between tiles | at most 10 um | 8.2 um (widest) | slice place-6, b501a23 |
-| Slice SLVT share | at most 28% | 17.3% | slice eco-3, 54b5ce1 |
-| Slice static IR drop | at most 2.5% | not measured: neither whole run reached its ir group | signoff-1 and signoff-2 |
-| Slice DRC and LVS | clean | DRC and LVS pass | signoff-2, eco-3 at 9f1237b |
-| Placed instances | about 310,000 | about 330,800 (8 x 26,433 + 119,371) | tile route-3, slice eco-3 |
+| Slice SLVT share | at most 28% | 12.5% of 104,810 logic cells | slice eco-5, 3a0c33d |
+| Slice static IR drop | at most 2.5% | VDD 7.06%, VSS 19.36% (fails) | signoff-4, 3a0c33d |
+| Slice DRC and LVS | clean | DRC and LVS pass | signoff-4, 3a0c33d |
+| Slice clock-pin slew, TT | at most 60 ps | 135.1 ps, 168 of 11,186 pins over (fails) | signoff-4, 3a0c33d |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, slack, clocks, record, and stale pending rows | signoff-4, 3a0c33d |
+| Placed instances | about 310,000 | about 328,300 (8 x 26,433 + 116,817 with taps) | tile route-3, slice eco-5 |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% (569 lines, 201 branches) | slice coverage, 84d22a3 |
 | Mutants caught (slice, tile) | 85% and 70% control | 30/30 and 20/20 (before the trunk register); 30/30 and 16/16 | mutant runs, c20b2b5 and 77b8d69 |
 
@@ -53,33 +59,38 @@ sign-off figures are from the whole run at commit f6cf528, repeated with the sam
 
 Closed: the specification, reference model and testbench; the RTL of both levels at 13 taps, frozen
 at commit 84d22a3 (the specification, section 1.2); the tile through routing, GDS, hand-off views
-and a passing whole sign-off run (rerun at commit 491ac54 with the same figures); the slice through
-placement, clock tree, global and detailed routing with 0 router violations, a scripted ECO, the GDS
-merge with the tile's GDS, and DRC, LVS, power, grid, crossings, gate simulation and mutants in
-its whole sign-off runs; equivalence, scan shift and
-four-state reset checks of both levels' routed netlists (`doc/netlist_checks.rst`). The slice's
-first routed runs and its whole sign-off are recorded in `runs/slice_first_route.rst`.
+and a passing whole sign-off run (rerun at commits 491ac54 and fb90048 with the same figures); the
+slice through placement, clock tree, global and detailed routing with 0 router violations, a
+scripted two-round ECO and the GDS merge with the tile's GDS. In the slice's whole sign-off run
+signoff-4, 25 groups passed: equivalence and RTL comparison (with the tiles' scan_in pins held at 0
+in functional mode), DRC, LVS, grid, power, routing, electrical limits with the input port buffers,
+hold in both modes at every corner, crossings, constraints, exceptions, levels, gate simulation
+and mutants. Equivalence, scan shift and four-state reset checks of both levels' routed netlists pass
+(`doc/netlist_checks.rst`). The slice's routed runs and sign-off are recorded in
+`runs/slice_first_route.rst` and `runs/slice_closure.rst`.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The routed slice misses setup by 2.0 ps at SS (tile 7's symbol to the correlator) and hold by
-  11.7 ps at FF on one scan chain hop in sign-off (signoff-2 on eco-3); the flow reads -4.8 ps and
-  -8.6 ps. Sign-off read -23.0 ps of setup on eco-2, which was repaired on estimates.
-- Both whole sign-off runs of the slice ended in their timing audit, the first killed by the
-  out-of-memory killer after 88 minutes and the second by the session's stop after 80, so clocks,
-  sdc, constrained, exceptions, ir, routing, levels and record have not reported for the slice
-  (`runs/signoff_meq_slice_1.txt`, `runs/signoff_meq_slice_2.txt`).
-- 528 input ports of the slice meet logic with no buffer, because its pin registers stand at the
-  pins; the tile's flow buffers its ports before repair and the slice's does not yet.
-- The clock slew reaches 0.328 ns at 17 clock pins of the window store's read registers against
-  0.32 ns, and scan_en misses hold by 40.2 ps in scan_shift, which the flow does not repair.
-- The sign-off's equivalence and RTL checks compare the tiles' scan_in pins, which the top's chains
-  reach through lock-up latches; the configuration can exempt only ports, so these rows start with
-  'tool:' and the project's own equivalence of the routed slice stands in.
-- Flat timing across both levels (`make flat-timing` on eco-3 and the routed tile, each corner in a
-  session of its own) reads setup -11.0 ps at SS (the same gradient path, and coef_in_data[463] to
-  its pin register at -10.5 ps) and hold -10.7 ps at FF (the same scan chain hop), with clk arriving
-  275.9 to 487.0 ps after the pin at SS across both levels.
+- Static IR drop of the slice: VDD 7.06% (49.4 mV at register-file SRAM 4) and VSS 19.36% (135 mV
+  at register-file SRAM 1) against 2.5%. The drop is worst at the hub's west end, which is 38 um
+  from the nearest VSS bump, through M8 and M9 straps of 1.6 um. Away from the hub it is 15 to
+  20 mV, also over the limit in places. The grid's upper straps and the hub's supply need
+  redesign; this was the review's finding R4, and it was first measured in signoff-4.
+- Clock tree of the slice: 168 of 11,186 clock pins exceed the 60 ps clock-pin slew limit at TT
+  (worst 135.1 ps at u_gradient.hub_err_q[111]), because the tree aims at 200 ps at SS, and
+  u_window_store.hub_win_q[38] is clocked 61.4 ps after the port registers' mean at SS against
+  36.35 ps. The clocks group reported for the first time in signoff-4.
+- Setup at SS misses by 0.75 ps on one endpoint, from u_tile7/err[1] along the tile error chain to
+  u_error_collect.coll_q[113]. The chain's repeaters are on dont_touch nets, which the ECO does
+  not resize.
+- Flat timing across both levels (`make flat-timing` on eco-5) reads setup -3.7 ps at SS on four
+  paths from the spine into tile 3, where the top's flow sees only the tile's timing view; hold is
+  +8.6 ps at FF, and clk arrives 272.5 to 422.6 ps after its pin at SS across both levels.
+- runs/signoff.csv has no row for the slice, because no whole run has been made with --record.
+- The stale pending rows that signoff-4 found (port buffers, clock slew and hold, now met) were
+  removed after the run, so its verdict counts them as failures too.
+- `flow/tile/detail_place.tcl` still uses an option of the layout tool that OpenROAD's
+  repair_design lacks (see `tools/README.rst`).
 
 ## Building and testing
 
@@ -96,7 +107,7 @@ check of each routed level (`scripts/check_routed.py`, which lets through only t
 `signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
 the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
 views, and `make ci` fails at the end if any step did. A run from a clean checkout at commit
-5dab2f0 took 16.9 minutes on 15 cores and gave the routed figures of eco-3. The slice's layout
+3bb257c took 21.0 minutes on 15 cores and gave the routed figures of eco-5. The slice's layout
 runs through an ECO stage after detailed routing (`make eco-slice`), and its GDS, picture and
 sign-off read that stage's layout.
 
@@ -122,7 +133,7 @@ are also used.
 | `rtl/`, `models/` | RTL (one module per file) and the SRAM and clock-gate simulation models |
 | `model/`, `tests/cases/` | reference model, channel and case generator, generated bench vectors |
 | `tb/` | slice testbench, tile testbench, scan shift and reset testbenches |
-| `constraints/` | SDC of both levels, modes func and scan_shift |
+| `constraints/` | SDC of both levels, modes func and scan_shift, and the slice's layout mode |
 | `flow/` | floorplan, pins, grid, placement, clock tree, routing and view scripts |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits, pending list |
 | `scripts/` | the project's own checks and CI make fragment |
