@@ -16,11 +16,16 @@ set_dont_use $dont_use_cells
 # Repair and legalization
 # ==========================================================================
 
-# Every switching port gets a buffer of its own at the pin
+# Every switching port gets a buffer of its own at the pin. buffer_ports
+# and repair_design pass over an input under case analysis, so scan_en's
+# is lifted for these two steps and set again before anything is timed
+set scan_enable_port [get_ports scan_en]
+unset_case_analysis $scan_enable_port
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+set_case_analysis 0 $scan_enable_port
 
 detailed_placement
 improve_placement
