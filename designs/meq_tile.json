@@ -21,44 +21,16 @@
     "sync": true
   },
   "bench": {
-    "top": "meq_slice_tb",
+    "top": "meq_tile_tb",
     "files": [
-      "rtl/meq_sync.sv",
-      "rtl/meq_reset_sync.sv",
-      "rtl/meq_window_sram.sv",
-      "rtl/meq_snapshot_sram.sv",
-      "rtl/meq_feed.sv",
-      "rtl/meq_window_store.sv",
-      "rtl/meq_gradient.sv",
-      "rtl/meq_accumulators.sv",
-      "rtl/meq_singularity.sv",
-      "rtl/meq_snapshot.sv",
-      "rtl/meq_spine.sv",
-      "rtl/meq_reg_port.sv",
-      "rtl/meq_register_file.sv",
-      "rtl/meq_symbol_out.sv",
-      "rtl/meq_error_collect.sv",
-      "rtl/meq_slice.sv",
-      "tb/meq_slice_tb.sv"
+      "tb/meq_tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_tile0",
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/100fs",
     "plusargs": [
-      "+test=workload",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_min",
-      "+test=reset_phase",
-      "+test=follower",
-      "+test=snapshot",
-      "+test=singularity",
-      "+test=saturation",
-      "+test=registers"
+      "+test=tile"
     ]
   },
   "spec": "doc/specification.rst",

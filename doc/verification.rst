@@ -107,9 +107,11 @@ A run stops after 20 reported differences and ends with BENCH PASS or BENCH FAIL
 1.3 Tile testbench
 ------------------
 
-The tile is also tested on its own by tb/meq_tile_tb.sv (make bench-tile), because the slice never
+The tile is tested on its own by tb/meq_tile_tb.sv (make bench-tile), because the slice never
 changes coef_own while coef_load is low and so cannot show a tile that loads its coefficients
-without coef_load. The testbench holds a reference of every register stage of the tile and
+without coef_load. It is the bench of the tile's design description, so it binds at a release.
+The slice runs stay a further bench of the tile's sign-off and run the eight tiles where they
+stand. The testbench holds a reference of every register stage of the tile and
 compares sym and err in every clock. It runs ten segments of 120 clocks after a reset of 3 clocks,
 1,203 clocks in all. The coefficient inputs change in every clock, and the segments differ in how
 often coef_load is high (always, never, or at random with a rate of 1/2, 1/4, 1/8 or 1/16), in
@@ -154,10 +156,11 @@ there. At most 12 runs are allowed, and all of them together must simulate in Ve
 |             |       |     |           | singularity detection and saves every 256 clocks, STATUS   |
 |             |       |     |           | and UPDATES read throughout, the three figures             |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_core  | 2,100 | 381 | 0.17      | Core reset alone in traffic, meeting an access that is     |
+| reset_core  | 2,500 | 454 | 0.20      | Core reset alone in traffic, meeting an access that is     |
 |             |       |     |           | pending, performed, acknowledged and draining, a request   |
-|             |       |     |           | in the first cfg cycle after rst_n rises and one reaching  |
-|             |       |     |           | the core in its first clock out of reset                   |
+|             |       |     |           | in the first cfg cycle after rst_n rises, one reaching     |
+|             |       |     |           | the core in its first clock out of reset, and core resets  |
+|             |       |     |           | of one and two clk periods with updates in flight          |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
 | reset_cfg   | 1,250 | 227 | 0.10      | Register port reset alone, meeting an access in each       |
 |             |       |     |           | phase, and a request in the first cfg cycle after          |
@@ -191,11 +194,20 @@ there. At most 12 runs are allowed, and all of them together must simulate in Ve
 |             |       |     |           | and back-to-back accesses                                  |
 +-------------+-------+-----+-----------+------------------------------------------------------------+
 
-The runs hold 21,188 clk cycles and 12.6 MB of vectors in total. The snapshot run sets
+The runs hold 21,588 clk cycles and 12.9 MB of vectors in total. The snapshot run sets
 SNAP_PERIOD to 33 and to 20 with SNAP_ENABLE cleared, so the period counter starts from 0 at each
 new period. Because a period below the running count leaves the wrap of the counter open, the
 period is never lowered while the counter runs. Each of the two settings is followed by a
 roll-back, whose restored coefficients depend on the clock of every save.
+
+The reset_core run ends with two core resets of one and two clk periods, shorter than the minimum
+of the specification, applied in traffic with the register port idle. Each ends as a CONTROL
+write that sets MASTER reaches the core. At the entry edge every valid stage from the symbol
+output delay to the step shift holds a valid word, and smp_valid stays low for 120 clocks from
+the reset. Every pipeline register has its own reset, so UPDATES must read 0 in that gap. A
+gradient engine whose hub_vpipe_q kept its valid bits through a reset reads 2 and 1. A reset of
+the minimum length cannot show this, because the symbol output delay is cleared at the same edge
+and hub_vpipe_q empties within four clocks.
 
 3 Figures
 =========
@@ -234,7 +246,8 @@ tile, which is measured where it stands in the slice (u_tile0). The first measur
 before the snapshot run used periods other than 32, the second at the commit that adds the two
 exclusions below, and the third after the trunk register and the local reset registers were
 added, and the fourth after the correlator's copy of SING_THRESHOLD was added (commit 84d22a3). The
-tile did not change with them and was not measured again. The results are given in the
+tile did not change with them and was not measured again until its own testbench became its
+design bench, when it was measured on that testbench alone. The results are given in the
 following table.
 
 +--------+------------+---------------------+---------------------+
@@ -251,6 +264,8 @@ following table.
 | Tile   | before     | 100% (75 of 75)     | 100% (20 of 20)     |
 +--------+------------+---------------------+---------------------+
 | Tile   | after      | 100% (75 of 75)     | 100% (20 of 20)     |
++--------+------------+---------------------+---------------------+
+| Tile   | tile bench | 100% (75 of 75)     | 100% (20 of 20)     |
 +--------+------------+---------------------+---------------------+
 
 Two places of the slice cannot be reached within the runs, and both are excluded in the slice's
@@ -290,6 +305,16 @@ survivor listed in section 6.
 | Tile   | control | slice runs and tile   | 16 of 16 | 0         | 0         | 0         |
 |        |         | testbench             |          |           |           |           |
 +--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Slice  | all     | slice runs, short     | 30 of 30 | 2         | 0         | 0         |
+|        |         | resets                |          |           |           |           |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Slice  | control | slice runs, short     | 20 of 20 | 1         | 1         | 0         |
+|        |         | resets                |          |           |           |           |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Tile   | all     | tile testbench        | 30 of 30 | 0         | 0         | 0         |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
+| Tile   | control | tile testbench        | 16 of 16 | 0         | 0         | 0         |
++--------+---------+-----------------------+----------+-----------+-----------+-----------+
 
 Before the snapshot run used periods other than 32, one slice mutant survived. It inverted bit 1 of
 the minimum period in the comparison snap_period < 32, which then reads snap_period < 34. At a
@@ -304,9 +329,11 @@ coefficient reset while coef_load is low. In the slice, coef_load is spine_v for
 trunk_v for tiles 4 to 7. The spine changes only in a clock in which spine_v is high, and the
 trunk copies the spine and spine_v one clock later, so the tile's inputs always equal its
 registers when coef_load is low and no slice input can show the difference. The tile testbench of section 1.3
-catches all 46 tile mutants of the draw, the eight survivors among them. It counts only when it is
-listed as a further bench of the tile's sign-off, and at a release only the design's own bench
-binds.
+catches all 46 tile mutants of the draw, the eight survivors among them, and it is now the tile's
+design bench. The last four rows of the table come from the runs with the short resets of the
+reset_core run and with the tile testbench as the tile's design bench (sign-off mutant runs of
+the slice and the tile, 570 s and within the tile's function run). The tile's draw gave 16 control
+mutants that are not equivalent.
 
 6 Known weaknesses
 ==================
@@ -321,16 +348,12 @@ The testbenches do not check the following.
 * The clocks keep one period and one phase relation throughout, so a crossing is seen at only the
   offsets that this relation produces. Synchronizers settle in one clock, as in the model, and
   metastability is not modelled.
-* Resets shorter than the minimum of 16 ns are not applied.
+* Resets shorter than 16 ns are applied only as the two core resets of the reset_core run, with
+  the register port idle, and the gradient engine's survivor is caught only by them. cfg resets
+  below the minimum are not applied.
 * In the slice runs, internal state is seen only through the ports. The tile's error register,
   the snapshot SRAM and the window store are checked only through their effect on coef_out_data,
   sym_data and STATUS.
-* The tile's coefficient hold with coef_load low is checked only by the tile testbench, which is
-  a further bench of the tile's sign-off and does not bind at a release.
-* The mutant run of the slice after the local reset registers were added (301 s, the check passed)
-  left one survivor in control logic: the local reset register of the gradient engine stuck at 1
-  as the reset condition of hub_vpipe_q. hub_vpipe_q is cleared by the valid pipeline within a few
-  clocks of a reset, so no run shows a stale valid bit. It is listed here as a miss and needs a
-  run that leaves a valid update in flight at the reset edge.
+* The tile's coefficient hold with coef_load low is checked only by the tile testbench.
 * The model and the RTL are written from the same specification, so a misreading shared by both
   passes unseen.

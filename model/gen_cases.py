@@ -348,9 +348,10 @@ def build_workload():
 # ----------------------------------------------------------------------------
 
 def build_reset_core():
-    cycles = 2100
+    cycles = 2500
     case = Case("reset_core", cycles, "core reset alone in traffic, meeting register "
-                "accesses in every handshake phase")
+                "accesses in every handshake phase, and resets of one and two clk "
+                "periods with updates in flight")
     prologue(case)
     control = MASTER | SNAP
     case.configure(12, [(mm.ADDR_STEP, 0x00090604), (mm.ADDR_SNAP_PERIOD, 64),
@@ -415,8 +416,72 @@ def build_reset_core():
     case.read(mm.ADDR_STATUS, j + 40)
     case.read(mm.ADDR_UPDATES, j + 40)
 
-    case.checks.append(performed_on_release)
+    # Resets of one and two clk periods in traffic, below the 16 ns minimum,
+    # with the register port idle at entry. Every pipeline register has its
+    # own reset, so the valid words still in the hub at the entry edge must
+    # not reach the accumulators, and UPDATES reads 0 within the valid gap.
+    j += 60
+    short = []
+    for index, length in enumerate((1, 2)):
+        first_out = perform_edge(j)
+        low = first_out - 3 - length
+        gap_end = low + 120
+        case.core_reset(low, length)
+        case.stim.smp_valid[low:gap_end] = 0
+        case.write(mm.ADDR_CONTROL, control, j, f"short{index}", exact=True)
+        case.read(mm.ADDR_UPDATES, j, f"short{index}_updates")
+        case.read(mm.ADDR_STATUS, j, f"short{index}_status")
+        short.append((low, first_out, gap_end))
+        j += 50
+
+    flight = FlightProbe([low for low, _, _ in short])
+    case.probes.append(lambda: flight)
+
+    def short_resets(result):
+        problems = []
+        idle = result.edges("core_reset_idle")
+        writes = result.edges("write_01")
+        reads = result.edges("read_0a")
+        for index, (low, first_out, gap_end) in enumerate(short):
+            if low + 1 not in idle:
+                problems.append(f"short reset {index}: port not idle at entry {low + 1}")
+            if first_out not in writes:
+                problems.append(f"short reset {index}: CONTROL not written at {first_out}")
+
+            # A word left in the hub would be added by edge first_out + 4
+            read = [edge for edge in reads if first_out < edge]
+            if not read or not first_out + 4 < read[0] < gap_end:
+                problems.append(f"short reset {index}: UPDATES read at {read[:1]}, "
+                                f"not between clk {first_out + 4} and {gap_end}")
+            access = result.accesses.get(f"short{index}_updates")
+            if access is None or access.rdata != 0:
+                problems.append(f"short reset {index}: UPDATES read "
+                                f"{access and access.rdata}, expected 0")
+        return problems
+
+    case.checks += [performed_on_release, short_resets]
     return case
+
+
+class FlightProbe:
+    """Fails unless the core enters reset at the edge after each given clk
+    cycle with a valid word in every valid stage from the symbol output
+    delay to the step shift."""
+
+    def __init__(self, cycles):
+        self.cycles = set(cycles)
+        self.problems = []
+
+    def sample(self, model, c):
+        if c not in self.cycles:
+            return
+        stages = np.concatenate([model.feed.r.valid_line[4:],
+                                 [model.collect.r.hub_v, model.gradient.r.g_v,
+                                  model.gradient.r.d_v]])
+        if model.was_in_reset or not model.core_reset.in_reset():
+            self.problems.append(f"core reset not entered at clk {c + 1}")
+        elif not stages.all():
+            self.problems.append(f"valid stages {stages.tolist()} at clk {c}")
 
 
 # ----------------------------------------------------------------------------

@@ -69,10 +69,23 @@ reason = "scan flops are swapped in and their chains stitched during layout"
 # Benches
 # ============================================================================
 
-# The slice bench cannot reach the coefficient clock gate's enable with
-# coef_load low and new data at the pins, because the spine only changes
-# in a clock that loads the tiles; the tile's own bench drives it freely
+# The tile's own bench is the design bench, because the slice bench cannot
+# reach the coefficient clock gate's enable with coef_load low and new data
+# at the pins. The slice bench still runs the eight tiles where they stand,
+# fed from the spine and the trunk register.
 [[extra_bench]]
-top      = "meq_tile_tb"
-files    = ["tb/meq_tile_tb.sv"]
-plusargs = ["+test=tile"]
+top       = "meq_slice_tb"
+files     = [
+  "rtl/meq_sync.sv", "rtl/meq_reset_sync.sv", "rtl/meq_window_sram.sv",
+  "rtl/meq_snapshot_sram.sv", "rtl/meq_feed.sv", "rtl/meq_window_store.sv",
+  "rtl/meq_gradient.sv", "rtl/meq_accumulators.sv", "rtl/meq_singularity.sv",
+  "rtl/meq_snapshot.sv", "rtl/meq_spine.sv", "rtl/meq_reg_port.sv",
+  "rtl/meq_register_file.sv", "rtl/meq_symbol_out.sv", "rtl/meq_error_collect.sv",
+  "rtl/meq_slice.sv", "tb/meq_slice_tb.sv"
+]
+timescale = "1ns/100fs"
+plusargs  = [
+  "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=reset_min",
+  "+test=reset_phase", "+test=follower", "+test=snapshot", "+test=singularity",
+  "+test=saturation", "+test=registers"
+]

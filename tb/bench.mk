@@ -66,33 +66,42 @@ bench: $(BENCH_EXE)
 	exit $$failed
 
 # ----------------------------------------------------------------------------
-# Tile on its own
+# Tile on its own, from the tile's description
 # ----------------------------------------------------------------------------
 
-TILE_TB       := tb/meq_tile_tb.sv
-TILE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/meq_tile.json"))["files"]))')
-TILE_EXE      := $(BENCH_DIR)/tile_obj/meq_tile_tb
+TILE_JSON      = python3 -c 'import json; d = json.load(open("designs/meq_tile.json")); print(" ".join($(1)))'
+
+TILE_RTL      := $(shell $(call TILE_JSON,d["files"]))
+TILE_TB       := $(shell $(call TILE_JSON,d["bench"]["files"]))
+TILE_TOP      := $(shell $(call TILE_JSON,[d["bench"]["top"]]))
+TILE_RUNS     := $(shell $(call TILE_JSON,[p.partition("=")[2] for p in d["bench"]["plusargs"]]))
+TILE_EXE      := $(BENCH_DIR)/tile_obj/$(TILE_TOP)
 
 $(TILE_EXE): $(TILE_RTL) models/ICGx1_ASAP7_75t_R.v $(TILE_TB)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal \
-	  --timescale 1ns/100fs --top-module meq_tile_tb \
-	  -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/tile_obj -o meq_tile_tb \
+	  --timescale 1ns/100fs --top-module $(TILE_TOP) \
+	  -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/tile_obj -o $(TILE_TOP) \
 	  $(TILE_RTL) models/ICGx1_ASAP7_75t_R.v $(TILE_TB) > $(BENCH_DIR)/tile_build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/tile_build.log; exit 1; }
 
 bench-tile: $(TILE_EXE)
-	@log=$(BENCH_DIR)/tile.log; \
-	$(TILE_EXE) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	status=$$?; \
-	last=$$(grep -v '^- ' $$log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	  echo "tile         PASS"; \
-	else \
-	  echo "tile         FAIL"; \
-	  grep -E '^(MISMATCH|CHECK|Run)' $$log | head -n 8; \
-	  exit 1; \
-	fi
+	@test -n "$(TILE_RUNS)" || { echo "bench-tile: no runs in designs/meq_tile.json"; exit 1; }
+	@failed=0; \
+	for run in $(TILE_RUNS); do \
+	  log=$(BENCH_DIR)/tile_$$run.log; \
+	  $(TILE_EXE) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-12s PASS\n' $$run; \
+	  else \
+	    printf '%-12s FAIL\n' $$run; \
+	    grep -E '^(MISMATCH|CHECK|Run)' $$log | head -n 8; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/obj_dir $(BENCH_DIR)/tile_obj
