@@ -7,18 +7,24 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(EXTRACT_THREADS)
 
 # ============================================================================
-# Views and layout
+# Layout
 # ============================================================================
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(EXTRACT_LEFS) {
-  read_lef $lef
-}
+# The routed database keeps the layer resistances that the flow extracted
+# with. The kit's LEF has none, and a layout read from it was given guessed
+# values (1.4 times the flow's resistance), so it is not read here.
+read_db $::env(EXTRACT_DB)
 
-read_def $::env(EXTRACT_DEF)
+set unset_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7 && [$layer getResistance] <= 0} {
+    lappend unset_layers [$layer getName]
+  }
+}
+if {[llength $unset_layers] > 0} {
+  puts "extract: no resistance on [join $unset_layers {, }]"
+  exit 1
+}
 
 # A placed layout has no signal wires and would give an empty extraction
 set routed 0
@@ -34,7 +40,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "extract: $routed of $signal signal nets routed"
 if {$routed < $signal} {
-  puts "extract: $::env(EXTRACT_DEF) is not fully routed"
+  puts "extract: $::env(EXTRACT_DB) is not fully routed"
   exit 1
 }
 

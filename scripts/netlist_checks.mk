@@ -86,10 +86,9 @@ CHECK_VIEWS_meq_slice := $(dir $(CHECK_TILE_LEF))meq_tile_ss.lib \
 
 define check_parasitics
 $(CHECK_TIMING_DIR)/$(1)_extracted.spef: check-always scripts/extract_spef.tcl
-	@test -f "$(CHECK_DEF_$(1))" || { echo "flat timing: no layout of $(1)"; exit 1; }
+	@test -f "$(CHECK_DEF_$(1):.def=.odb)" || { echo "flat timing: no layout database of $(1)"; exit 1; }
 	@mkdir -p $$(@D)
-	EXTRACT_THREADS=$(CHECK_THREADS) EXTRACT_DEF=$(CHECK_DEF_$(1)) EXTRACT_SPEF=$$@ \
-	  EXTRACT_LEFS="$(CHECK_LEFS_$(1))" \
+	EXTRACT_THREADS=$(CHECK_THREADS) EXTRACT_DB=$(CHECK_DEF_$(1):.def=.odb) EXTRACT_SPEF=$$@ \
 	  $(CHECK_LAYOUT_RUN) scripts/extract_spef.tcl > $(CHECK_TIMING_DIR)/$(1)_extract.log 2>&1 \
 	  || { grep "^extract" $(CHECK_TIMING_DIR)/$(1)_extract.log; tail -5 $(CHECK_TIMING_DIR)/$(1)_extract.log; \
 	       rm -f $$@; exit 1; }
