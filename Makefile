@@ -11,6 +11,7 @@ BUILD := build
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/floorplan_slice.mk
 -include scripts/checks.mk
 -include scripts/netlist_checks.mk
 -include scripts/signoff.mk

@@ -912,29 +912,36 @@ The bit orders themselves are given in the Narthex-MEQ Slice Interface Specifica
 | Pins                           | Edge                       | Layer  | Order                                        |
 +================================+============================+========+==============================================+
 | smp_data, smp_valid            | north, over the tile row   | M5     | index order from west to east, smp_valid at  |
-|                                |                            |        | the east end                                 |
+|                                |                            |        | the west end beside sample 0                 |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
 | sym_data, sym_valid            | south, over the tile row   | M5     | index order from west to east, each position |
-|                                |                            |        | under its two tiles, sym_valid at the east   |
-|                                |                            |        | end                                          |
+|                                |                            |        | under its two tiles, sym_valid at the west   |
+|                                |                            |        | end beside position 0                        |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
-| coef_in_data, coef_in_valid    | west                       | M4     | index order from south to north,             |
-|                                |                            |        | coef_in_valid at the north end               |
+| coef_in_data, coef_in_valid    | west                       | M4, M6 | index order from south to north, even bits   |
+|                                |                            |        | on M4 and odd bits on M6, coef_in_valid at   |
+|                                |                            |        | the north end                                |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
-| coef_out_data, coef_out_valid  | east                       | M4     | the same y as the coef_in pin of the same    |
-|                                |                            |        | index                                        |
+| coef_out_data, coef_out_valid  | east                       | M4, M6 | the same y and layer as the coef_in pin of   |
+|                                |                            |        | the same index                               |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
-| register port, rst_n, cfg_clk, | west                       | M6     | grouped by interface near the middle of the  |
-| cfg_rst_n                      |                            |        | edge                                         |
+| register port, cfg_clk,        | west                       | M4     | grouped by interface at the north end of the |
+| cfg_rst_n, rst_n               |                            |        | edge, above the chain pins                   |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
 | clk                            | south, at the centre       | M5     |                                              |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
-| scan_en, scan_in, scan_out     | south, beside the tiles    | M5     | chain i near tile i/2, chain 16 and scan_en  |
-|                                |                            |        | at the hub                                   |
+| scan_en                        | south, beside clk          | M5     | scan_en drives every scan flop of both       |
+|                                |                            |        | levels, so its tree starts at the centre     |
++--------------------------------+----------------------------+--------+----------------------------------------------+
+| scan_in, scan_out              | south, beside the tiles    | M5     | chain i near tile i/2, chain 16 at the hub   |
 +--------------------------------+----------------------------+--------+----------------------------------------------+
 
-The 833 chain pins of each side sit on every third M4 track (144 nm) and take 120 um of the 123.7 um
-edge, so abutted slices join with straight wires.
+The valid pins stand beside bit 0 of their bus, where the input register of smp_valid and the
+reset of the symbol valid delay sit. The 833 chain pins of each side take 126.4 um of the 148.0 um
+west and east edges (y from 1.0 to 127.5 um) at a step of 0.152 um, each on a track of its layer,
+and each
+coef_out pin has the height and layer of its coef_in pin, so abutted slices join with straight
+wires. The floorplan check holds every rule of this table (Narthex-MEQ Slice Layout, section 4).
 
 Each tile has its window pins on its north edge on M5, in tap order from west to east, and all its
 other pins on its south edge, the coefficient pins in tap order. Its floorplan places the window

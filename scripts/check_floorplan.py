@@ -142,32 +142,40 @@ def check_routing_layers(report, design, signal_top, supply_top, settings=None):
 def check_fill(report, design, sizes):
     """Every row of a routed layout is covered exactly, with a tap at each end."""
     width_of = {name: round(size[0] * design.units) for name, size in sizes.items()}
-    rows = {row.y: row for row in design.rows}
-    covered = {y: 0 for y in rows}
-    ends = {y: set() for y in rows}
+
+    # Rows cut around macros share a y, so a cell belongs to the piece that
+    # holds its x
+    pieces = {}
+    for row in design.rows:
+        pieces.setdefault(row.y, []).append(row)
+    covered = {row.name: 0 for row in design.rows}
+    ends = {row.name: set() for row in design.rows}
     fillers = 0
     for component in design.components.values():
-        row = rows.get(component.y)
-        if row is None or component.master not in width_of:
+        if component.master not in width_of:
+            continue
+        row = next((row for row in pieces.get(component.y, [])
+                    if row.x <= component.x < row.x + row.count * row.step), None)
+        if row is None:
             continue
         width = width_of[component.master]
-        covered[row.y] += width
+        covered[row.name] += width
         fillers += component.master.startswith(FILLER)
         if component.master.startswith(TAP):
             if component.x == row.x:
-                ends[row.y].add("west")
+                ends[row.name].add("west")
             if component.x + width == row.x + row.count * row.step:
-                ends[row.y].add("east")
+                ends[row.name].add("east")
     problems = []
-    for y, row in sorted(rows.items()):
-        gap = row.count * row.step - covered[y]
+    for row in sorted(design.rows, key=lambda row: (row.y, row.x)):
+        gap = row.count * row.step - covered[row.name]
         if gap:
             problems.append(f"row {row.name} has {design.um(gap):.3f} um {'uncovered' if gap > 0 else 'overlapped'}")
-        if ends[y] != {"west", "east"}:
-            problems.append(f"row {row.name} lacks a tap at its {' and '.join(sorted({'west', 'east'} - ends[y]))} end")
+        if ends[row.name] != {"west", "east"}:
+            problems.append(f"row {row.name} lacks a tap at its {' and '.join(sorted({'west', 'east'} - ends[row.name]))} end")
     if fillers == 0:
         problems.append("no filler cells")
-    report.check("fill", problems, f"{len(rows)} rows covered, {fillers} filler cells, taps at both ends")
+    report.check("fill", problems, f"{len(design.rows)} rows covered, {fillers} filler cells, taps at both ends")
 
 
 # ==========================================================================
@@ -296,6 +304,280 @@ def check_slice_macros(report, design, sizes, max_channel):
 
 
 # ==========================================================================
+# Slice pins
+# ==========================================================================
+
+# Width and edge of each port by the interface specification, layer by the
+# pin table of the slice specification
+SLICE_PORTS = {
+    "clk":            (1,   "south", "M5"),
+    "rst_n":          (1,   "west",  "M4"),
+    "cfg_clk":        (1,   "west",  "M4"),
+    "cfg_rst_n":      (1,   "west",  "M4"),
+    "smp_valid":      (1,   "north", "M5"),
+    "smp_data":       (560, "north", "M5"),
+    "sym_valid":      (1,   "south", "M5"),
+    "sym_data":       (128, "south", "M5"),
+    "coef_in_valid":  (1,   "west",  "M4 M6"),
+    "coef_in_data":   (832, "west",  "M4 M6"),
+    "coef_out_valid": (1,   "east",  "M4 M6"),
+    "coef_out_data":  (832, "east",  "M4 M6"),
+    "reg_req":        (1,   "west",  "M4"),
+    "reg_write":      (1,   "west",  "M4"),
+    "reg_addr":       (8,   "west",  "M4"),
+    "reg_wdata":      (32,  "west",  "M4"),
+    "reg_ack":        (1,   "west",  "M4"),
+    "reg_rdata":      (32,  "west",  "M4"),
+    "scan_en":        (1,   "south", "M5"),
+    "scan_in":        (17,  "south", "M5"),
+    "scan_out":       (17,  "south", "M5"),
+}
+REGISTER_PORT     = ("reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata")
+CLOCKS_AND_RESETS = ("rst_n", "cfg_clk", "cfg_rst_n")
+SYMBOL_BITS       = 32
+CLOCK_CHAINS      = 16
+CHAIN_BITS        = 832
+
+# Abutted slices join the chain with straight wires, so a coef_out pin must
+# sit on the very track of its coef_in pin. One database unit allows for
+# rounding alone, far below the 0.048 um track pitch.
+HEIGHT_TOLERANCE  = 1
+
+# clk keeps to the tile's limit of 2.0 um from the centre, scan_en stands
+# beside it, and a scan pin may stand in a channel beside its tile, at most
+# 10 um wide
+CLOCK_OFFSET      = 2.0
+SCAN_ENABLE_REACH = 5.0
+SCAN_REACH        = 10.0
+
+
+def read_tracks(path):
+    tracks = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                break
+            if words[:1] == ["TRACKS"] and "LAYER" in words:
+                key = (words[1], words[words.index("LAYER") + 1])
+                tracks.setdefault(key, (int(words[2]), int(words[6])))
+    return tracks
+
+
+def port_bits(port):
+    width = SLICE_PORTS[port][0]
+    return [port] if width == 1 else [f"{port}[{bit}]" for bit in range(width)]
+
+
+def pin_box(pin):
+    return pin.x + pin.rect[0], pin.y + pin.rect[1], pin.x + pin.rect[2], pin.y + pin.rect[3]
+
+
+def pin_edge(design, pin):
+    x_low, y_low, x_high, y_high = design.die
+    left, bottom, right, top = pin_box(pin)
+    if top >= y_high:
+        return "north"
+    if bottom <= y_low:
+        return "south"
+    if left <= x_low:
+        return "west"
+    if right >= x_high:
+        return "east"
+    return "inside"
+
+
+def in_order(pins, names, axis, direction):
+    problems = []
+    for first, second in zip(names, names[1:]):
+        if first in pins and second in pins and getattr(pins[second], axis) <= getattr(pins[first], axis):
+            problems.append(f"{second} not {direction} of {first}")
+    return problems
+
+
+def at_end(design, pins, last, names, axis, direction):
+    ends = [pins[name] for name in names if name in pins]
+    if last not in pins or not ends:
+        return [f"no {last} pin or no bus pins"]
+    sign = 1 if direction in ("east", "north") else -1
+    far = max(ends, key=lambda pin: sign * getattr(pin, axis))
+    if sign * getattr(pins[last], axis) <= sign * getattr(far, axis):
+        return [f"{last} at {axis} {design.um(getattr(pins[last], axis))}, not {direction} of "
+                f"{far.name} at {axis} {design.um(getattr(far, axis))}"]
+    return []
+
+
+def check_slice_pins(report, design, sizes, tracks):
+    x_low, y_low, x_high, y_high = design.die
+    um = design.um
+    signals = {name: pin for name, pin in design.pins.items() if pin.use not in ("POWER", "GROUND")}
+    tiles = sorted((c for c in design.components.values() if c.master == "meq_tile"), key=lambda c: c.x)
+    tile_width = round(sizes.get("meq_tile", (0, 0))[0] * design.units)
+    spans = [(tile.x, tile.x + tile_width) for tile in tiles]
+
+    # Pin set
+    wanted = [name for port in SLICE_PORTS for name in port_bits(port)]
+    problems = [f"no pin {name}" for name in wanted if name not in signals]
+    problems += [f"{name} not placed" for name in wanted
+                 if name in signals and signals[name].status == "UNPLACED"]
+    problems += [f"{name} is no port of the slice" for name in signals if name not in set(wanted)]
+    if len(tiles) != 8 or not tile_width:
+        problems.append(f"{len(tiles)} tiles of width {um(tile_width)} um, not eight with a LEF size")
+    report.check("slice pin set", problems, f"{len(wanted)} signal pins")
+    pins = {name: pin for name, pin in signals.items() if name in wanted and pin.status != "UNPLACED"}
+    if len(tiles) != 8 or not tile_width:
+        return
+
+    # Edges
+    row_low, row_high = spans[0][0], spans[-1][1]
+    problems = []
+    for port, (_, edge, _) in SLICE_PORTS.items():
+        for name in port_bits(port):
+            pin = pins.get(name)
+            if pin and pin_edge(design, pin) != edge:
+                problems.append(f"{name} on the {pin_edge(design, pin)} edge, not {edge}")
+            elif pin and port.startswith(("smp_", "sym_")) and not row_low <= pin.x <= row_high:
+                problems.append(f"{name} at x {um(pin.x)}, not over the tile row")
+    report.check("slice pin edges", problems,
+                 f"samples north and symbols south over the tile row {um(row_low)} to {um(row_high)} um, "
+                 f"coef_in and the register port west, coef_out east, clk and scan south")
+
+    # Layers, the chain's alternating from M4 at bit 0
+    wrong = {}
+    for port, (_, _, layers) in SLICE_PORTS.items():
+        for name in port_bits(port):
+            layer = layers.split()[0]
+            if len(layers.split()) > 1:
+                index = CHAIN_BITS if name.endswith("_valid") else bit_of(name)
+                layer = layers.split()[index % 2]
+            pin = pins.get(name)
+            if pin and pin.layer != layer:
+                wrong.setdefault((pin.layer, layer), {}).setdefault(port, []).append(name)
+    problems = []
+    for (found, layer), ports in sorted(wrong.items(), key=lambda item: -sum(map(len, item[1].values()))):
+        count = sum(len(names) for names in ports.values())
+        buses = [port if len(names) == len(port_bits(port))
+                 else f"{port} ({len(names)} of {len(port_bits(port))})" for port, names in ports.items()]
+        problems.append(f"{count} pins on {found}, not {layer}: {', '.join(buses)}")
+    report.check("slice pin layers", problems,
+                 "samples, symbols, clk and scan on M5, chain bits on M4 and M6 in turn, "
+                 "register port, resets and cfg_clk on M4")
+
+    # Samples
+    samples = port_bits("smp_data")
+    report.check("sample pin order", in_order(pins, samples, "x", "east"),
+                 f"{len(samples)} bits in index order west to east, sample 0 at the west")
+    report.check("sample valid pin", at_end(design, pins, "smp_valid", samples, "x", "west"),
+                 "smp_valid at the west end")
+
+    # Symbols
+    symbols = port_bits("sym_data")
+    problems = in_order(pins, symbols, "x", "east")
+    for name in symbols:
+        if name in pins:
+            position = bit_of(name) // SYMBOL_BITS
+            low, high = spans[2 * position][0], spans[2 * position + 1][1]
+            if not low <= pins[name].x <= high:
+                problems.append(f"{name} at x {um(pins[name].x)}, not under tiles {2 * position} and "
+                                f"{2 * position + 1} ({um(low)} to {um(high)} um)")
+    report.check("symbol pin order", problems,
+                 f"{len(symbols)} bits in index order west to east, each position under its two tiles")
+    report.check("symbol valid pin", at_end(design, pins, "sym_valid", symbols, "x", "west"),
+                 "sym_valid at the west end")
+
+    # Chain
+    chain_in = port_bits("coef_in_data") + ["coef_in_valid"]
+    chain_out = port_bits("coef_out_data") + ["coef_out_valid"]
+    problems = in_order(pins, chain_in[:-1], "y", "north")
+    problems += at_end(design, pins, "coef_in_valid", chain_in[:-1], "y", "north")
+    report.check("chain pin order", problems,
+                 f"{len(chain_in) - 1} coef_in bits in index order south to north, "
+                 f"coef_in_valid at the north end")
+
+    problems = []
+    worst = 0
+    for inside, outside in zip(chain_in, chain_out):
+        if inside in pins and outside in pins:
+            offset = abs(pins[outside].y - pins[inside].y)
+            worst = max(worst, offset)
+            if offset > HEIGHT_TOLERANCE:
+                problems.append(f"{outside} at y {um(pins[outside].y)}, {inside} at y {um(pins[inside].y)}")
+    report.check("chain pin heights", problems,
+                 f"{len(chain_out)} coef_out pins at the y of their coef_in pin, largest offset "
+                 f"{um(worst):.3f} um")
+
+    # Each chain pin on a track of its layer, the bits of one side no closer
+    # than one track of the finer layer
+    problems = []
+    for layer in ("M4", "M6"):
+        if ("Y", layer) not in tracks:
+            problems.append(f"no {layer} tracks in the DEF")
+    if not problems:
+        finest = min(tracks[("Y", layer)][1] for layer in ("M4", "M6"))
+        for side, label in ((chain_in, "coef_in"), (chain_out, "coef_out")):
+            placed = [pins[name] for name in side if name in pins]
+            off_track = [pin for pin in placed
+                         if (pin.y - tracks[("Y", pin.layer)][0]) % tracks[("Y", pin.layer)][1]]
+            steps = [second.y - first.y for first, second in zip(placed, placed[1:])]
+            if off_track:
+                problems.append(f"{label}: {len(off_track)} of {len(placed)} pins off the tracks of their "
+                                f"layer, such as {off_track[0].name} at y {um(off_track[0].y)}")
+            if steps and min(steps) < finest:
+                problems.append(f"{label}: pins {um(min(steps)):.3f} um apart, under one track")
+    report.check("chain pin pitch", problems, "on the tracks of their layer on both sides")
+
+    # Register port, resets and cfg_clk, grouped by interface above the chain
+    group = [name for port in REGISTER_PORT + CLOCKS_AND_RESETS for name in port_bits(port) if name in pins]
+    top_chain = max((pins[name].y for name in chain_in if name in pins), default=y_high)
+    problems = []
+    below = [name for name in group if pins[name].y <= top_chain]
+    if below:
+        problems.append(f"{len(below)} of {len(group)} pins not north of the chain pins "
+                        f"(top at y {um(top_chain):.3f}), such as {below[0]}")
+    upward = sorted(group, key=lambda name: pins[name].y)
+    kinds = ["port" if bus_of(name) in REGISTER_PORT else "clock" for name in upward]
+    runs = sum(1 for first, second in zip(kinds, kinds[1:]) if first != second) + 1 if kinds else 0
+    if runs > 2:
+        problems.append(f"register port and its clock and resets split into {runs} groups")
+    report.check("register port pins", problems,
+                 f"{len(group)} pins grouped by interface at the north end of the west edge")
+
+    # Clock
+    problems = []
+    offset = abs(pins["clk"].x - (x_low + x_high) / 2) / design.units if "clk" in pins else None
+    if offset is None:
+        problems.append("no clk pin")
+    elif offset > CLOCK_OFFSET:
+        problems.append(f"clk {offset:.3f} um from the centre of the south edge")
+    report.check("slice clock pin", problems,
+                 f"clk {offset:.3f} um from the centre of the south edge, limit {CLOCK_OFFSET} um"
+                 if offset is not None else "")
+
+    # Scan
+    problems = []
+    hub_end = spans[0][0]
+    for chain in range(CLOCK_CHAINS):
+        low, high = spans[chain // 2]
+        for name in (f"scan_in[{chain}]", f"scan_out[{chain}]"):
+            if name in pins:
+                left, _, right, _ = pin_box(pins[name])
+                gap = max(low - right, left - high, 0)
+                if gap > SCAN_REACH * design.units:
+                    problems.append(f"{name} {um(gap):.3f} um from tile {chain // 2}")
+    for name in (f"scan_in[{CLOCK_CHAINS}]", f"scan_out[{CLOCK_CHAINS}]"):
+        if name in pins and pin_box(pins[name])[2] > hub_end:
+            problems.append(f"{name} at x {um(pins[name].x)}, east of the hub (ends at {um(hub_end)} um)")
+    if "scan_en" not in pins or "clk" not in pins:
+        problems.append("no scan_en or clk pin")
+    elif abs(pins["scan_en"].x - pins["clk"].x) > SCAN_ENABLE_REACH * design.units:
+        problems.append(f"scan_en at x {um(pins['scan_en'].x)}, over {SCAN_ENABLE_REACH} um from clk "
+                        f"at x {um(pins['clk'].x)}")
+    report.check("scan pins", problems,
+                 f"chain i within {SCAN_REACH} um of tile i/2, chain {CLOCK_CHAINS} at the hub, "
+                 f"scan_en within {SCAN_ENABLE_REACH} um of clk")
+
+
+# ==========================================================================
 # Main
 # ==========================================================================
 
@@ -324,6 +606,7 @@ def check_level(report, level, def_file, settings_file, lefs, max_channel, route
             check_register_sites(report, design, settings)
         else:
             check_slice_macros(report, design, sizes, max_channel)
+            check_slice_pins(report, design, sizes, read_tracks(def_file))
     except Exception as error:  # a check that cannot run fails
         traceback.print_exc()
         report.check(f"{level} run", [f"{type(error).__name__}: {error}"])

@@ -91,9 +91,11 @@ ci-early-%:
 # Floorplan and scan targets
 # ============================================================================
 
-# Both placed levels are read from their build folders
+# Both placed levels are read from their build folders, and the slice's
+# pins and fill again after its ECO
 ci-floorplan: $(FLOORPLAN_CHECK) $(CI_PLACED_meq_tile) $(CI_PLACED_meq_slice)
 	python3 $(FLOORPLAN_CHECK)
+	python3 $(FLOORPLAN_CHECK) --level slice --def $(BUILD)/slice/eco.def --routed
 
 # ============================================================================
 # Router markers and slack of the routed layouts
