@@ -34,6 +34,64 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   }
 }
 
+# ============================================================================
+# Insertion delay by group of clock pins
+# ============================================================================
+
+# A pin's arrival property is the latest over the loaded corners for late
+# arrivals and the earliest for early ones, so with both corners loaded the
+# columns read the slow corner's late and the fast corner's early arrival
+proc clock_pin_groups {} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set clock [lindex [lmap item [get_property $pin clocks] {get_name $item}] 0]
+    set group [expr {[string match u_tile*/* $name] ? "tile registers" : "top registers"}]
+    dict lappend groups "$clock $group" $pin
+  }
+  foreach pin [get_pins -quiet {u_tile*/clk}] {
+    if {![get_property $pin is_hierarchical]} {
+      dict lappend groups "clk tile pins" $pin
+    }
+  }
+  foreach pin [get_pins -quiet -hierarchical {*u_sram/clk *u_sram/rclk *u_sram/wclk}] {
+    dict lappend groups "clk SRAM pins" $pin
+  }
+  return $groups
+}
+
+proc arrival_spread {pins property} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "" && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    return [list 0 - - -]
+  }
+  set sum [tcl::mathop::+ {*}$values]
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] \
+              [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+append text "# ==== clock pin groups (ps)\n"
+append text [format "%-26s %-12s %6s %8s %8s %8s\n" group arrival pins min mean max]
+dict for {group pins} [clock_pin_groups] {
+  foreach {label property} {"slow, late" arrival_max_rise "fast, early" arrival_min_rise} {
+    lassign [arrival_spread $pins $property] count low mean high
+    if {$count == 0} {
+      append text [format "%-26s %-12s %6d %8s %8s %8s\n" $group $label 0 - - -]
+    } else {
+      append text [format "%-26s %-12s %6d %8.1f %8.1f %8.1f\n" $group $label $count $low $mean $high]
+    }
+  }
+}
+
 set out [open $clock_report_file w]
 puts -nonewline $out $text
 close $out

@@ -198,8 +198,12 @@ chain_flops u_spine.trunk_vq* $south_low $south_high trunk
 # Settings that reach every tile or the correlator
 chain_flops u_register_file.*  $south_low $south_high setting
 
-# Tile errors to their collection registers and on to the hub
+# Tile errors to their collection registers and on to the hub. The tile's
+# error leaves its pin 330 ps into the clock at SS, and the hops of 84 um
+# took 54 to 68 ps with the common repeater, so this chain gets a stronger one
+set chain_cell BUFx6f_ASAP7_75t_L
 chain_pins  u_tile*/err*        $south_low $south_high error
+set chain_cell BUFx4f_ASAP7_75t_L
 chain_flops u_error_collect.coll_q* $south_low $south_high error
 
 # ============================================================================

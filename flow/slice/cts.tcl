@@ -15,9 +15,9 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # The tree builder would put the SRAMs on the macro tree with the tiles,
-# ahead of the registers that exchange data with them. Each SRAM clock pin
-# is taken off its net here and joined after the tree to the leaf net of
-# the nearest register that was on the same net.
+# ahead of the registers that exchange data with them. Each SRAM's clock
+# pins are taken off their net here, and after the tree each SRAM gets a
+# leaf buffer of its own beside the leaf buffer of its nearest register.
 proc nearest_register {iterm} {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -39,20 +39,27 @@ proc nearest_register {iterm} {
 
 set sram_hangs {}
 foreach inst [concat [instances_of fakeregfile_64x64] [instances_of fakeram_256x64]] {
+  set pins {}
+  set register ""
   foreach pin {clk rclk wclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set register [nearest_register $iterm]
     if {$register eq ""} {
-      error "cts: no register shares the clock of [$inst getName]/$pin"
+      set register [nearest_register $iterm]
     }
-    lappend sram_hangs $iterm $register
+    lappend pins $iterm
+  }
+  if {$register eq ""} {
+    error "cts: no register shares the clock of [$inst getName]"
+  }
+  foreach iterm $pins {
     $iterm disconnect
   }
+  lappend sram_hangs $inst $pins $register
 }
-puts "sram clock pins taken off: [expr {[llength $sram_hangs] / 2}]"
+puts "sram clock pins taken off: [llength [concat {*}[lmap {inst pins register} $sram_hangs {set pins}]]]"
 
 # ============================================================================
 # Trees
@@ -62,14 +69,41 @@ puts "sram clock pins taken off: [expr {[llength $sram_hangs] / 2}]"
 # balanced by the insertion delay that their timing views state
 set_cts_config -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# The routed leaves in the hub came out over the clock slew limit of 320 ps
-# at the window store's read registers, so the tree aims lower
-set_max_transition 200 -clock_path [all_clocks]
+
+# Clock pins at SS slew about 1.4 times as slowly as at TT, so the TT
+# limit of 60 ps at every clock pin becomes an aim of 80 ps at SS
+set_max_transition 80 -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-foreach {iterm register} $sram_hangs {
-  $iterm connect [[$register findITerm CLK] getNet]
+# ============================================================================
+# SRAM leaf buffers
+# ============================================================================
+
+# The SRAM's buffer shares the input of its register's leaf buffer, so the
+# SRAM is clocked with the registers that it reads and writes, and the
+# register leaf keeps its load and slew. A register file's two clock pins
+# load about 50 fF, on which a leaf-sized buffer gave 141 ps of slew and
+# came 55 ps late at SS, so the SRAM buffer is the tree's strongest.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set sram_buffers 0
+foreach {inst pins register} $sram_hangs {
+  set leaf_buffer [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  incr sram_buffers
 }
+puts "sram leaf buffers: $sram_buffers"
 detailed_placement
 
 # ============================================================================
