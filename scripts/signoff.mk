@@ -26,6 +26,7 @@ signoff:
 	fi; \
 	$(MAKE) -j1 -k signoff-run-meq_tile signoff-run-meq_slice || status=1; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-floorplan check-floorplan-tile \
+	  check-floorplan-slice check-floorplan-slice-fault \
 	  ci-routed-meq_tile ci-routed-meq_slice netlist-checks flat-timing || status=1; \
 	exit $$status
 
@@ -33,9 +34,12 @@ signoff:
 # Whole sign-off runs
 # ============================================================================
 
-# Reports go to the command's own folder, build/signoff/<top>
+# Reports go to the command's own folder, build/signoff/<top>. A run that
+# is to be recorded in runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+
 signoff-run-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # The signoff folder has the same name, so the target must be phony
 .PHONY: signoff
