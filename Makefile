@@ -15,8 +15,9 @@ BUILD := build
 -include scripts/checks.mk
 -include scripts/netlist_checks.mk
 -include scripts/signoff.mk
+-include scripts/handoff.mk
 
 help:
-	@echo "make cases | bench | synth | place | signoff-early | ci | signoff"
+	@echo "make cases | bench | synth | place | signoff-early | ci | signoff | handoff"
 
 .PHONY: help
