@@ -23,8 +23,8 @@ The bench runs rest on the tile's sign-off run at commit f6cf528. It replays eve
 RTL and, at gate level, with the tile's synthesized and layout netlists in the slice, where each run
 starts from three random states and from all ones. The netlist checks are those of the Narthex-MEQ
 Netlist Checks, section 7, and they were run before the trunk register and the local reset
-registers were added. The slice has not yet been signed off, so every finding that needs the slice
-layout is still open.
+registers were added. The findings that need the slice layout rest on the runs named in their
+status.
 
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
@@ -47,16 +47,19 @@ layout is still open.
 |      | SRAM inputs need about 8,500 to 10,000   |          |                                            |                          | (place-6, eco-3, 54b5ce1)      |
 |      | um2.                                     |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| R4   | 30 mW of SRAM power over the hub is      | high     | 0.5% in the tile and 2.5% in the top,      | ir check at both levels  | open: tile drop 0.247% against |
-|      | about 4.5 W/mm2 locally, and with one    |          | bumps as points on M9 under 16 um pads on  |                          | 0.5% (f6cf528); slice drop     |
-|      | point per bump the top share of the IR   |          | a 50 um grid, and the hub power spread     |                          | VDD 7.06%, VSS 19.36% (fails,  |
-|      | drop is exceeded.                        |          | over at least five bump cells.             |                          | signoff-4, 3a0c33d)            |
+| R4   | 30 mW of SRAM power over the hub is      | high     | 0.5% in the tile and 2.5% in the top,      | ir check at both levels  | passed: tile 0.247% against    |
+|      | about 4.5 W/mm2 locally, and with one    |          | bumps as points on M9 under 16 um pads on  |                          | 0.5% (f6cf528); slice VDD      |
+|      | point per bump the top share of the IR   |          | a 50 um grid, and the hub power spread     |                          | 2.36%, VSS 2.16% after the     |
+|      | drop is exceeded.                        |          | over at least five bump cells.             |                          | grid of section 3 (eco-7,      |
+|      |                                          |          |                                            |                          | 6502317); signoff-4 had read   |
+|      |                                          |          |                                            |                          | 7.06% and 19.36%               |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| R5   | With t7 against the east edge only 48 um | medium   | A 10 um column east of t7 holds the        | pin placement check      | open: the floorplan check      |
-|      | of edge remains for 833 coef_out pins,   |          | coef_out registers, and the chain pins use |                          | covers the tile pins and, in   |
-|      | 95% of the M4 and M6 slots, and coef_in  |          | the whole edge.                            |                          | the slice, the tile and SRAM   |
-|      | must match their y.                      |          |                                            |                          | orientations and channels, but |
-|      |                                          |          |                                            |                          | not the slice edge pins        |
+| R5   | With t7 against the east edge only 48 um | medium   | A 10 um column east of t7 holds the        | pin placement check      | passed: the floorplan check    |
+|      | of edge remains for 833 coef_out pins,   |          | coef_out registers, and the chain pins use |                          | holds every slice pin, with    |
+|      | 95% of the M4 and M6 slots, and coef_in  |          | the whole edge.                            |                          | each coef_out pin at the y of  |
+|      | must match their y.                      |          |                                            |                          | its coef_in pin, on the placed |
+|      |                                          |          |                                            |                          | and routed slice (eco-7,       |
+|      |                                          |          |                                            |                          | 6502317)                       |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | R6   | A master reset alone drops               | high     | A follower loads only valid chain words    | follower                 | passed: follower (f6cf528)     |
 |      | coef_out_valid, a follower that copies   |          | and holds its set otherwise, and           |                          |                                |
@@ -147,4 +150,56 @@ layout is still open.
 |      | lag 2, so one threshold either fires     |          |                                            |                          |                                |
 |      | early at lag 0 or misses a lag-two       |          |                                            |                          |                                |
 |      | singularity.                             |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+
+3 Supply grid and bump plan
+===========================
+
+The slice's grid and bump plan (Narthex-MEQ Slice Layout, sections 5 and 6) was reviewed against
+the requirements and the plan alone before its first run, with each case worked through by hand
+and on a resistor sheet of the M8 and M9 mesh. Findings G1 to G8 are listed in the following table.
+
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
++======+==========================================+==========+============================================+==========================+================================+
+| G1   | West of x = 62.5 um the only VSS bumps   | high     | Measured first, then the bump columns are  | ir check of the slice,   | passed: grid-1 read VSS 3.07%  |
+|      | stand at x = 37.5 um. Two of them carry  |          | moved so that each rail has a column       | VSS at the west register | (21.5 mV at bank 1); grid-2    |
+|      | 30 and 34 mA, and the mesh alone drops   |          | beside each register-file column.          | files                    | 2.16% VSS, 2.36% VDD (eco-7,   |
+|      |                                          |          |                                            |                          | 6502317)                       |
+|      | 13.8 mV at the middle register file of   |          |                                            |                          |                                |
+|      | the west column. With a 6 mV pin stack   |          |                                            |                          |                                |
+|      | the drop is 19.8 mV (2.8%).              |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G2   | The strip is 821.664 um wide, not a      | high     | The bump map repeats with the slice, with  | integration notes; ir    | open: the map is judged at one |
+|      | multiple of 50 um, so six abutted slices |          | 16 columns of each rail and a wider gap at | check at the one map     | offset; the chip must repeat   |
+|      | on one chip-wide grid would see six bump |          | the slice's edge, and the integration      |                          | it with the slice              |
+|      | offsets, three of them over 2.5%.        |          | notes give it.                             |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G3   | The SRAM pin stack leaves out the M5 run | medium   | The budget counts 7 to 10 mV for the       | ir check at the register | passed: with the SRAMs' M5 at  |
+|      | (0.6 mV), the M7 run (0.45 mV) and the   |          | stack, with the cut arrays stated: 6 x 6   | files                    | 1.08 um the register files     |
+|      | V7 cut count, and is 7 to 10 mV rather   |          | V7 and V8 cuts in the core, 25 x 4 V7 cuts |                          | read at most 15.1 mV (eco-7,   |
+|      | than 6.                                  |          | from the SRAMs' M7 straps.                 |                          | 6502317)                       |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G4   | The SRAMs' M7 straps could short to the  | medium   | The grid generator cuts the core M7 straps | floorplan DEF (no VDD    | passed: no overlap on M5 to M9 |
+|      | core M7 straps, whose rails alternate at |          | over each SRAM grid, and no shape of one   | and VSS overlap); LVS    | in the floorplan DEF; LVS      |
+|      | 10.8 um.                                 |          | rail overlaps the other.                   | and DRC                  | pending                        |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G5   | The tile's 0.5% share is 3.1 to 4.4 mV   | medium   | None: the tile measures its own drop from  | ir check of the tile     | passed: 0.25% (tile sign-off,  |
+|      | by hand, against 3.5 mV.                 |          | its M6 pins.                               |                          | fb90048)                       |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G6   | Bumps over the tiles carry 11.6 to 13.3  | low      | The budget and the distances of section 6  | ir check at the tiles    | passed: at most 8 mV east of   |
+|      | mA rather than 8, and the edges lie up   |          | are corrected.                             |                          | the hub, under 4 mV over most  |
+|      | to 44.2 um from a bump of one rail.      |          |                                            |                          | of the tile row (eco-7)        |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G7   | The requirements count 4 mW for each     | medium   | None in the grid: the drop is judged at    | power and ir checks      | open: the power report lists   |
+|      | two-port SRAM and 6 mW for the           |          | the power that the sign-off's analysis     |                          | the snapshot SRAM at 3.83 mW   |
+|      | single-port, while the analysis takes    |          | takes, with the powers of the locked       |                          | (signoff-4)                    |
+|      | the register files at 7.5 mW and the     |          | limits.                                    |                          |                                |
+|      | snapshot SRAM at its own figure.         |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| G8   | The core M7 straps take about 16% of the | low      | None: M8 and M9 carry no signals, and the  | global route overflow    | passed: every gcell edge with  |
+|      | M7 tracks, the SRAMs' M7 straps about    |          | SRAMs' M6 straps are unchanged.            | after the grid change    | free tracks, 0 router markers  |
+|      | 33% over the SRAMs, and the SRAMs' M6    |          |                                            |                          | (groute-8, route-7, 6502317)   |
+|      | straps about 17% of M6 where the west    |          |                                            |                          |                                |
+|      | edge wires cross the SRAM wall.          |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+

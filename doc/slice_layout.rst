@@ -235,45 +235,122 @@ column buffers, and repair carries the column nets from mid-strip.
 4 Pins
 ======
 
-The pin placement is given in the Narthex-MEQ Slice Specification, section 11.3. The chain pins of
-both sides sit at the same heights on every third M4 or M6 track, so abutted slices join with
-straight wires. clk is at the centre of the south edge.
+The pin placement is given in the Narthex-MEQ Slice Specification, section 11.3, and
+flow/slice/pins.py places the pins from it. The chain pins of both sides sit at the same heights
+and on the same layers, M4 and M6 in turn at a step of 0.152 um, so abutted slices join with
+straight wires and each layer carries half of the chain. The register port, cfg_clk and the resets
+sit on M4 above the chain. clk is at the centre of the south edge, with scan_en beside it.
+
+The floorplan check (make check-floorplan-slice) holds every row of that table on the placed and
+the routed slice: the pin set, edge and layer of every port, the bit order of the sample, symbol
+and chain buses, the valid pins beside bit 0, each coef_out pin at the height of its coef_in pin
+within 0.001 um, each chain pin on a track of its layer, the register port above the chain, clk
+within 2.0 um of the centre, scan_en within 5.0 um of clk, each scan chain within 10 um of its
+tile and chain 16 at the hub. make check-floorplan-slice-fault moves coef_out_data[100] by 0.5 um
+and requires the height rule to pass on the placed slice and to fail on the copy.
 
 5 Power grid
 ============
 
-The grid runs from the M1 and M2 rails to M9. M5 and M6 run at twice the stock pitch, so that the
-bands keep their M4 and M6 tracks for the trunk and the window fan-out. The straps are given in the
-following table (in um).
+5.1 Current
+-----------
 
-+-------+------------+---------+---------+--------+-------------------------------------+
-| Layer | Width      | Spacing | Pitch   | Offset | Connection                          |
-+=======+============+=========+=========+========+=====================================+
-| M1    | 0.018      |         | 0.54    | 0      | rails                               |
-+-------+------------+---------+---------+--------+-------------------------------------+
-| M2    | 0.018      |         | 0.54    | 0      | rails                               |
-+-------+------------+---------+---------+--------+-------------------------------------+
-| M5    | 0.120      | 0.072   | 4.32    | 1.50   | to M2                               |
-+-------+------------+---------+---------+--------+-------------------------------------+
-| M6    | 0.288      | 0.096   | 8.64    | 1.504  | to M5                               |
-+-------+------------+---------+---------+--------+-------------------------------------+
-| M7    | 0.544      | 0.544   | 10.80   | 2.00   | to M6 (cut pitch 0.078), tile pins  |
-+-------+------------+---------+---------+--------+-------------------------------------+
-| M8    | 1.600      | 1.600   | 21.60   | 4.00   | to M7                               |
-+-------+------------+---------+---------+--------+-------------------------------------+
-| M9    | 1.600      | 1.600   | 10.80   | 4.00   | to M8 (cut pitch 0.114), bumps      |
-+-------+------------+---------+---------+--------+-------------------------------------+
+The grid is sized from the slice's power in its whole sign-off run signoff-4 (layout eco-5), which
+was 0.303 W at TT with the workload's activity, or 433 mA in each rail at 0.7 V. Each tile draws
+22 mW over 5,266 um2, and the top's own cells and SRAMs 127 mW, of which 90 mW lie in the hub. The
+six register files draw 7.5 mW each by their Liberty model, above the 4 mW that the specification
+counts for a two-port SRAM, and the hub's west 50 um hold 54 mW, or 7.3 mW per 1,000 um2. The
+top's share of the static drop is 2.5%, or 17.5 mV in each rail, from the bumps to the cells'
+rails and the tiles' M6 pins.
 
-The tiles' M6 supply pins are joined from the M7 straps. The SRAMs' M4 supply pins get M5 and M6
-straps of their own at half the core pitch.
+In signoff-4 the grid dropped 49.4 mV on VDD and 135 mV on VSS. The drop was made in two places:
+
+* Each bump fed only the one or two 1.6 um M9 straps of its rail under its pad, at three points.
+  West of x = 50 um there was no VSS bump, and the whole west end of the hub drew its VSS current
+  through one M9 strap at x = 47.6 um, whose first segments carried 38 mA (20 mA on VDD). M7 to M9
+  have 0.40 ohm per square, so a 1.6 um strap has 0.25 ohm per um.
+* An SRAM's 10.7 mA climbed from its M4 pins to one M7 strap of each rail (M7 runs at 10.8 um,
+  the SRAM is 8.36 um wide), then along that 0.544 um strap for up to 10.8 um to the nearest M8
+  strap of its rail (M8 ran at 21.6 um).
+
+5.2 Straps
+----------
+
+M8 and M9 carry no signal wires, so both are filled with straps of 1.92 um, just under the rules'
+maximum width of 2.0 um, at the 1.0 um spacing that the rules ask between wide wires. Each rail
+then covers 32% of both layers, or 1.25 ohm per square in each direction. M7 keeps the pitch of
+10.8 um, because signals use it to cross the tiles. Over the SRAMs, M7 gets straps of its own at
+2.16 um, so that no point of an SRAM's M6 straps is more than 1.1 um from an M7 strap of its rail,
+and these straps join the M8 straps above them. The straps are given in the following table (in
+um).
+
++-------+------------+---------+---------+--------+-----------------------------------------+
+| Layer | Width      | Spacing | Pitch   | Offset | Connection                              |
++=======+============+=========+=========+========+=========================================+
+| M1    | 0.018      |         | 0.54    | 0      | rails                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M2    | 0.018      |         | 0.54    | 0      | rails                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M5    | 0.120      | 0.072   | 4.32    | 1.50   | to M2                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M6    | 0.288      | 0.096   | 8.64    | 1.504  | to M5                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M7    | 0.544      | 0.544   | 10.80   | 2.00   | to M6 (cut pitch 0.078), tile pins      |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M8    | 1.920      | 1.080   | 6.00    | 1.00   | to M7                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M9    | 1.920      | 1.080   | 6.00    | 1.00   | to M8 (cut pitch 0.114, 6 x 6 cuts),    |
+|       |            |         |         |        | bumps                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+
+Over each SRAM, with a halo of 1 um, M5, M6 and M7 straps of their own are added, as given in the
+following table (in um). M5 runs at 1.08 um, half the pitch of the first grid, to double the cuts
+onto the M4 pins and into M6, after that grid dropped 21.5 mV at a register file.
+
++-------+------------+---------+---------+--------+-----------------------------------------+
+| Layer | Width      | Spacing | Pitch   | Offset | Connection                              |
++=======+============+=========+=========+========+=========================================+
+| M5    | 0.120      | 0.072   | 1.08    | 0.50   | to the M4 supply pins                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M6    | 0.288      | 0.096   | 4.32    | 1.00   | to M5                                   |
++-------+------------+---------+---------+--------+-----------------------------------------+
+| M7    | 0.288      | 0.792   | 2.16    | 1.00   | to M6 (cut pitch 0.078), to M8          |
++-------+------------+---------+---------+--------+-----------------------------------------+
+
+The tiles' M6 supply pins are joined from the core M7 straps.
+
+5.3 Drop budget
+---------------
+
+The expected drop at the worst point, the register files of the hub's west end, is built up as
+follows. A bump feeds a disc of the M8 and M9 mesh, whose drop from the pad's edge (8 um) to the
+middle between bumps of one rail (about 28 um) is I x R x ln(28 / 8) / 2 pi. On an evenly loaded
+cell a bump gives 25 mA, which drops 6.3 mV at 1.25 ohm per square. An SRAM's current then passes
+80 V4 cuts into its M5 straps (1.6 mV), runs along M5 for up to 2.2 um (0.6 mV), passes 26 V5
+arrays of two cuts into M6 (2.4 mV), at most 1.1 um of M6 (1 mV), the 4 x 3 V6 arrays, its own M7
+straps for up to 3 um and the 25 x 4 V7 arrays into M8 (about 2 mV). The stack between an SRAM pin
+and the mesh takes 7 to 10 mV. Logic in the hub draws at most 0.7 mA at a crossing of M7 and M8
+and adds about 3 mV through M7, M6, M5 and the rails. Under the tiles a bump gives 12 to 13 mA, the
+mesh drops 3 mV, and the tiles' 31 mA each pass about 56 V6 arrays into their M6 pins.
 
 6 Bump model
 ============
 
-The slice is fed from the chip's bumps on a 50 um grid for each rail, VDD from (25, 13) um and VSS
-from (50, 38) um. Each bump is a 16 um pad, and it is modelled as the points on the M9 straps under
-the pad at a 6 um step. The points are generated from the floorplan DEF into
-signoff/meq_slice.bumps.toml.
+The slice is fed from the chip's bumps on a 50 um grid for each rail. VDD and VSS bumps form a
+checkerboard, VDD from (24, 11.5) um and VSS from (-1, 36.5) um. A VDD column stands between the
+hub's two register-file columns and VSS columns stand 14 um outside them, so every register file
+is within 14 um of a column of each rail. The strip is 821.664 um wide, which is not a whole
+number of bump pitches, so the map repeats with the slice. Each slice has 16 columns of three
+bumps of each rail, and the VSS column at x = -1 um, which straddles the west edge, is the same
+bump column as the one on the east edge of the slice to the west. The gap between the last column
+of a rail and the first column of the next slice is 71.664 um. Each bump is a 16 um pad, and it is
+modelled as the points 2 um apart along the M9 straps of its rail under the pad, seven points on
+each of two or three straps, or on one strap for the half pads at the edges, 777 points for each
+rail. The points are generated from the floorplan DEF into signoff/meq_slice.bumps.toml.
+
+The first bump map, VDD from (12.5, 11.5) um and VSS from (37.5, 36.5) um, left the west register
+files 25 um from the nearest VSS column and read 3.07% on VSS (Run record: slice static IR drop,
+section 4).
 
 7 Scan chains
 =============

@@ -958,8 +958,37 @@ a path across a tile boundary is budgeted with 60% of the period (436 ps) in the
 The clk pin is at the centre of the south edge. A balanced clock trunk in the south band feeds the
 eight tile clk pins and the local trees of the top, and it is balanced against the tiles' insertion
 delay as their timing models give it. In the routed tile that delay is 135.0 to 168.1 ps at SS and
-73.0 to 94.3 ps at FF. The SRAM clock pins are taken off the macro tree and hung on the tree of the
-registers that drive and capture their data. The cfg_clk tree stays in the hub.
+73.0 to 94.3 ps at FF. The SRAM clock pins are taken off the macro tree, and each SRAM gets a
+buffer of its own on the branch of the registers that drive and capture its data. The cfg_clk
+tree stays in the hub.
+
+The clock budgets are listed in the following table. Arrivals are late arrivals at SS, counted
+from the clk pin, and slews are taken at every register and SRAM clock pin.
+
++------------------------------------------+--------------------------------------------------------+
+| Budget                                   | Value                                                  |
++==========================================+========================================================+
+| Clock-pin slew                           | at most 60 ps at TT, aimed at 80 ps at SS in the tree  |
+|                                          | (clock-pin slew is about 1.4 times slower at SS)       |
++------------------------------------------+--------------------------------------------------------+
+| Port registers                           | within 36.35 ps (5% of the period) of their mean       |
+|                                          | arrival at every corner                                |
++------------------------------------------+--------------------------------------------------------+
+| Top registers                            | 320 to 380 ps                                          |
++------------------------------------------+--------------------------------------------------------+
+| Tile clk pins                            | the top registers' mean less the tile's insertion      |
+|                                          | delay, about 190 to 205 ps                             |
++------------------------------------------+--------------------------------------------------------+
+| Tile registers, flat                     | within the top registers' spread                       |
++------------------------------------------+--------------------------------------------------------+
+| SRAM clock pins                          | within the spread of the registers that exchange data  |
+|                                          | with them                                              |
++------------------------------------------+--------------------------------------------------------+
+| Clock uncertainty                        | 22 ps for setup, 8 ps for hold                         |
++------------------------------------------+--------------------------------------------------------+
+| Tile views against flat timing           | within 2.5 ps on the 20 worst boundary paths each way, |
+|                                          | setup at SS and hold at FF, with the same parasitics   |
++------------------------------------------+--------------------------------------------------------+
 
 Every gated group uses the kit's integrated clock gate (ICGx1_ASAP7_75t_R) behind meq_clock_gate,
 with its test enable driven by scan_en. The gated groups are listed in the following table.
@@ -1010,8 +1039,10 @@ unread and drives scan_out[16] to 0, and the flow stitches the top flops into th
 
 The tile grid has M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um and its supply
 pins on M6. The top adds M7 straps over the whole die, which drop onto the tile pins, and M8 and M9
-straps. It is fed from the chip's bumps on a 50 um grid for each rail, and each bump is modelled as
-the points on the M9 straps under its 16 um pad. The strip spans about 15 by 2.5 bump cells.
+filled with 1.92 um straps of both rails. It is fed from the chip's bumps on a 50 um grid for each
+rail, in a checkerboard that repeats with the slice, and each bump is modelled as the points on the
+M9 straps of its rail under its 16 um pad (Narthex-MEQ Slice Layout, sections 5 and 6). The strip
+spans about 16 by 3 bump cells.
 
 The static drop is limited to 3% of the supply on each rail. Because the drops of the two levels
 add, the limit is shared as 0.5% in the tile and 2.5% in the top. A tile is fed over its whole area

@@ -53,3 +53,13 @@ meq_slice,cts-4,3a0c33d,clock tree,-0.0,0.0,5.9,,,58456,113507,hold at FF; tree 
 meq_slice,groute-6,3a0c33d,global route,-72.6,-9311.6,7.0,0,,58622,115570,hold at FF; every gcell edge within its tracks; left: spine to tile 3 and the window store's write pointer to the register files
 meq_slice,route-5,3a0c33d,detailed route,-31.6,-511.8,7.1,,0,58622,,hold at FF; extracted
 meq_slice,eco-5,3a0c33d,ECO,-0.0,0.0,13.2,,0,58721,116817,hold at FF; extracted; 1261 hold buffers and 1 scan hold pad in two rounds; SLVT 12.5% of 104810 logic cells; cells counted with taps and without macros; whole sign-off signoff-4 runs on this layout
+meq_slice,place-12,6502317,placement,-38.6,-454.1,23.7,,,60764,113503,grid-1 (first grid and bump map of the IR closure; commit 6502317 but bumps from (12.5 11.5)/(37.5 36.5) and SRAM M5 at 2.16 um); BUFx6f tile error chains; -15.7 ps before its global route
+meq_slice,cts-5,6502317,clock tree,-0.0,0.0,-0.5,,,58515,113421,grid-1; hold at FF; SRAM clock pins on leaf-sized buffers of their own; tree slew aim 80 ps at SS
+meq_slice,groute-7,6502317,global route,-29.9,-183.8,-28.2,0,,60407,123033,grid-1; hold at FF
+meq_slice,route-6,6502317,detailed route,-22.9,-165.8,-5.1,,0,60407,,grid-1; hold at FF; extracted
+meq_slice,eco-6,6502317,ECO,-0.0,0.0,12.1,,0,60541,124792,grid-1; hold at FF; extracted; SLVT 17.4% of 112785 logic cells; IR VDD 2.61% VSS 3.07% (signoff --only ir); sign-off slack passes (setup 0.000 ns at lock-up latches that borrow; hold +11.8 ps FF)
+meq_slice,place-13,6502317,placement,-29.8,-277.8,23.9,,,60665,113224,grid-2 (scripts of commit 6502317): bumps VDD from x 24 and VSS from x -1; SRAM M5 at 1.08 um; SRAM clock buffers BUFx12f; -13.2 ps before its global route
+meq_slice,cts-6,6502317,clock tree,-37.2,-1536.1,-3.5,,,58577,114141,grid-2; hold at FF
+meq_slice,groute-8,6502317,global route,-65.7,-11756.0,-12.3,0,,58838,117088,grid-2; hold at FF; 944 gcell edges over the adjusted capacity and all with free tracks
+meq_slice,route-7,6502317,detailed route,-51.1,-2113.4,-3.5,,0,58838,,grid-2; hold at FF; extracted
+meq_slice,eco-7,6502317,ECO,-0.0,0.0,12.0,,0,58944,118415,grid-2; hold at FF; extracted; worst register endpoint +4.0 ps at SS (0.0 at lock-up latches that borrow); SLVT 10.0% of 106408 logic cells; IR VDD 2.36% VSS 2.16% (signoff --only ir); flat timing setup 0.0 ps SS at the lock-up latches and hold +8.9 ps FF
