@@ -11,7 +11,8 @@
 # ============================================================================
 
 # Each level is made serially in a make of its own on the one below, as
-# in CI, and the build stops at the first level that fails. Sign-off and
+# in CI, and the build stops at the first level that fails. The hand-off
+# views come before sign-off, which compares the committed ones with them. Sign-off and
 # the project's checks run in any case and fail on whatever is missing,
 # and the entry fails if anything did. The two whole sign-off runs go one
 # at a time, the tile's first, because the slice's run looks for the
@@ -21,6 +22,7 @@ signoff:
 	if $(MAKE) -j1 synth && $(MAKE) -j1 views-tile; then \
 	  $(MAKE) -j1 -k figure-tile || status=1; \
 	  $(MAKE) -j1 -k gds-slice figure-slice bumps-slice || status=1; \
+	  $(MAKE) -j1 handoff || status=1; \
 	else \
 	  echo "signoff: layouts not made, because an earlier level failed"; status=1; \
 	fi; \

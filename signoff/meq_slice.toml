@@ -145,3 +145,17 @@ reason = "state_q holds only IDLE, BUSY and DONE once the cfg reset has acted, s
 module = "meq_accumulators"
 text   = ["assign count_step = (update_count_q == 16'hFFFF)"]
 reason = "the update counter saturates only after 65,535 applied updates without a clear, more than twenty times the longest bench run"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing views must equal the ones that make
+# handoff builds from the routed layout
+[[rebuilt]]
+committed = "views/meq_slice/*.lef"
+built     = "build/handoff/meq_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/meq_slice/*.lib"
+built     = "build/handoff/meq_slice/*.lib"

@@ -89,3 +89,17 @@ plusargs  = [
   "+test=reset_phase", "+test=follower", "+test=snapshot", "+test=singularity",
   "+test=saturation", "+test=registers"
 ]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing views must equal the ones that make
+# handoff builds from the routed layout
+[[rebuilt]]
+committed = "views/meq_tile/*.lef"
+built     = "build/handoff/meq_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/meq_tile/*.lib"
+built     = "build/handoff/meq_tile/*.lib"
