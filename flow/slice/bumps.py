@@ -23,8 +23,9 @@ LAYER        = "M9"
 # columns and VSS columns 14 um outside them, the western one on the die's
 # edge, so that every register file is within 14 um of a column of each
 # rail. The strip is not a whole number of pitches wide, so the map repeats
-# with the slice: 16 columns of each rail, and the next slice's edge column
-# stands on this slice's east edge.
+# with the slice: 16 columns of each rail. The next slice's edge column is
+# not counted on this slice's east edge, because the chip may leave a
+# channel between slices.
 ORIGINS = {"VDD": (24.0, 11.5), "VSS": (-1.0, 36.5)}
 
 
@@ -53,10 +54,8 @@ def read_def(path):
 def feed_points(net, die, straps):
     x_origin, y_origin = ORIGINS[net]
     points = []
-    columns = [x_origin + column * BUMP_PITCH for column in range(COLUMNS)]
-    if x_origin - PAD_SIZE / 2 < 0:
-        columns.append(x_origin + die[2])
-    for x_bump in columns:
+    for column in range(COLUMNS):
+        x_bump = x_origin + column * BUMP_PITCH
         y_bump = y_origin
         while y_bump <= die[3]:
             for x, y_low, y_high, width in straps.get(net, []):
