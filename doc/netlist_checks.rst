@@ -113,8 +113,12 @@ each u_tile instance. It reports the worst setup and hold slack of the corner an
 negative slack or on a corner with no timed path. The SRAMs have one typical view, which the
 constraints derate.
 
-The SPEF of each level is extracted by ``scripts/extract_spef.tcl`` with the kit's extraction rules.
-Extraction refuses a layout in which any signal net has no wire, so the target fails until both
+The SPEF of each level is extracted by ``scripts/extract_spef.tcl`` with the kit's extraction rules
+from the level's routed database, which keeps the layer resistances that its flow extracted with.
+Read from the DEF and the kit's LEF, which has no layer resistance, the layout tool guessed values
+1.4 times higher on the median net, and that alone took eco-5 from +8.8 to -3.7 ps at SS (Run
+record: slice setup at SS and flat timing, section 4). Extraction refuses a database in which a
+signal layer has no resistance or any signal net has no wire, so the target fails until both
 levels are routed.
 
 ``make flat-timing-estimate`` is a trial for layouts that are not yet routed. Its parasitics are

@@ -341,12 +341,14 @@ checkerboard, VDD from (24, 11.5) um and VSS from (-1, 36.5) um. A VDD column st
 hub's two register-file columns and VSS columns stand 14 um outside them, so every register file
 is within 14 um of a column of each rail. The strip is 821.664 um wide, which is not a whole
 number of bump pitches, so the map repeats with the slice. Each slice has 16 columns of three
-bumps of each rail, and the VSS column at x = -1 um, which straddles the west edge, is the same
-bump column as the one on the east edge of the slice to the west. The gap between the last column
-of a rail and the first column of the next slice is 71.664 um. Each bump is a 16 um pad, and it is
-modelled as the points 2 um apart along the M9 straps of its rail under the pad, seven points on
-each of two or three straps, or on one strap for the half pads at the edges, 777 points for each
-rail. The points are generated from the floorplan DEF into signoff/meq_slice.bumps.toml.
+bumps of each rail. The VSS column at x = -1 um stands half over the west edge, and its pads reach
+7 um into the slice. The pin plan needs a routing channel between slices (Narthex-MEQ Slice
+Integration Notes, section 2.3), so the next slice's VSS column is not counted on this slice's
+east edge. Each bump is a 16 um pad, and it is modelled as the points 2 um apart along the M9
+straps of its rail under the pad, seven points on each of two or three straps, or on one strap
+for the half pads at the west edge, 777 points for VDD and 756 for VSS. The points are generated
+from the floorplan DEF into signoff/meq_slice.bumps.toml. Counting that column as well, as the
+release run's sign-off did, gave the same drop on both rails.
 
 The first bump map, VDD from (12.5, 11.5) um and VSS from (37.5, 36.5) um, left the west register
 files 25 um from the nearest VSS column and read 3.07% on VSS (Run record: slice static IR drop,

@@ -43,7 +43,8 @@ run, on the synthesis netlist of commit 84d22a3 and the routed tile's views.
 * grid-2 (runs place-13 to eco-7, commit 6502317): the same straps with the SRAMs' M5 straps at
   1.08 um instead of 2.16 um, and the bump columns moved to VDD at x = 24 um, between the two
   register-file columns, and VSS at x = -1 and 49 um, 14 um outside them. The map repeats with
-  the slice, so the VSS column on the west edge is the next slice's east edge column.
+  the slice. The first trial of grid-2 also counted the next slice's VSS column on the east edge;
+  without it (commit 277202d) the figures stayed the same, VDD 2.36% and VSS 2.16%.
 
 4 After
 =======
