@@ -17,9 +17,11 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Each round times the layout on its own extraction, repairs with margins
-# that cover the spread between this extraction and sign-off's (3 ps of
-# hold on the first routed slice), and routes the changed nets again
-set setup_margin 5
+# that cover the spread between this timing and sign-off's, and routes the
+# changed nets again. Sign-off read hold up to 0.9 ps below the flow, and
+# setup 20.2 ps below it on the longest band chain (the register file to
+# tile 7, eco-7), where the flow read +5.8 ps and sign-off -14.0 ps.
+set setup_margin 25
 set hold_margin  12
 set eco_rounds   2
 
