@@ -181,8 +181,8 @@ and on a resistor sheet of the M8 and M9 mesh. Findings G1 to G8 are listed in t
 |      | than 6.                                  |          | from the SRAMs' M7 straps.                 |                          | 6502317)                       |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | G4   | The SRAMs' M7 straps could short to the  | medium   | The grid generator cuts the core M7 straps | floorplan DEF (no VDD    | passed: no overlap on M5 to M9 |
-|      | core M7 straps, whose rails alternate at |          | over each SRAM grid, and no shape of one   | and VSS overlap); LVS    | in the floorplan DEF; LVS      |
-|      | 10.8 um.                                 |          | rail overlaps the other.                   | and DRC                  | pending                        |
+|      | core M7 straps, whose rails alternate at |          | over each SRAM grid, and no shape of one   | and VSS overlap); LVS    | in the floorplan DEF; LVS and  |
+|      | 10.8 um.                                 |          | rail overlaps the other.                   | and DRC                  | DRC pass (signoff-5, 6ad0671)  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | G5   | The tile's 0.5% share is 3.1 to 4.4 mV   | medium   | None: the tile measures its own drop from  | ir check of the tile     | passed: 0.25% (tile sign-off,  |
 |      | by hand, against 3.5 mV.                 |          | its M6 pins.                               |                          | fb90048)                       |

@@ -129,41 +129,45 @@ therefore no parasitics, and they are listed in ``annotation.txt``.
 7 Results
 =========
 
-The runs below were made on the routed tile (``build/tile/final.def``) and the routed slice after
-its ECO (``build/slice/eco.def``, run eco-5, commit 3a0c33d). The following table gives the result
-and the wall time of each check.
+The runs below were made in the release run (``make signoff`` from a clean checkout, commit
+6ad0671) on the routed tile (``build/tile/final.def``) and the routed slice after its ECO
+(``build/slice/eco.def``, run eco-7). The following table gives the result and the wall time of
+each check. The figures of the earlier layout eco-5 (commit 3a0c33d) are kept in the flat timing
+table below.
 
 ========================  ====================================================  =========
 Check                     Result                                                Time
 ========================  ====================================================  =========
-equiv-meq_tile-synth      equivalent                                            10.6 s
-equiv-meq_tile-layout     equivalent                                            10.7 s
-equiv-meq_slice-synth     equivalent                                            29.9 s
-equiv-meq_slice-layout    equivalent                                            33.0 s
-scan-shift-tile           2 chains, the longest of 1,330, 2,659 flops           0.4 s
-scan-shift-slice          17 chains, the longest of 2,023, 32,438 flops with    3.2 s
-                          the tiles' chains
+equiv-meq_tile-synth      equivalent                                            9.5 s
+equiv-meq_tile-layout     equivalent                                            8.4 s
+equiv-meq_slice-synth     equivalent                                            26.6 s
+equiv-meq_slice-layout    equivalent                                            23.1 s
+scan-shift-tile           2 chains, chain 0 of 1,329 flops                      0.5 s
+scan-shift-slice          17 chains with the tiles' chains, chain 0 of 2,022    2.4 s
 reset-sim-tile            no unknown output in 64 clocks                        0.2 s
-reset-sim-slice           no unknown output in 64 clocks                        1.4 s
+reset-sim-slice           no unknown output in 64 clocks                        1.0 s
 ========================  ====================================================  =========
 
-Flat timing on the same layouts found all 110,454 signal nets of the slice and all 30,593 of the
-tile routed. Its results are given in the following table, with those of the earlier layout eco-4
-(commit 5547763).
+Flat timing on the same layouts found all 112,051 signal nets of the slice and all 30,593 of the
+tile routed. Its results are given in the following table, with those of the earlier layouts eco-4
+(commit 5547763) and eco-5, which were extracted from the DEF and the kit's LEF.
 
 =============================  ==========  =========  =========  =========  =========
 Layouts                        Clocks      SS setup   SS hold    FF setup   FF hold
 =============================  ==========  =========  =========  =========  =========
 Tile routed, slice eco-4       propagated  -10.5 ps   27.9 ps    80.7 ps    4.1 ps
 Tile routed, slice eco-5       propagated  -3.7 ps    22.6 ps    54.9 ps    8.6 ps
+Tile routed, slice eco-7       propagated  0.0 ps     28.3 ps    90.8 ps    8.9 ps
 =============================  ==========  =========  =========  =========  =========
 
-The SS corner fails on both layouts. On eco-4 the worst path ran from the feed's window select
+The SS corner fails on eco-4 and eco-5 and passes on eco-7, whose worst setup endpoints are the
+lock-up latches ahead of the tiles' scan chains, which borrow the time they need. On eco-4 the worst path ran from the feed's window select
 (u_feed.ws_sel_q[1]) along the strip to the first window stage (u_feed.ws1_q[358]), which the flow's
 own extraction read at -0.0 ps. On eco-5 four paths miss, the worst from the spine register
 u_spine.spine_q[577] to coef_cross_q[161] inside u_tile3, where the top's flow sees only the tile's
-timing view. The miss is listed in the pending list. On eco-5 clk arrives 272.5 to 422.6 ps after
-its pin at SS across both levels. Each corner took 16 to 25 s.
+timing view; the cause was the extraction from the DEF. On eco-5 clk arrived 272.5 to 422.6 ps
+after its pin at SS across both levels (early to late), and on eco-7 275.1 to 381.7 ps. Each corner
+took 16 to 25 s.
 
 The trial with estimated parasitics, which fails on negative slack as intended, gave the following
 figures before the slice was routed.
@@ -189,6 +193,7 @@ scan-shift-slice        D of lock-up latch 3 tied to 1            chain 3 of len
 reset-sim-tile          rst_n cut from the tile's reset register  scan_out unknown in 64 clocks
 flat-timing             slice after its tree, not routed          0 of 103,637 signal nets
                                                                   routed
+flat-timing             tile database read from its LEF and DEF   no resistance on M1 to M7
 ======================  ========================================  ==============================
 
 8 Continuous integration

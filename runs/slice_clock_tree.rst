@@ -73,7 +73,14 @@ Sign-off's timing of grid-1 (signoff run --only clocks,slack) found every regist
 20 to 40.5 ps of slew at TT. Only the five register files' rclk pins were over the limit, at
 73 ps, with the leaf-sized buffer that eco-7 replaced. Every clk register arrived at SS between
 306.3 and 340.3 ps, at most 19.2 ps from the mean of 321.1 ps, against 36.35 ps. The whole
-sign-off run of the release layout gives the figures of eco-7 (Narthex-MEQ Release Notes).
+sign-off run of the release layout (signoff-5, eco-7) passed all 16 clock items:
+
+::
+
+    slew/func/TT: 42.014 ps (at most 60), u_gradient.grad_q[886]$_SDFF_PP0_/CLK; 0 of 11186 pins over
+    port_skew/func/SS/clk: 0.01688 ns (at most 0.03635), u_spine.coef_out_q[822]$_SDFF_PP0_/CLK at 0.3116, mean 0.3284
+    port_skew/func/TT/clk: 0.015762 ns (at most 0.03635)
+    port_skew/func/FF/clk: 0.016052 ns (at most 0.03635)
 
 5 Not checked
 =============

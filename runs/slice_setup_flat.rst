@@ -40,9 +40,28 @@ two rounds. The flow and sign-off read the following worst slacks on the same la
 | eco-6      | 0.0 ps at the lock-up      | 0.000 ns at the lock-up    | +12.1 and +11.8 ps   |
 |            | latches                    | latches                    |                      |
 +------------+----------------------------+----------------------------+----------------------+
+| eco-7      | +4.0 ps at registers       | -14.0 ps (4 endpoints)     | +12.0 and +11.5 ps   |
++------------+----------------------------+----------------------------+----------------------+
+| eco-8      | +22.7 ps at registers      | +6.7 ps at registers       | +12.0 and +11.5 ps   |
++------------+----------------------------+----------------------------+----------------------+
 
-Sign-off read setup up to 0.75 ps below the flow and hold up to 0.9 ps below it. The ECO's
-margins of 5 ps for setup and 12 ps for hold cover both. The lock-up latches ahead of the tiles'
+Sign-off read setup up to 0.75 ps below the flow and hold up to 0.9 ps below it on these layouts.
+The release run's whole sign-off (signoff-5, on eco-7, the layout of grid-2) then found a larger
+spread on the longest band chain, the settings from the register file to tile 7:
+
+::
+
+    fail setup/func/SS: -0.01402 ns (at least 0), u_register_file.cma_radius_q[14]$_DFFE_PP_/QN to u_tile7/cma_radius[14]; 4 of 29276 endpoints miss
+
+The flow read +5.8 ps on the same path with its own extraction. Both extractions give the chain's
+nets the same resistance within 0.6% and capacitance within 5%, and sign-off's delays ran 3 to 7%
+longer on every one of the eight hops, 20.2 ps in all. The ECO's setup margin is therefore raised
+from 5 to 25 ps, which covers that spread, while the hold margin stays at 12 ps. Rerun on the
+routed layout of the release run (eco-8), the ECO resized 1,579 cells (1,124 of them by threshold)
+and gave the flow +22.7 ps at its worst register endpoint and +27.7 ps on the failing path.
+Sign-off's timing of eco-8 (signoff run --only slack,clocks,electrical) passed its slack and electrical groups, with +6.7 ps at
+the worst register endpoint at SS and +11.5 ps of hold at FF; the lock-up latches read 0.0 as
+before. The lock-up latches ahead of the tiles'
 scan chains are transparent while clk is low and borrow the time they need, so both read 0.0 on
 them, and the worst register endpoint of eco-7 is +4.0 ps at SS.
 
@@ -89,4 +108,5 @@ and hold +8.9 ps at FF.
 =============
 
 The boundary paths were compared on eco-5 only, and the comparison was made with scratch scripts
-that are not part of the project's checks.
+that are not part of the project's checks. eco-8 has been timed by sign-off's slack, clocks and
+electrical groups alone, not by a whole run, and flat timing has not been run on it.

@@ -1,0 +1,547 @@
+===================================
+Narthex-MEQ Slice Integration Notes
+===================================
+
+1 Design
+========
+
+Narthex-MEQ is the dual-polarization blind MIMO equalizer slice of a coherent DP-QPSK receive DSP,
+built as a hard macro in ASAP7 for a core clock of 1.375 GHz (727 ps). It is hardened in two levels,
+eight identical tiles (meq_tile) inside the slice top (meq_slice), and the chip places the slice
+alone. The DSP places six slices in a row between the CD compensator to the north and carrier
+recovery to the south. In every clock each slice takes 20 complex samples per polarization at its
+north edge and passes eight symbols out of its south edge. One slice is the master and adapts, and
+the others take its coefficients from a chain that enters each slice at its west edge and leaves at
+its east edge (Narthex-MEQ Slice Specification, section 1).
+
+2 Outline and placement
+=======================
+
+2.1 Outline
+-----------
+
+The slice is a strip of 821.664 x 147.960 um with its origin at the south-west corner, and every
+coordinate in these notes is taken from that origin. Its regions are listed in the following table
+(Narthex-MEQ Slice Layout, section 2.1).
+
++--------------+----------------------+----------------------+------------------------------------------------------------------------+
+| Region       | x (um)               | y (um)               | Contents                                                               |
++==============+======================+======================+========================================================================+
+| Hub          | 0 to 146.448         | 0 to 147.960         | seven SRAMs, adaptation logic, register port, chain input register     |
++--------------+----------------------+----------------------+------------------------------------------------------------------------+
+| South band   | 146.448 to 807.408   | 0 to 50.220          | trunk and trunk register, error collection, symbol output registers,   |
+|              |                      |                      | clock trunk                                                            |
++--------------+----------------------+----------------------+------------------------------------------------------------------------+
+| Tile row     | 146.448 to 807.408   | 50.220 to 119.880    | eight tiles of 75.600 x 69.660 um in R0, channels of 7.776 or 8.208 um |
++--------------+----------------------+----------------------+------------------------------------------------------------------------+
+| North band   | 146.448 to 807.408   | 119.880 to 147.960   | sample input registers and window fan-out                              |
++--------------+----------------------+----------------------+------------------------------------------------------------------------+
+| East column  | 807.408 to 821.664   | 0 to 147.960         | coef_out registers                                                     |
++--------------+----------------------+----------------------+------------------------------------------------------------------------+
+
+2.2 Orientation and row
+-----------------------
+
+Every slice stands in R0, north up. The chain runs from west to east, and each coef_out pin lies at
+the height of the coef_in pin of the same index, so that only slices of one orientation join. The
+six slices stand in one row at a pitch of the strip's width plus the channel of section 2.3, at
+least 831.664 um, so that in a row that starts at x = 0 slice k (0 to 5) has its origin at
+x = 831.664k or further east, and the row is at least 4,979.984 um long. Because a follower takes its set only from its western neighbour, the master is slice 0,
+the westernmost, and slices 1 to 5 are followers. The coef_in pins of slice 0 and the coef_out pins
+of slice 5 have no neighbour. A master ignores coef_in, and the documents give no tie value for it.
+
+2.3 Neighbours and halo
+-----------------------
+
+The CD compensator lies to the north, where the sample pins are, and carrier recovery to the
+south, where the symbol pins are. Both buses keep the neighbours' bit order (Narthex-MEQ Slice
+Specification, section 11.3). The neighbouring slices lie to the west and east, where the chain
+pins of both sides face each other across the channel that this section asks for.
+
+Every pin stands on the outline, and the slice owns every routing layer inside it (section 4), so
+no chip wire can reach a pin through the slice or through a neighbour that abuts it. clk, scan_en and the
+scan ports lie on the south edge among the symbol pins, and the register port, cfg_clk and both
+resets lie on the west edge above the chain pins, where the slice to the west has its east column
+and no pins. The chip must therefore keep a routing channel of at least 10 um between neighbouring
+slices and along the south edge of the row, so that slices stand at a pitch of at least 831.664 um.
+The chain then crosses each channel in 833 straight wires on M4 and M6, whose delay counts against
+the 330 ps that each side's budget leaves to the chip (section 3.3). The register port, cfg_clk
+and the resets are reached from the channel to the west of each slice, and clk, scan_en and the
+scan ports from the channel to the south. The bump map repeats with the slice at whatever pitch the
+row uses (section 5.2).
+
+3 Pins
+======
+
+3.1 Placement
+-------------
+
+The pins of each interface are listed in the following table, with pitches in um. Edges, layers and
+orders follow the Narthex-MEQ Slice Specification, section 11.3, and the bit orders follow the
+Narthex-MEQ Slice Interface Specification, section 4. The floorplan check holds the edges, layers
+and orders on the placed and routed slice (Narthex-MEQ Slice Layout, section 4).
+
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Interface    | Ports                          | Edge                 | Layer  | Pitch  | Order                                        |
++==============+================================+======================+========+========+==============================================+
+| Samples      | smp_data[559:0], smp_valid     | north, x = 147.468   | M5     | 1.18   | index order from west to east, smp_valid at  |
+|              |                                | to 806.412           |        |        | the west end                                 |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Symbols      | sym_data[127:0], sym_valid     | south, 16 bits under | M5     | 4.0    | bits 16t to 16t + 15 under tile t from west  |
+|              |                                | each tile            |        |        | to east, sym_valid at the west end           |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Chain input  | coef_in_data[831:0],           | west, y = 1.02 to    | M4, M6 | 0.152  | index order from south to north, even bits   |
+|              | coef_in_valid                  | 127.452              |        |        | on M4, odd bits on M6, coef_in_valid at the  |
+|              |                                |                      |        |        | north end                                    |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Chain output | coef_out_data[831:0],          | east, y = 1.02 to    | M4, M6 | 0.152  | the y and layer of the coef_in pin of the    |
+|              | coef_out_valid                 | 127.452              |        |        | same index                                   |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Register     | reg_req, reg_write,            | west, y = 132.156 to | M4     | 0.192  | as listed, from south to north               |
+| port, clock, | reg_addr[7:0],                 | 146.940              |        |        |                                              |
+| resets       | reg_wdata[31:0], reg_ack,      |                      |        |        |                                              |
+|              | reg_rdata[31:0], cfg_clk,      |                      |        |        |                                              |
+|              | cfg_rst_n, rst_n               |                      |        |        |                                              |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Clock        | clk, scan_en                   | south, at the centre | M5     | 0.96   | clk within 2.0 um of x = 410.832, scan_en    |
+|              |                                |                      |        |        | within 5.0 um of clk                         |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+| Scan         | scan_in[16:0], scan_out[16:0]  | south                | M5     | 0.96   | chains 2t and 2t + 1 in the channel east of  |
+|              |                                |                      |        |        | tile t (tile 7 in the east column), chains 6 |
+|              |                                |                      |        |        | and 7 beside clk, chain 16 at the hub        |
++--------------+--------------------------------+----------------------+--------+--------+----------------------------------------------+
+
+Each pin stands on a track of its layer, so the pitches vary slightly from pin to pin, and the
+sample and symbol pitches are averages. Every switching input has a BUFx2 at its pin, and every
+output leaves its pin register directly (Narthex-MEQ Slice Layout, section 3.2).
+
+3.2 Chain between slices
+------------------------
+
+Each coef_out pin has the height and layer of the coef_in pin of the same index within 0.001 um.
+coef_out_data[i] of one slice faces coef_in_data[i] of the next across the channel of section 2.3,
+on the same y and layer, and the two join with straight wires without a jog or a layer change. At T = 13 all 832 data bits carry taps, since taps T and above are
+driven 0 on coef_out_data and never read from coef_in_data (Narthex-MEQ Slice Interface
+Specification, section 4).
+
+3.3 Port budgets
+----------------
+
+The budget of a port is its external delay, counted from the mean clock arrival at the slice's
+registers (Narthex-MEQ Slice Layout, section 8). The budgets are listed in the following table
+(Narthex-MEQ Slice Interface Specification, section 3), and the earliest external delay of every
+port is 0.
+
++----------------------------+----------------+------------------------+------------------------------------+
+| Ports                      | Clock          | Budget                 | Neighbour                          |
++============================+================+========================+====================================+
+| smp_*, sym_*               | clk            | 290 ps                 | CD compensator, carrier recovery   |
++----------------------------+----------------+------------------------+------------------------------------+
+| coef_in_*, coef_out_*      | clk            | 330 ps                 | the neighbouring slices            |
++----------------------------+----------------+------------------------+------------------------------------+
+| reg_* inputs and outputs   | cfg_clk        | 2.0 ns                 | chip register host                 |
++----------------------------+----------------+------------------------+------------------------------------+
+| scan_en, scan_in, scan_out | clk, cfg_clk   | 2.0 ns in scan_shift   | chip test access                   |
++----------------------------+----------------+------------------------+------------------------------------+
+
+The interface specification times the scan ports only in scan_shift. The slice constraints also give
+scan_in and scan_out 100 ps in func, where they carry no data.
+
+A slice may use up to 397 ps of the period from its clock to a coef_out pin, and another 397 ps from
+a coef_in pin to its chain input register, so the budgets of two neighbours together ask for more
+than one period. The hop from one slice's coef_out register to the next slice's chain input register
+lies in neither slice's sign-off. The chip must time it from the slices' timing views, with the
+clock skew between the two slices.
+
+4 Routing layers
+================
+
+The slice owns every routing layer over its area. The use of each layer is listed in the following
+table (Narthex-MEQ Slice Layout, sections 1 and 5.2).
+
++----------+----------------------------------------------------------------------------------+--------------------------+
+| Layer    | Use in the slice                                                                 | Open to the chip         |
++==========+==================================================================================+==========================+
+| M1 to M3 | pin access of the cells on M1, signals on M2 and M3, supply rails on M1 and M2   | no                       |
++----------+----------------------------------------------------------------------------------+--------------------------+
+| M4 to M7 | signals and clocks, supply straps on M5 to M7, the tiles' own M5 and M6 grid,    | no                       |
+|          | chain pins on M4 and M6, register-port pins on M4, the other edge pins on M5     |                          |
++----------+----------------------------------------------------------------------------------+--------------------------+
+| M8, M9   | supply alone, filled with straps of 1.92 um at a pitch of 6.00 um, the bumps on  | no, the layers are full  |
+|          | M9                                                                               |                          |
++----------+----------------------------------------------------------------------------------+--------------------------+
+
+The sign-off limits set M7 as the top signal layer and M9 as the top supply layer. The chip
+therefore routes nothing over the slice on any layer and reaches it only at its edge pins and its
+bumps.
+
+5 Supply
+========
+
+5.1 Rails
+---------
+
+The slice has two rails, VDD and VSS, fed from the chip's bumps onto its M9 straps. The kit's
+corners are SS at 0.63 V and 100 C, TT at 0.70 V and 0 C, and FF at 0.77 V and 25 C (Narthex-MEQ
+Tile Layout, section 12).
+
+5.2 Bump map
+------------
+
+VDD and VSS bumps form a checkerboard on a 50 um grid for each rail, with a pad of 16 um
+(Narthex-MEQ Slice Layout, section 6). The bump centres relative to the slice origin are listed in
+the following table.
+
++--------+----------------------------------------------------+----------------------+----------------------------------+----------+
+| Rail   | Columns x (um)                                     | Rows y (um)          | Bumps                            | Points   |
++========+====================================================+======================+==================================+==========+
+| VDD    | 24 + 50n for n = 0 to 15, that is 24 to 774        | 11.5, 61.5, 111.5    | 48                               | 777      |
++--------+----------------------------------------------------+----------------------+----------------------------------+----------+
+| VSS    | -1 + 50n for n = 0 to 15, that is -1 to 749        | 36.5, 86.5, 136.5    | 48, the 3 at x = -1 half outside | 756      |
++--------+----------------------------------------------------+----------------------+----------------------------------+----------+
+
+The strip is not a whole number of bump pitches wide, so the map repeats with the slice at the
+row's pitch and does not follow one chip-wide 50 um grid. Each slice has 16 columns of three bumps
+of each rail. The VSS column at x = -1 um stands half over the west edge, in the channel of
+section 2.3, and its pads reach 7 um into the slice. The analysis counts no bump east of the slice,
+so the figures hold for any channel width. On a chip-wide 50 um grid the six slices would see six
+different bump offsets, three of them over the top's 2.5% (Narthex-MEQ Design Review, finding G2).
+
+5.3 Current and bump model
+--------------------------
+
+At the slice's power in run signoff-4, 0.303 W at TT with the workload's activity, each rail carries
+433 mA at 0.7 V (Narthex-MEQ Slice Layout, section 5.1). The drop budget takes about 25 mA from a
+bump on an evenly loaded cell of the hub and 12 to 13 mA from a bump under the tiles (Narthex-MEQ
+Slice Layout, section 5.3), and the review worked out 11.6 to 13.3 mA over the tiles (Narthex-MEQ
+Design Review, finding G6). These are budget figures, and the documents give no measured current per
+bump for the map of section 5.2.
+
+Each bump is modelled as points 2 um apart along the M9 straps of its rail under its pad, seven
+points on each of two or three straps, or on one strap for the half pads at the west edge, 777
+points for VDD and 756 for VSS. Each point is an ideal source at the rail's voltage. The drop figures
+therefore run from the bumps down to the cells' rails and the tiles' M6 pins, and they leave out the
+bumps themselves and the package.
+
+5.4 Static IR drop
+------------------
+
+The static drop is limited to 3% of the supply on each rail. The limit is shared as 0.5% in the tile
+and 2.5% in the top, and the drops of the two levels add (Narthex-MEQ Slice Specification, section
+14). The measured figures are listed in the following table.
+
++--------------------+------------------------------------+------------------+------------------+----------+
+| Level              | Run                                | VDD              | VSS              | Limit    |
++====================+====================================+==================+==================+==========+
+| Tile               | tile sign-off                      | 0.247%           | 0.247%           | 0.5%     |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Slice top          | grid-2, IR check alone, 0.310 W    | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Both levels added  | tile sign-off and grid-2           | at most 2.61%    | at most 2.41%    | 3%       |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Slice top          | release run signoff-5, 0.326 W     | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
++--------------------+------------------------------------+------------------+------------------+----------+
+
+The tile's documents give one figure, 0.247%, for its drop, and the table shows it for both rails
+(Narthex-MEQ Tile Layout, section 5). In grid-2 the worst VDD drop is at an SRAM clock buffer east
+of register file 3, and the worst VSS drop at register file 1 (Run record: slice static IR drop,
+section 4). The slice's last whole sign-off run, signoff-4, read 7.06% on VDD and 19.36% on VSS with
+the bump map and grid that grid-2 replaced.
+
+5.5 Power
+---------
+
+The power of each level at TT and SS is listed in the following table.
+
++--------------+------------+--------------------+--------------------------------+
+| Level        | Corner     | Power              | Run                            |
++==============+============+====================+================================+
+| Tile         | TT         | 21.0 mW            | release sign-off of the tile   |
++--------------+------------+--------------------+--------------------------------+
+| Tile         | SS         | 17.5 mW            | power check at SS, same layout |
++--------------+------------+--------------------+--------------------------------+
+| Slice        | TT         | 325.7 mW           | release sign-off of the slice  |
++--------------+------------+--------------------+--------------------------------+
+| Slice        | SS         | 290.1 mW           | power check at SS on eco-7     |
++--------------+------------+--------------------+--------------------------------+
+
+The tile's figures come from the tile testbench's activity, whose coefficients change in every
+clock, and the slice's from the workload run. A slice counts each tile at the figure recorded for
+the tile's own run, which was 18.18 mW at TT when the SS figure of the slice was taken, so that
+figure holds the top's own 144.6 mW at SS and eight tiles at 18.18 mW. The SRAM figures rest on
+their typical-only Liberty views and on the powers of the specification, and are estimates. In
+signoff-4 the slice drew 0.303 W at TT, each tile 22 mW and the top's cells and SRAMs 127 mW
+(Narthex-MEQ Slice Layout, section 5.1). The IR runs grid-1 and grid-2 were made at 0.310 W. The analysis takes each register file at 7.5 mW by its timing view, against
+the 4 mW that the specification counts for a two-port SRAM (Narthex-MEQ Design Review, finding G7).
+
+6 Clocks
+========
+
+6.1 Clock pins and trees
+------------------------
+
+clk enters at the centre of the south edge on M5, and cfg_clk on the west edge on M4. A balanced clk
+trunk in the south band feeds the eight tile clk pins and the top's trees, balanced against the
+tiles' insertion delay from their timing views, and the cfg_clk tree stays in the hub (Narthex-MEQ
+Slice Specification, section 12). The two clocks are asynchronous in func.
+
+The insertion delay from each clock pin to the registers is listed in the following table. The tile
+figures are those of the routed tile alone (Narthex-MEQ Tile Layout, section 10), and the slice
+figures are late arrivals from flat timing of eco-7 at each corner, with the tiles' registers
+timed through their own trees.
+
++------------+----------------+------------------------+------------------------+
+| Clock      | Level          | SS                     | FF                     |
++============+================+========================+========================+
+| clk        | tile           | 135.0 to 168.1 ps      | 73.0 to 94.3 ps        |
++------------+----------------+------------------------+------------------------+
+| clk        | slice, top     | 318.8 to 381.7 ps      | 211.5 to 253.4 ps      |
+|            | registers      |                        |                        |
++------------+----------------+------------------------+------------------------+
+| clk        | slice, tile    | 320.6 to 343.9 ps      | 203.8 to 223.0 ps      |
+|            | registers      |                        |                        |
++------------+----------------+------------------------+------------------------+
+| clk        | slice, SRAM    | 349.6 to 374.4 ps      | 230.0 to 250.3 ps      |
+|            | clock pins     |                        |                        |
++------------+----------------+------------------------+------------------------+
+| cfg_clk    | slice          | 153.7 to 154.8 ps      | 107.0 to 108.1 ps      |
++------------+----------------+------------------------+------------------------+
+
+6.2 Constraints
+---------------
+
+The slice is timed in two modes with the constraints listed in the following table (Narthex-MEQ
+Slice Specification, section 12).
+
++------------------+--------------------------------+------------------------------------------+
+| Item             | func                           | scan_shift                               |
++==================+================================+==========================================+
+| clk period       | 727 ps                         | 5.0 ns                                   |
++------------------+--------------------------------+------------------------------------------+
+| cfg_clk period   | 4.0 ns                         | 5.0 ns, in step with clk                 |
++------------------+--------------------------------+------------------------------------------+
+| scan_en          | held at 0                      | free, input delay up to 2.0 ns           |
++------------------+--------------------------------+------------------------------------------+
+
+In both modes the clock uncertainty is 22 ps for setup and 8 ps for hold. Cell and net delays are
+derated by 5% early and late, and the SRAMs by 10%. Every output drives a load of 3 fF. The
+constraints set no input transition. Every input, clk and cfg_clk among them, is driven by a
+BUFx2_ASAP7_75t_R, so the slew assumed at each pin is that of this cell into the pin. A slower edge
+at a pin lies outside what the slice was timed for.
+
+In scan_shift both clocks run at 5.0 ns and in step, and every register takes scan_en on its own
+clock (Narthex-MEQ Slice Layout, section 8). Chains 0 to 15 shift on clk and chain 16 on cfg_clk.
+
+7 Resets
+========
+
+7.1 Order
+---------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer of their own
+clock. The documents set no order between them. With both asserted and both clocks running, the
+design is defined from any start state well within the minimum length (Narthex-MEQ Slice
+Specification, section 10.3), and either may be released first. If the cfg reset ends first, the
+core performs a new request at its first clk edge out of reset, and if the core reset ends first,
+the core waits for a request (Narthex-MEQ Slice Interface Specification, section 8.4).
+
+The top enters reset at the second clk edge after rst_n falls. If rst_n is high at clk edge c, edges
+c to c + 2 still reset the top, edge c + 3 is the first that accepts a word, and the tiles follow
+one edge later. If cfg_rst_n is high at cfg_clk edge j, edges j and j + 1 still reset the port, and
+edge j + 2 is the first that can accept a request (Narthex-MEQ Slice Interface Specification,
+section 2). The constraints bound the path from rst_n to its synchronizer at mid-strip to two clk
+periods and the path from cfg_rst_n to one cfg_clk period.
+
+7.2 Minimum length
+------------------
+
+Each reset must be held low for at least 16 ns, which is 22 clk periods and 4 cfg_clk periods. The
+core reset needs 15.64 ns, most of it for an access that the cfg_clk side has already seen to
+complete and for req_level to fall through its synchronizer, so that the core does not perform the
+access twice. The cfg reset needs 12.00 ns, so that the port leaves reset with both halves of the
+handshake idle. The larger need is rounded up to 16 ns for both (Narthex-MEQ Slice Specification,
+section 10.3).
+
+7.3 Each reset alone
+--------------------
+
+The effect of each reset alone is listed in the following table. When both are asserted, both
+columns apply (Narthex-MEQ Slice Specification, section 10.2).
+
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| State                                    | rst_n alone                                    | cfg_rst_n alone                          |
++==========================================+================================================+==========================================+
+| Registers                                | reset values, a follower with detection and    | unchanged                                |
+|                                          | snapshots off                                  |                                          |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| Accumulators, spine, tile coefficients   | reset set                                      | unchanged                                |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| Window store and snapshot SRAM contents  | kept                                           | unchanged                                |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| Sample and chain inputs                  | ignored                                        | accepted                                 |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| sym_valid, sym_data, coef_out_valid      | 0                                              | unchanged                                |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| coef_out_data                            | reset set                                      | unchanged                                |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+| Register port controller                 | unchanged                                      | IDLE, reg_ack and reg_rdata 0, an open   |
+|                                          |                                                | access ends without an acknowledge       |
++------------------------------------------+------------------------------------------------+------------------------------------------+
+
+A core reset of the master drops its coef_out_valid, and the followers hold their sets until a valid
+chain word arrives. After every core reset the master must have MASTER written again, and a follower
+keeps the reset set until the first valid chain word.
+
+8 Register port, master and chain
+=================================
+
+8.1 Register port
+-----------------
+
+Each slice has its own register port, a four-phase handshake on cfg_clk. The host raises reg_req
+with reg_write, reg_addr and reg_wdata and holds all four stable until reg_ack is high, then drops
+reg_req and waits for reg_ack low before its next request (Narthex-MEQ Slice Interface
+Specification, section 6). The timing of an access accepted at cfg_clk edge j is listed in the
+following table.
+
++------------------------+------------------------------------------------------------------------+
+| cfg_clk edge           | Event                                                                  |
++========================+========================================================================+
+| j                      | reg_req sampled high, the command captured                             |
++------------------------+------------------------------------------------------------------------+
+| third clk edge after j | perform edge, 1.45 to 2.18 ns after edge j                             |
++------------------------+------------------------------------------------------------------------+
+| j + 3                  | reg_ack rises, reg_rdata holds the read data, or 0 after a write       |
++------------------------+------------------------------------------------------------------------+
+| j + 6                  | reg_ack falls, once the host has dropped reg_req                       |
++------------------------+------------------------------------------------------------------------+
+
+The next request can be accepted at edge j + 7, so an access takes seven cfg_clk periods (28 ns)
+whatever the phase between the clocks. A write takes effect at the perform edge.
+
+8.2 Master and follower
+-----------------------
+
+The slice is the master while CONTROL.MASTER (address 0x01, bit 0) is set. MASTER resets to 0, so
+every slice is a follower after a core reset, and the chip writes MASTER only in slice 0. A master
+adapts, ignores coef_in and drives coef_out_valid high in every clock from the third edge after
+MASTER is written. A follower loads only valid chain words and holds its set through gaps in
+coef_in_valid. When a follower becomes master, the tiles and coef_out continue from the set in use
+(Narthex-MEQ Slice Specification, section 8).
+
+8.3 Chain delay
+---------------
+
+A follower samples coef_in at edge n in its chain input register, and coef_out carries the word
+after edge n + 3. Its coef_out_valid repeats coef_in_valid three clocks later (Narthex-MEQ Slice
+Interface Specification, section 5.2). The edges at which one set moves along the row are listed in
+the following table, where m is the edge at which the master's coef_out register loads it.
+
++------------------------------------------------+--------------+
+| Register                                       | Edge         |
++================================================+==============+
+| master coef_out register, master tiles 4 to 7  | m            |
++------------------------------------------------+--------------+
+| slice k chain input register                   | m + 4k - 3   |
++------------------------------------------------+--------------+
+| slice k tiles 0 to 3 and trunk register        | m + 4k - 1   |
++------------------------------------------------+--------------+
+| slice k tiles 4 to 7 and coef_out register     | m + 4k       |
++------------------------------------------------+--------------+
+
+The set thus reaches tiles 4 to 7 of slice 5 at edge m + 20. The documents agree on this delay. The
+specification gives three edges from the chain input register to coef_out in a follower and four
+clocks between the same tiles of neighbouring slices, and its two edges apply to tiles 0 to 3 alone
+(Narthex-MEQ Slice Specification, sections 4 and 8). The interface specification and the review
+(Narthex-MEQ Design Review, case S1) give the same three clocks. The RTL implements three, since the
+reference model and the testbench follow the specification clock for clock.
+
+9 Scan
+======
+
+Every flop except the four synchronizer flops is a scan flop. The slice has 17 chains, listed in the
+following table (Narthex-MEQ Slice Specification, section 13, and Narthex-MEQ Slice Layout, section
+7).
+
++----------+----------+----------------------------+----------------------------+----------------------------------------------------+
+| Chains   | Clock    | Ports                      | Top flops                  | Then                                               |
++==========+==========+============================+============================+====================================================+
+| 0 to 15  | clk      | scan_in[i], scan_out[i]    | 692 to 693 each (place-6)  | a lock-up latch, then chain i mod 2 of tile i/2,   |
+|          |          |                            |                            | 1,329 or 1,330 flops                               |
++----------+----------+----------------------------+----------------------------+----------------------------------------------------+
+| 16       | cfg_clk  | scan_in[16], scan_out[16]  | 79 (place-6)               | scan_out[16]                                       |
++----------+----------+----------------------------+----------------------------+----------------------------------------------------+
+
+The longest chain holds 2,023 flops, and the 17 chains hold 32,438 flops with the tiles'
+(Narthex-MEQ Netlist Checks, section 7). Each of the 16 low-transparent lock-up latches stands ahead
+of a tile's scan input, because the tile clock arrives with the tile's own insertion delay, and it
+gives the tile's first flop half a period of hold margin.
+
+In func the test tool holds scan_en at 0. In scan_shift scan_en drives every scan flop and the test
+enable of every clock gate, and it is left free so that its paths are timed for the change between
+shift and capture. The tool changes it within 2.0 ns after the clock edge, as it does scan_in. It
+can take scan_out from 2.0 ns before the next edge. No other test mode is constrained, so capture at
+the functional period is not timed.
+
+10 Hand-off status
+==================
+
+10.1 Runs
+---------
+
+The runs on which these notes rest are listed in the following table. The release run is a whole
+rebuild from a clean checkout, with both sign-off runs recorded.
+
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Run                                    | Level  | Layout               | Result                                                       |
++========================================+========+======================+==============================================================+
+| Whole sign-off, release run            | tile   | routed tile          | SIGNOFF PASS, 27 groups                                      |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Release sign-off (--release)           | tile   | routed tile          | SIGNOFF PASS, 29 groups, the committed views among them      |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Whole sign-off, release run signoff-5  | slice  | eco-7                | SIGNOFF FAIL on setup alone: -14.0 ps at SS on four          |
+|                                        |        |                      | endpoints of the settings chain to tile 7; 28 groups passed  |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Sign-off slack and electrical groups   | slice  | eco-8 (ECO setup     | pass: +6.7 ps at SS at the worst register, +11.5 ps of hold  |
+|                                        |        | margin 25 ps)        | at FF                                                        |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Netlist checks of the routed netlists  | both   | release run, eco-7   | equivalence, scan shift and four-state reset pass            |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Flat timing across both levels         | both   | release run, eco-7   | setup 0.0 ps at SS at the lock-up latches, hold +8.9 ps at   |
+|                                        |        |                      | FF                                                           |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Hand-off view checks                   | both   | release run, eco-7   | every view check passes, timing within 0.83 ps of static     |
+|                                        |        |                      | timing at the ten worst ports                                |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+
+10.2 Not run
+------------
+
+eco-8, the layout that the last scripts make, has had sign-off's slack, clocks and electrical
+groups alone and no whole sign-off run. The slice's
+release sign-off was started on eco-7 and stopped when its slack group failed. The IR check judges
+no current density, and no check of the project reads it. The shift simulation leaves out the
+lock-up latches, the scan enable tree and the shift timing, and capture in scan mode is not
+simulated (Narthex-MEQ Netlist Checks, section 4). No run times the chain hop between two slices
+or the chip's clock skew between them.
+
+10.3 Known limitations
+----------------------
+
+The slice is not signed off. Its whole sign-off run was made on eco-7, whose setup misses by
+14.0 ps at SS on four endpoints of the settings chain to tile 7 (u_register_file.cma_radius_q[14]
+to u_tile7/cma_radius[14] the worst). Its committed views come from eco-8, the layout of the last
+scripts, on which sign-off's slack and electrical groups pass and whose view checks pass.
+
+The SRAMs have typical timing views alone, which the constraints derate by 10% in place of SS and FF
+views, so every figure of a path that starts or ends at an SRAM is an estimate. The SRAMs have
+abstract views alone and stay empty cells in the slice's GDS (Narthex-MEQ Slice Layout, section 9).
+Their power rests on their Liberty views and the powers of the specification.
+
+The bump map is one that repeats with the slice, and the chip's bump plan must follow it rather than
+a chip-wide grid. The IR drop was judged at that one map, with ideal sources at the bumps. The
+release run's sign-off also counted the next slice's VSS column on the east edge, and the map
+without it gave the same drop in an IR run alone on the same layout.
+
+The pin plan needs the routing channels of section 2.3, so the slices cannot abut edge to edge,
+and the chain's hop across each channel is timed by no run of the project.

@@ -10,87 +10,93 @@ and output polarization) and the slice top (`meq_slice`) with the sample feed, t
 six 64x64 register files, the gradient engine, the accumulators with gear-shift, singularity
 detection, the snapshot store on a 256x64 SRAM, the coefficient spine and the register port.
 
-![Routed slice after the ECO, run eco-5](doc/figures/slice_route.png)
+![Routed slice after the ECO, release run signoff-5 (layout eco-7)](doc/figures/slice_route.png)
 
-The tile is signed off. The slice is placed, routed with no router violation, streamed to GDS and
-run through the sign-off command in full (signoff-4 on the layout eco-5), which it does not pass:
-its static IR drop is far over the limit at the west end of the hub (VDD 7.1%, VSS 19.4% against
-2.5%), 168 clock pins are over the 60 ps clock slew limit at TT, one port register is clocked
-25 ps outside the port skew limit, and one path misses setup by 0.75 ps at SS. 25 groups passed,
-hold, the electrical limits, DRC, LVS and equivalence among them. See Status. The RTL is frozen at
-commit 84d22a3.
+The tile is signed off: its whole sign-off run from a clean checkout and its release run both give
+SIGNOFF PASS. The slice is not signed off. Its whole sign-off run from a clean checkout
+(signoff-5, `make signoff SIGNOFF_FLAGS=--record`, layout eco-7) passed 28 groups, the static IR
+drop (VDD 2.36%, VSS 2.16% against 2.5%), the clock tree (42.0 ps of clock-pin slew at TT against
+60 ps) and hold among them, and failed only setup at SS: four endpoints of the settings chain to
+tile 7 miss by up to 14.0 ps. The ECO's setup margin was raised to cover the measured spread
+between the flow and sign-off, and on that layout (eco-8) sign-off's slack group passes
+(+6.7 ps), but no whole run has been made on eco-8 yet. The RTL is frozen at commit 84d22a3.
 
 ## Targets and measured results
 
-The figures below come from the runs named in the last column (`runs/runs.csv`). The tile's
-sign-off figures are from the whole run at commit f6cf528, repeated with the same figures at
-commits 491ac54 and fb90048 (`runs/signoff_meq_tile.txt`). The slice's come from the layout eco-5,
-made by the scripts of commit 3a0c33d, and its whole sign-off run signoff-4
-(`runs/signoff_meq_slice_4.txt`).
+The figures below come from the runs named in the last column (`runs/runs.csv`). The release run
+is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d79d6e5, which built both
+levels from synthesis in 159 minutes; the checkout was brought to commit 6ad0671, which changed
+no layout input, before the sign-off runs began, and the slice run read the pending list of that
+commit. Its excerpts are `runs/signoff_meq_tile.txt` and `runs/signoff_meq_slice_5.txt`, and its
+figures are recorded in `runs/signoff.csv`. The tile's release run is `runs/signoff_meq_tile_release.txt`
+(commit 277202d).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Symbols per clock | at least 8 | 8.000 | bench workload, 44e1759 |
-| Sample-to-symbol latency | at most 11 clocks | 6 | bench workload, 44e1759 |
-| Error-to-update latency | at most 9 clocks | 8 (tiles 4 to 7), 7 (tiles 0 to 3) | bench workload, 44e1759 |
-| Tile setup slack, SS, extracted | at least 0 | +14.9 ps | tile sign-off, f6cf528 |
-| Tile hold slack, FF, extracted | at least 0 | +3.9 ps | tile sign-off, f6cf528 |
-| Tile static IR drop | at most 0.5% | 0.25% | tile sign-off, f6cf528 |
+| Symbols per clock | at least 8 | 8 | release run, slice bench |
+| Sample-to-symbol latency | at most 11 clocks | 6 | release run, slice bench |
+| Error-to-update latency | at most 9 clocks | 8 (tiles 4 to 7), 7 (tiles 0 to 3) | release run, slice bench |
+| Tile setup slack, SS, extracted | at least 0 | +14.9 ps | tile release run, 6ad0671 |
+| Tile hold slack, FF, extracted | at least 0 | +3.9 ps | tile release run, 6ad0671 |
+| Tile static IR drop | at most 0.5% | 0.24% | tile release run, 6ad0671 |
+| Tile die area | at most 5,300 um2 | 5,266 um2 (75.600 x 69.660 um) | tile release run, 6ad0671 |
 | Tile starting utilization | 68% | 68% at floorplan, 73.1% routed | tile route-3, d4e2086 |
 | Tile SLVT share | at most 28% | 6.8% | tile route-3, d4e2086 |
-| Tile router markers | 0 | 0 | tile route-3, d4e2086 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off, f6cf528 and fb90048 |
-| Slice placed setup slack, SS | within -36 ps | -23.8 ps after repair, -45.6 ps on its global route | slice place-11, 3a0c33d |
-| Slice setup slack, SS, extracted | at least 0 | -0.75 ps, 1 endpoint (sign-off); -0.0 ps (flow) | signoff-4 and eco-5, 3a0c33d |
-| Slice hold slack, FF, extracted | at least 0 | +12.3 ps in func and scan_shift (sign-off); +13.2 ps (flow) | signoff-4 and eco-5, 3a0c33d |
-| Slice router markers | 0 | 0 | slice route-5 and eco-5, 3a0c33d |
-| Slice global route | no overflow | every gcell edge within its tracks after repair | slice groute-6, 3a0c33d |
-| Channel between tiles | at most 10 um | 8.2 um (widest) | slice place-6, b501a23 |
-| Slice SLVT share | at most 28% | 12.5% of 104,810 logic cells | slice eco-5, 3a0c33d |
-| Slice static IR drop | at most 2.5% | VDD 7.06%, VSS 19.36% (fails) | signoff-4, 3a0c33d |
-| Slice DRC and LVS | clean | DRC and LVS pass | signoff-4, 3a0c33d |
-| Slice clock-pin slew, TT | at most 60 ps | 135.1 ps, 168 of 11,186 pins over (fails) | signoff-4, 3a0c33d |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, slack, clocks, record, and stale pending rows | signoff-4, 3a0c33d |
-| Placed instances | about 310,000 | about 328,300 (8 x 26,433 + 116,817 with taps) | tile route-3, slice eco-5 |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% (569 lines, 201 branches) | slice coverage, 84d22a3 |
-| Mutants caught (slice, tile) | 85% and 70% control | 30/30 and 20/20 (before the trunk register); 30/30 and 16/16 | mutant runs, c20b2b5 and 77b8d69 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 groups), and with --release (29 groups) | tile release run 6ad0671, --release 277202d |
+| Slice setup slack, SS, extracted | at least 0 | -14.0 ps, 4 endpoints (fails); +6.7 ps on eco-8 (slack group alone) | signoff-5 on eco-7, 6ad0671; eco-8, 6ce5491 |
+| Slice hold slack, FF, extracted | at least 0 | +11.5 ps in func and scan_shift | signoff-5, 6ad0671 |
+| Slice static IR drop | at most 2.5% | VDD 2.36% (16.5 mV), VSS 2.16% (15.1 mV) | signoff-5, 6ad0671 |
+| Slice clock-pin slew, TT | at most 60 ps | 42.0 ps, 0 of 11,186 pins over | signoff-5, 6ad0671 |
+| Slice port-register skew | within 36.35 ps of the mean | 16.9 ps at SS | signoff-5, 6ad0671 |
+| Slice DRC and LVS | clean | DRC and LVS pass | signoff-5, 6ad0671 |
+| Slice router markers | 0 | 0 | slice route-7 and eco-7 (release run) |
+| Slice die area, strip aspect | at most 122,000 um2, 5.0 to 7.0 | 121,573 um2, 5.55 | signoff-5, 6ad0671 |
+| Channel between tiles | at most 10 um | 8.2 um (widest) | release run floorplan check |
+| Slice SLVT share | at most 28% | 10.0% of 106,408 logic cells (eco-7), 10.6% (eco-8) | slice eco-7 and eco-8 |
+| Slice power, TT | | 325.7 mW (tiles at 21.0 mW each; SRAMs estimated) | signoff-5, 6ad0671 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack only, 28 groups passed | signoff-5, 6ad0671 |
+| Flat timing across both levels | no negative slack | setup 0.0 ps at SS (lock-up latches), hold +8.9 ps at FF | release run, eco-7 |
+| Placed instances | about 310,000 | about 329,900 (8 x 26,433 + 118,415 with taps) | release run, eco-7 |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% (569 lines, 201 branches) | release run, slice coverage |
+| Mutants caught (slice, tile) | 85% and 70% control | 30/30 and 20/20; 30/30 and 16/16 on the tile testbench | release run, mutants groups |
 
 ## Status
 
-Closed: the specification, reference model and testbench; the RTL of both levels at 13 taps, frozen
-at commit 84d22a3 (the specification, section 1.2); the tile through routing, GDS, hand-off views
-and a passing whole sign-off run (rerun at commits 491ac54 and fb90048 with the same figures); the
-slice through placement, clock tree, global and detailed routing with 0 router violations, a
-scripted two-round ECO and the GDS merge with the tile's GDS. In the slice's whole sign-off run
-signoff-4, 25 groups passed: equivalence and RTL comparison (with the tiles' scan_in pins held at 0
-in functional mode), DRC, LVS, grid, power, routing, electrical limits with the input port buffers,
-hold in both modes at every corner, crossings, constraints, exceptions, levels, gate simulation
-and mutants. Equivalence, scan shift and four-state reset checks of both levels' routed netlists pass
-(`doc/netlist_checks.rst`). The slice's routed runs and sign-off are recorded in
-`runs/slice_first_route.rst` and `runs/slice_closure.rst`.
+Closed: the specification, reference model and testbenches, with the tile testbench as the tile's
+design bench and the gradient engine's reset survivor caught; the RTL of both levels, frozen at
+commit 84d22a3; the tile through routing, GDS, hand-off views and a passing whole sign-off and
+release run; the slice through placement, clock tree, routing, a scripted ECO and GDS, with the
+supply grid and bump map redesigned from the current (IR drop from 7.06% and 19.36% to 2.36% and
+2.16%, Run record: slice static IR drop), the SRAM clocks hung on buffers of their own (no clock
+pin over the slew limit, Run record: slice clock tree), the tile error chain strengthened and flat
+timing extracting from the routed databases (Run record: slice setup at SS and flat timing). The
+floorplan check holds every slice pin against the specification's pin table. In the release run
+every project check passed: both floorplan checks and the seeded pin fault, the routed checks,
+equivalence of both levels' synthesized and routed netlists, scan shift through every chain,
+four-state reset and flat timing. `make handoff` builds and checks the hand-off views of both
+levels, and the committed LEF and Liberty views (`views/`) are compared by sign-off
+([[rebuilt]]); the tile's release run passed that comparison.
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-- Static IR drop of the slice: VDD 7.06% (49.4 mV at register-file SRAM 4) and VSS 19.36% (135 mV
-  at register-file SRAM 1) against 2.5%. The drop is worst at the hub's west end, which is 38 um
-  from the nearest VSS bump, through M8 and M9 straps of 1.6 um. Away from the hub it is 15 to
-  20 mV, also over the limit in places. The grid's upper straps and the hub's supply need
-  redesign; this was the review's finding R4, and it was first measured in signoff-4.
-- Clock tree of the slice: 168 of 11,186 clock pins exceed the 60 ps clock-pin slew limit at TT
-  (worst 135.1 ps at u_gradient.hub_err_q[111]), because the tree aims at 200 ps at SS, and
-  u_window_store.hub_win_q[38] is clocked 61.4 ps after the port registers' mean at SS against
-  36.35 ps. The clocks group reported for the first time in signoff-4.
-- Setup at SS misses by 0.75 ps on one endpoint, from u_tile7/err[1] along the tile error chain to
-  u_error_collect.coll_q[113]. The chain's repeaters are on dont_touch nets, which the ECO does
-  not resize.
-- Flat timing across both levels (`make flat-timing` on eco-5) reads setup -3.7 ps at SS on four
-  paths from the spine into tile 3, where the top's flow sees only the tile's timing view; hold is
-  +8.6 ps at FF, and clk arrives 272.5 to 422.6 ps after its pin at SS across both levels.
-- runs/signoff.csv has no row for the slice, because no whole run has been made with --record.
-- The stale pending rows that signoff-4 found (port buffers, clock slew and hold, now met) were
-  removed after the run, so its verdict counts them as failures too.
-- `flow/tile/detail_place.tcl` still uses an option of the layout tool that OpenROAD's
-  repair_design lacks (see `tools/README.rst`).
+- The slice's whole sign-off run on eco-7 failed setup at SS by 14.0 ps on four endpoints of the
+  settings chain from the register file to tile 7, where the flow read +5.8 ps. The ECO's setup
+  margin is now 25 ps (commit 6ce5491), and sign-off's slack and electrical groups pass on the
+  resulting layout eco-8, but eco-8 has not had a whole sign-off run, so the slice is not signed
+  off. The next step is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of the last
+  commit, then `signoff run signoff/meq_slice.toml --release`.
+- The slice's release run (`--release`) was started on eco-7 and stopped when its slack group
+  failed as in the whole run. Release 1.0 is therefore not made, and its release notes are not
+  written.
+- The slice's sign-off run counted the bump model of commit d79d6e5, which also counted the next
+  slice's VSS column on the east edge. The model without it (commit 277202d) gave the same drop in
+  an IR run alone on the same layout.
+- The pin plan needs routing channels between slices and south of the row, since the register
+  port, cfg_clk and the resets face the western neighbour and clk and scan lie among the symbol
+  pins (Narthex-MEQ Slice Integration Notes, section 2.3). No run times the chain's hop across
+  such a channel.
+- The SRAMs have typical timing views only, which the constraints derate, and their power rests
+  on Liberty and the specification's figures, so SRAM figures are estimates.
 
 ## Building and testing
 
@@ -107,15 +113,23 @@ check of each routed level (`scripts/check_routed.py`, which lets through only t
 `signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
 the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
 views, and `make ci` fails at the end if any step did. A run from a clean checkout at commit
-3bb257c took 21.0 minutes on 15 cores and gave the routed figures of eco-5. The slice's layout
+ba83d9a took 24.4 minutes on 15 cores beside a whole sign-off run and gave the routed figures of
+eco-7. The slice's layout
 runs through an ECO stage after detailed routing (`make eco-slice`), and its GDS, picture and
 sign-off read that stage's layout.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels up to date from
-synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of both), runs
-`signoff run` in full on the tile and then on the slice, and then runs the floorplan check,
-`scripts/check_routed.py` on both levels, `make netlist-checks` and `make flat-timing`. It also goes
-on after a failure and fails at the end if anything failed.
+synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of both), writes
+the slice's bump points, builds the hand-off views (`make handoff`), runs `signoff run` in full on
+the tile and then on the slice (with `SIGNOFF_FLAGS=--record` to record their figures), and then
+runs the floorplan checks of both levels with the slice's seeded pin fault
+(`make check-floorplan-slice-fault`), `scripts/check_routed.py` on both levels,
+`make netlist-checks` and `make flat-timing`. It also goes on after a failure and fails at the end
+if anything failed. From a clean checkout it took 159 minutes, most of it the slice's sign-off.
+
+`make handoff` writes the GDS, LEF, Liberty (SS and FF, and TT for the tile), netlists, SPEF and
+SDC of both levels into `build/handoff/`, and checks each view against the routed layout.
+`make handoff-commit-views` copies the LEF and Liberty views into `views/`.
 
 Other targets: `make cases` (bench vectors from the reference model), `make bench` and `make sim`
 (all bench runs), `make route-tile`, `make views-tile`, `make place-slice`, `make gds-slice`,
@@ -138,5 +152,6 @@ are also used.
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits, pending list |
 | `scripts/` | the project's own checks and CI make fragment |
 | `doc/` | specification, interface, design review, layout and verification documents |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, sign-off excerpts and the recorded sign-off figures |
+| `views/` | committed LEF and Liberty hand-off views of both levels, with their notes |
 | `tools/` | tool-specific make includes and the synthesis script |
