@@ -113,8 +113,8 @@ check of each routed level (`scripts/check_routed.py`, which lets through only t
 `signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
 the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
 views, and `make ci` fails at the end if any step did. A run from a clean checkout at commit
-ba83d9a took 24.4 minutes on 15 cores beside a whole sign-off run and gave the routed figures of
-eco-7. The slice's layout
+9dfbfa5 took 21.4 minutes on 15 cores and made the slice's layout eco-8 (the same DEF as the
+ECO rerun on the release run's routed layout). The slice's layout
 runs through an ECO stage after detailed routing (`make eco-slice`), and its GDS, picture and
 sign-off read that stage's layout.
 
