@@ -150,8 +150,28 @@ scan_in and scan_out 100 ps in func, where they carry no data.
 A slice may use up to 397 ps of the period from its clock to a coef_out pin, and another 397 ps from
 a coef_in pin to its chain input register, so the budgets of two neighbours together ask for more
 than one period. The hop from one slice's coef_out register to the next slice's chain input register
-lies in neither slice's sign-off. The chip must time it from the slices' timing views, with the
-clock skew between the two slices.
+lies in neither slice's sign-off, and ``make chain-hop`` times it from the slice's SS and FF views
+(``scripts/chain_hop.tcl``). It joins two slices with the chain's 833 nets, each loaded with 10 um
+of M4 (1.9 fF), derates the views' delays by 5% and applies the specification's uncertainties, and
+puts the western slice's clk pin 50 ps late and then 50 ps early against the eastern one. The hop
+passes in all four cases, as the following table shows for the views of layout eco-8.
+
++--------+---------------------+-------------------+------------------+
+| Corner | Western clk pin     | Setup slack (ps)  | Hold slack (ps)  |
++========+=====================+===================+==================+
+| SS     | 50 ps late          | 144.7             | 271.1            |
++--------+---------------------+-------------------+------------------+
+| SS     | 50 ps early         | 244.7             | 171.1            |
++--------+---------------------+-------------------+------------------+
+| FF     | 50 ps late          | 385.8             | 150.4            |
++--------+---------------------+-------------------+------------------+
+| FF     | 50 ps early         | 485.8             | 50.4             |
++--------+---------------------+-------------------+------------------+
+
+With no skew the hop has 194.7 ps of setup slack at SS and 100.4 ps of hold slack at FF, so the
+chip must keep the clock of a slice's western neighbour within 100 ps early and 194 ps late of its
+own, less whatever the channel's wire adds beyond 10 um. The figures were made from the committed
+views by ``make chain-hop``.
 
 4 Routing layers
 ================
@@ -522,8 +542,9 @@ groups alone and no whole sign-off run. The slice's
 release sign-off was started on eco-7 and stopped when its slack group failed. The IR check judges
 no current density, and no check of the project reads it. The shift simulation leaves out the
 lock-up latches, the scan enable tree and the shift timing, and capture in scan mode is not
-simulated (Narthex-MEQ Netlist Checks, section 4). No run times the chain hop between two slices
-or the chip's clock skew between them.
+simulated (Narthex-MEQ Netlist Checks, section 4). The chain hop between two slices is timed from
+the slice's views alone (section 3.3), not from the two slices' netlists, and the chip's clock tree
+between them is modelled by a fixed skew.
 
 10.3 Known limitations
 ----------------------
@@ -543,5 +564,6 @@ a chip-wide grid. The IR drop was judged at that one map, with ideal sources at 
 release run's sign-off also counted the next slice's VSS column on the east edge, and the map
 without it gave the same drop in an IR run alone on the same layout.
 
-The pin plan needs the routing channels of section 2.3, so the slices cannot abut edge to edge,
-and the chain's hop across each channel is timed by no run of the project.
+The pin plan needs the routing channels of section 2.3, so the slices cannot abut edge to edge.
+The chain's hop across a 10 um channel is timed from the views with a 50 ps skew either way
+(section 3.3), and a wider channel or a larger skew must be timed by the chip.

@@ -220,6 +220,48 @@ $(eval $(call handoff_check,meq_tile,,$(HANDOFF_TILE_CORNERS)))
 $(eval $(call handoff_check,meq_slice,$(HANDOFF_SRAMS),$(HANDOFF_SLICE_CORNERS)))
 
 # ============================================================================
+# Chain hop between neighbouring slices
+# ============================================================================
+
+# coef_out of one slice drives coef_in of the next across a channel, timed
+# from the slice's views at SS and FF with the western slice's clock pin
+# HANDOFF_HOP_SKEW late and then early. The channel wire is 10 um of M4 at
+# 0.189 fF/um, the kit's layer capacitance.
+HANDOFF_HOP_SKEW    := 50
+HANDOFF_HOP_WIRE_FF := 1.9
+HANDOFF_HOP_DIR     := $(HANDOFF_DIR)/chain_hop
+
+# Corner, western latency in ps, run name
+define handoff_hop_run
+mkdir -p $(HANDOFF_HOP_DIR); \
+HOP_CORNER=$(1) HOP_LIB=$(HANDOFF_SLICE_OUT)/meq_slice_$(1).lib HOP_WEST_LATENCY=$(2) \
+  HOP_WIRE_FF=$(HANDOFF_HOP_WIRE_FF) HOP_OUT=$(HANDOFF_HOP_DIR)/$(3) \
+  $(HANDOFF_RUN) scripts/chain_hop.tcl > $(HANDOFF_HOP_DIR)/$(3).log 2>&1
+endef
+
+chain-hop: $(HANDOFF_SLICE_CORNERS:%=$(HANDOFF_SLICE_OUT)/meq_slice_%.lib) scripts/chain_hop.tcl
+	@failed=0; \
+	for corner in $(HANDOFF_SLICE_CORNERS); do \
+	  for latency in $(HANDOFF_HOP_SKEW) -$(HANDOFF_HOP_SKEW); do \
+	    run=$${corner}_west_$${latency}ps; \
+	    $(call handoff_hop_run,$$corner,$$latency,$$run); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; failed=1; fi; \
+	    printf '%-28s %s exit %d\n' chain-hop-$$run $$result $$status; \
+	    cat $(HANDOFF_HOP_DIR)/$$run/figures.txt 2>/dev/null || tail -5 $(HANDOFF_HOP_DIR)/$$run.log; \
+	  done; \
+	done; \
+	exit $$failed
+
+# A western clock 300 ps late must fail the check at SS
+chain-hop-fault: $(HANDOFF_SLICE_OUT)/meq_slice_ss.lib scripts/chain_hop.tcl
+	@if $(call handoff_hop_run,ss,300,fault_ss_west_300ps); then \
+	  echo "chain-hop-fault: the check passed with the western clock 300 ps late"; exit 1; \
+	else \
+	  echo "chain-hop-fault: the check failed as it must"; cat $(HANDOFF_HOP_DIR)/fault_ss_west_300ps/figures.txt; \
+	fi
+
+# ============================================================================
 # Committed views
 # ============================================================================
 
@@ -242,4 +284,4 @@ handoff-tile: $(HANDOFF_DIR)/checks/meq_tile.txt $(HANDOFF_DIR)/meq_tile/NOTES
 handoff-slice: $(HANDOFF_DIR)/checks/meq_slice.txt $(HANDOFF_DIR)/meq_slice/NOTES
 handoff: handoff-tile handoff-slice
 
-.PHONY: handoff handoff-tile handoff-slice handoff-commit-views handoff-always
+.PHONY: handoff handoff-tile handoff-slice handoff-commit-views handoff-always chain-hop chain-hop-fault

@@ -29,7 +29,7 @@ signoff:
 	$(MAKE) -j1 -k signoff-run-meq_tile signoff-run-meq_slice || status=1; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-floorplan check-floorplan-tile \
 	  check-floorplan-slice check-floorplan-slice-fault \
-	  ci-routed-meq_tile ci-routed-meq_slice netlist-checks flat-timing || status=1; \
+	  ci-routed-meq_tile ci-routed-meq_slice netlist-checks flat-timing chain-hop chain-hop-fault || status=1; \
 	exit $$status
 
 # ============================================================================
