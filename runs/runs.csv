@@ -64,3 +64,5 @@ meq_slice,groute-8,6502317,global route,-65.7,-11756.0,-12.3,0,,58838,117088,gri
 meq_slice,route-7,6502317,detailed route,-51.1,-2113.4,-3.5,,0,58838,,grid-2; hold at FF; extracted
 meq_slice,eco-7,6502317,ECO,-0.0,0.0,12.0,,0,58944,118415,grid-2; hold at FF; extracted; worst register endpoint +4.0 ps at SS (0.0 at lock-up latches that borrow); SLVT 10.0% of 106408 logic cells; IR VDD 2.36% VSS 2.16% (signoff --only ir); flat timing setup 0.0 ps SS at the lock-up latches and hold +8.9 ps FF
 meq_slice,eco-8,6ce5491,ECO,-0.0,0.0,12.0,,0,58953,118427,on route-7 of the release run; ECO setup margin 25 ps from the measured spread to sign-off (20.2 ps on the register file to tile 7 chain); worst register endpoint +22.7 ps at SS in the flow; sign-off slack (--only slack clocks electrical) passes: setup 0.000 ns at the lock-up latches and +6.7 ps at registers at SS and hold +11.5 ps at FF; SLVT 10.6% of 106420 logic cells
+meq_tile,signoff-6,74a20b9,sign-off,14.9,,3.9,,0,3601,26433,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout; SIGNOFF PASS (28 groups); release run at 37e9ce9 SIGNOFF PASS (29 groups)
+meq_slice,signoff-6,74a20b9,sign-off,0.0,,11.5,,0,14366,106420,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on eco-8; SIGNOFF PASS (30 groups); setup 0.000 ns at the lock-up latches and +6.7 ps at registers (u_singularity.sym_in_q[147]) at SS; hold +11.5 ps at FF; IR VDD 2.36% VSS 2.16%; clock slew 42.9 ps TT; port skew 15.5 ps SS; power 325.9 mW TT
