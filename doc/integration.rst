@@ -259,7 +259,9 @@ and 2.5% in the top, and the drops of the two levels add (Narthex-MEQ Slice Spec
 +--------------------+------------------------------------+------------------+------------------+----------+
 | Both levels added  | tile sign-off and grid-2           | at most 2.61%    | at most 2.41%    | 3%       |
 +--------------------+------------------------------------+------------------+------------------+----------+
-| Slice top          | release run signoff-5, 0.326 W     | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
+| Slice top          | sign-off signoff-5, eco-7, 0.326 W | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Slice top          | sign-off signoff-6, eco-8, 0.326 W | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
 +--------------------+------------------------------------+------------------+------------------+----------+
 
 The tile's documents give one figure, 0.247%, for its drop, and the table shows it for both rails
@@ -276,11 +278,11 @@ The power of each level at TT and SS is listed in the following table.
 +--------------+------------+--------------------+--------------------------------+
 | Level        | Corner     | Power              | Run                            |
 +==============+============+====================+================================+
-| Tile         | TT         | 21.0 mW            | release sign-off of the tile   |
+| Tile         | TT         | 21.0 mW            | sign-off signoff-6 of the tile |
 +--------------+------------+--------------------+--------------------------------+
 | Tile         | SS         | 17.5 mW            | power check at SS, same layout |
 +--------------+------------+--------------------+--------------------------------+
-| Slice        | TT         | 325.7 mW           | release sign-off of the slice  |
+| Slice        | TT         | 325.9 mW           | sign-off signoff-6 on eco-8    |
 +--------------+------------+--------------------+--------------------------------+
 | Slice        | SS         | 290.1 mW           | power check at SS on eco-7     |
 +--------------+------------+--------------------+--------------------------------+
@@ -307,24 +309,24 @@ Slice Specification, section 12). The two clocks are asynchronous in func.
 
 The insertion delay from each clock pin to the registers is listed in the following table. The tile
 figures are those of the routed tile alone (Narthex-MEQ Tile Layout, section 10), and the slice
-figures are late arrivals from flat timing of eco-7 at each corner, with the tiles' registers
-timed through their own trees.
+figures are late arrivals from flat timing of eco-8 in run signoff-6 at each corner, with the
+tiles' registers timed through their own trees.
 
 +------------+----------------+------------------------+------------------------+
 | Clock      | Level          | SS                     | FF                     |
 +============+================+========================+========================+
 | clk        | tile           | 135.0 to 168.1 ps      | 73.0 to 94.3 ps        |
 +------------+----------------+------------------------+------------------------+
-| clk        | slice, top     | 318.8 to 381.7 ps      | 211.5 to 253.4 ps      |
+| clk        | slice, top     | 318.6 to 381.5 ps      | 211.4 to 253.3 ps      |
 |            | registers      |                        |                        |
 +------------+----------------+------------------------+------------------------+
-| clk        | slice, tile    | 320.6 to 343.9 ps      | 203.8 to 223.0 ps      |
+| clk        | slice, tile    | 320.5 to 343.8 ps      | 203.7 to 223.0 ps      |
 |            | registers      |                        |                        |
 +------------+----------------+------------------------+------------------------+
-| clk        | slice, SRAM    | 349.6 to 374.4 ps      | 230.0 to 250.3 ps      |
+| clk        | slice, SRAM    | 349.6 to 374.2 ps      | 230.0 to 250.3 ps      |
 |            | clock pins     |                        |                        |
 +------------+----------------+------------------------+------------------------+
-| cfg_clk    | slice          | 153.7 to 154.8 ps      | 107.0 to 108.1 ps      |
+| cfg_clk    | slice          | 153.7 to 154.8 ps      | 106.9 to 108.0 ps      |
 +------------+----------------+------------------------+------------------------+
 
 6.2 Constraints
@@ -509,37 +511,41 @@ the functional period is not timed.
 10.1 Runs
 ---------
 
-The runs on which these notes rest are listed in the following table. The release run is a whole
-rebuild from a clean checkout, with both sign-off runs recorded.
+The runs on which these notes rest are listed in the following table. Run signoff-6 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilt both levels from
+synthesis and recorded both sign-off runs, and the release runs followed it on the commit that
+holds its record (Narthex-MEQ Release 1.0).
 
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Run                                    | Level  | Layout               | Result                                                       |
 +========================================+========+======================+==============================================================+
-| Whole sign-off, release run            | tile   | routed tile          | SIGNOFF PASS, 27 groups                                      |
+| Whole sign-off, signoff-6              | tile   | routed tile          | SIGNOFF PASS, 28 groups                                      |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Release sign-off (--release)           | tile   | routed tile          | SIGNOFF PASS, 29 groups, the committed views among them      |
+| Release sign-off (--release)           | tile   | routed tile          | SIGNOFF PASS, 29 groups, the committed views and the record  |
+|                                        |        |                      | among them                                                   |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Whole sign-off, release run signoff-5  | slice  | eco-7                | SIGNOFF FAIL on setup alone: -14.0 ps at SS on four          |
-|                                        |        |                      | endpoints of the settings chain to tile 7; 28 groups passed  |
+| Whole sign-off, signoff-6              | slice  | eco-8                | SIGNOFF PASS, 30 groups: setup 0.000 ns at SS at the lock-up |
+|                                        |        |                      | latches and +6.7 ps at registers, hold +11.5 ps at FF        |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Sign-off slack and electrical groups   | slice  | eco-8 (ECO setup     | pass: +6.7 ps at SS at the worst register, +11.5 ps of hold  |
-|                                        |        | margin 25 ps)        | at FF                                                        |
+| Release sign-off (--release)           | slice  | eco-8                | SIGNOFF PASS, 31 groups, the committed views and the record  |
+|                                        |        |                      | among them                                                   |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Netlist checks of the routed netlists  | both   | release run, eco-7   | equivalence, scan shift and four-state reset pass            |
+| Netlist checks of the routed netlists  | both   | signoff-6, eco-8     | equivalence, scan shift and four-state reset pass            |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Flat timing across both levels         | both   | release run, eco-7   | setup 0.0 ps at SS at the lock-up latches, hold +8.9 ps at   |
+| Flat timing across both levels         | both   | signoff-6, eco-8     | setup 0.0 ps at SS at the lock-up latches, hold +8.9 ps at   |
 |                                        |        |                      | FF                                                           |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Hand-off view checks                   | both   | release run, eco-7   | every view check passes, timing within 0.83 ps of static     |
+| Chain hop between two slices           | slice  | signoff-6, eco-8     | setup +144.7 ps at SS and hold +50.4 ps at FF with 50 ps of  |
+|                                        |        | views                | skew; the seeded 300 ps skew fails                           |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Hand-off view checks                   | both   | signoff-6, eco-8     | every view check passes, timing within 0.83 ps of static     |
 |                                        |        |                      | timing at the ten worst ports                                |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 
 10.2 Not run
 ------------
 
-eco-8, the layout that the last scripts make, has had sign-off's slack, clocks and electrical
-groups alone and no whole sign-off run. The slice's
-release sign-off was started on eco-7 and stopped when its slack group failed. The IR check judges
+The power at SS was measured on eco-7 with the power check alone and not again on eco-8. The IR check judges
 no current density, and no check of the project reads it. The shift simulation leaves out the
 lock-up latches, the scan enable tree and the shift timing, and capture in scan mode is not
 simulated (Narthex-MEQ Netlist Checks, section 4). The chain hop between two slices is timed from
@@ -549,10 +555,9 @@ between them is modelled by a fixed skew.
 10.3 Known limitations
 ----------------------
 
-The slice is not signed off. Its whole sign-off run was made on eco-7, whose setup misses by
-14.0 ps at SS on four endpoints of the settings chain to tile 7 (u_register_file.cma_radius_q[14]
-to u_tile7/cma_radius[14] the worst). Its committed views come from eco-8, the layout of the last
-scripts, on which sign-off's slack and electrical groups pass and whose view checks pass.
+Both levels are signed off on the layouts of the hand-off. The slice's setup at SS has no margin
+at the lock-up latches, which borrow from the next phase, and 6.7 ps at the worst register
+(u_singularity.sym_in_q[147]).
 
 The SRAMs have typical timing views alone, which the constraints derate by 10% in place of SS and FF
 views, so every figure of a path that starts or ends at an SRAM is an estimate. The SRAMs have
@@ -560,9 +565,7 @@ abstract views alone and stay empty cells in the slice's GDS (Narthex-MEQ Slice 
 Their power rests on their Liberty views and the powers of the specification.
 
 The bump map is one that repeats with the slice, and the chip's bump plan must follow it rather than
-a chip-wide grid. The IR drop was judged at that one map, with ideal sources at the bumps. The
-release run's sign-off also counted the next slice's VSS column on the east edge, and the map
-without it gave the same drop in an IR run alone on the same layout.
+a chip-wide grid. The IR drop was judged at that one map, with ideal sources at the bumps.
 
 The pin plan needs the routing channels of section 2.3, so the slices cannot abut edge to edge.
 The chain's hop across a 10 um channel is timed from the views with a 50 ps skew either way
