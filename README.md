@@ -104,8 +104,8 @@ check of each routed level (`scripts/check_routed.py`, which lets through only t
 `signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
 the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
 views, and `make ci` fails at the end if any step did. A run from a clean checkout at commit
-9dfbfa5 took 21.4 minutes on 15 cores and made the slice's layout eco-8 (the same DEF as the
-ECO rerun on the release run's routed layout). The slice's layout
+dd82294 with an empty HOME took 19.3 minutes on 15 cores and made the slice's layout eco-8 with
+the figures of signoff-6 (no router marker, setup -0.0 ps at SS, hold +12.0 ps at FF). The slice's layout
 runs through an ECO stage after detailed routing (`make eco-slice`), and its GDS, picture and
 sign-off read that stage's layout.
 
