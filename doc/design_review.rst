@@ -203,3 +203,67 @@ and on a resistor sheet of the M8 and M9 mesh. Findings G1 to G8 are listed in t
 |      | straps about 17% of M6 where the west    |          |                                            |                          |                                |
 |      | edge wires cross the SRAM wall.          |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+
+4 Release 1.1
+=============
+
+The release 1.1 text of the specification (sections 1.3, 5.1, 6 and 9, and the interface
+specification, sections 7 and 9) was reviewed once before the RTL changed, by a reviewer who was
+given only the two specifications. The reviewer worked these cases edge by edge: a clipped update at
+each edge that clears the update counter and one edge before it, a reload at the edge of a clipped X
+update and of a clipped Y update, both counters at their limits, a follower made master while
+updates run and a master made follower, a read at the edge where a count moves, a core reset in
+traffic and a restore. Every case except those below gave the stated outcome, including the rule
+that holds SATURATIONS at zero while UPDATES is zero. Findings E1 to E9 are listed in the following
+table, each with the text change that followed and the test that covers it. The bench runs are
+saturations and count_limits, and the model tests are those of the reference model's test file.
+
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
++======+==========================================+==========+============================================+==========================+================================+
+| E1   | A master at SATURATIONS 40 is made a     | high     | The text says that a follower never counts | saturations (reads after | passed: saturations            |
+|      | follower with a clipped update at the    |          | and holds the count of its last master     | a demotion); model test  |                                |
+|      | write edge. Nothing clears either count, |          | period, as UPDATES does, and is 0 only if  | of discarded and         |                                |
+|      | so it reads 41 as a follower, against    |          | it has not been master since reset.        | follower updates         |                                |
+|      | "the counter stays 0 in a follower".     |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E2   | With UPDATES at 0xFFFF, "only updates    | medium   | Every applied update at an edge that does  | count_limits (about      | passed: count_limits           |
+|      | that the update counter counts" can be   |          | not clear the update counter counts,       | 2,000 clocks with        |                                |
+|      | read as excluding later updates, and the |          | including those while UPDATES stays at     | UPDATES at 0xFFFF);      |                                |
+|      | two readings give 0x0101 and 0x0100.     |          | 0xFFFF, and the ratio of the two counts is | model test of the limits |                                |
+|      |                                          |          | stated to lose its meaning there.          |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E3   | UPDATES read at c+101 gives 100 and      | medium   | None in the hardware: the host reads       | model test of a read at  | passed: model test; the order  |
+|      | SATURATIONS read 38 edges later gives    |          | SATURATIONS first, and the text states the | the edge where a count   | is a host rule and is not      |
+|      | 137, so a host sees more clipped updates |          | bound of the error. An exact pair would    | moves                    | tested                         |
+|      | than updates.                            |          | need a holding register.                   |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E4   | At RELOAD_COUNT 255 a reload between two | medium   | None: the saturating count is the change   | count_limits (255 held   | passed: count_limits           |
+|      | reads clears both counters and leaves    |          | that release 1.1 makes. The text states    | through further reloads) |                                |
+|      | RELOAD_COUNT unchanged, so the host      |          | that a reload is then seen only as a clear |                          |                                |
+|      | cannot see it.                           |          | of UPDATES and SATURATIONS.                |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E5   | A clip flag not qualified by the applied | medium   | The flag counts only with the strobe of an | saturations (clips in    | passed: saturations            |
+|      | update of its own edge counts words of a |          | update applied at that edge, and flags and | gaps and in a follower); |                                |
+|      | former master that were never applied,   |          | strobes are loaded at every edge outside   | model test of discarded  |                                |
+|      | and a flag behind the X half's clock     |          | the accumulator clock gates.               | and follower updates     |                                |
+|      | gate counts one clip again in every gap. |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E6   | "Lies outside -32768 to 32767 before     | low      | A part clips when the exact sum lies       | saturations (each of the | passed: saturations            |
+|      | saturation" describes the saturated sum, |          | outside the range. A sum equal to a limit  | 104 parts clips alone);  |                                |
+|      | and a sum of exactly 32767 is not        |          | is not a clip, and a part at a limit clips | model test of each part  |                                |
+|      | covered.                                 |          | at every update that pushes it further.    | in its own half          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E7   | A read at r+1 after a reload at r does   | low      | The read timing speaks of updates counted  | saturations (a read at   | passed: saturations            |
+|      | not include the update applied at r,     |          | at an edge, not applied at it.             | reload + 1)              |                                |
+|      | against "includes an update applied at   |          |                                            |                          |                                |
+|      | edge p-1".                               |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E8   | "After the last clear" does not say      | low      | The count after edge n+1 is defined from   | model tests of a clip at | passed: model tests            |
+|      | whether a clear at n+1 counts, and e     |          | the last clear at or before edge n, with   | and before each clear    |                                |
+|      | already names the sample edge.           |          | its own symbol.                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| E9   | The reset table and the pipeline text do | low      | Both name the saturation counter, the clip | reset_core on the        | passed: every bench run on the |
+|      | not name the new counter, so SATURATIONS |          | flags and the strobes.                     | release 1.1 RTL; the     | release 1.1 RTL                |
+|      | after a core reset is not stated there.  |          |                                            | four-state reset check   |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+

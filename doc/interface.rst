@@ -305,6 +305,8 @@ The registers and their reset values are listed in the following table.
 +----------+------------------+----------------+--------------+
 | 0x0A     | UPDATES          | RO             | 0x00000000   |
 +----------+------------------+----------------+--------------+
+| 0x0B     | SATURATIONS      | RO             | 0x00000000   |
++----------+------------------+----------------+--------------+
 
 7.3 Fields
 ----------
@@ -362,11 +364,16 @@ The fields of every register are listed in the following table.
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 | STATUS         | 18:16   | NEXT_SLOT        | RO       | 0          | slot that the next save writes                       |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
-| STATUS         | 31:24   | RELOAD_COUNT     | RO       | 0          | reloads performed since reset, wrapping              |
+| STATUS         | 31:24   | RELOAD_COUNT     | RO       | 0          | reloads performed since reset, saturating at 255     |
+|                |         |                  |          |            | until the next core reset                            |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 | UPDATES        | 15:0    | COUNT            | RO       | 0          | update counter, saturating at 0xFFFF, cleared when   |
 |                |         |                  |          |            | MASTER rises, at a reload and at the start of a      |
 |                |         |                  |          |            | restore                                              |
++----------------+---------+------------------+----------+------------+------------------------------------------------------+
+| SATURATIONS    | 15:0    | COUNT            | RO       | 0          | updates in which an accumulator part was clipped,    |
+|                |         |                  |          |            | saturating at 0xFFFF, one clk edge behind UPDATES    |
+|                |         |                  |          |            | and cleared one edge after it; held in a follower    |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 
 SING_WINDOW is changed only while SING_ENABLE is clear, and SNAP_PERIOD only while SNAP_ENABLE is
@@ -529,6 +536,25 @@ section 7.
 | edge                                 | dropped. An X update at that edge applies, and the reload reads the  |
 |                                      | X accumulators before it. UPDATES reads 0 after the edge.            |
 +--------------------------------------+----------------------------------------------------------------------+
+| A clipped update and a clear of the  | An update applied at edge c is not counted in SATURATIONS, which     |
+| update counter at the same edge c    | reads 0 after edge c+1. A clipped update at edge c-1 is counted at   |
+|                                      | edge c and cleared at edge c+1.                                      |
++--------------------------------------+----------------------------------------------------------------------+
+| A read of UPDATES or SATURATIONS at  | The read returns the value before the perform edge. SATURATIONS then |
+| the perform edge p where the count   | includes the clipped updates counted up to edge p-2, and UPDATES the |
+| moves                                | updates counted up to edge p-1.                                      |
++--------------------------------------+----------------------------------------------------------------------+
+| UPDATES and SATURATIONS read in two  | The reads are at least 38 clk edges apart and are not a consistent   |
+| accesses                             | pair. SATURATIONS is read first, and is then not above UPDATES       |
+|                                      | unless the update counter was cleared between the two reads.         |
++--------------------------------------+----------------------------------------------------------------------+
+| A reload with RELOAD_COUNT at 255    | The reload is performed and RELOAD_COUNT stays 255, so from then on  |
+|                                      | a reload is seen at the register port only as a clear of UPDATES and |
+|                                      | SATURATIONS.                                                         |
++--------------------------------------+----------------------------------------------------------------------+
+| A clipped update with SATURATIONS at | The count stays 0xFFFF.                                              |
+| 0xFFFF                               |                                                                      |
++--------------------------------------+----------------------------------------------------------------------+
 | A reload request and a save in       | The reload waits and is performed at the first edge with no save     |
 | progress                             | running.                                                             |
 +--------------------------------------+----------------------------------------------------------------------+
@@ -557,7 +583,8 @@ section 7.
 | MASTER cleared in traffic (write at  | Updates stop from edge w+1, and the correlator and any reload        |
 | edge w)                              | request clear at w+1. The spine holds the last master set until a    |
 |                                      | valid chain word arrives, and coef_out_valid follows coef_in_valid   |
-|                                      | three clocks later. A pending roll-back is refused.                  |
+|                                      | three clocks later. A pending roll-back is refused. UPDATES and      |
+|                                      | SATURATIONS hold their values.                                       |
 +--------------------------------------+----------------------------------------------------------------------+
 | MASTER or SING_ENABLE cleared with a | The request clears at the next edge and no reload is performed.      |
 | reload pending                       |                                                                      |

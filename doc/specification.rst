@@ -65,6 +65,17 @@ and run through the whole sign-off on that RTL, and the bench reaches 100% of it
 branches. A later RTL change needs a reason from a report, a review finding or a failing test, and
 is recorded with that reason in the run record of RTL changes.
 
+1.3 Release 1.1
+---------------
+
+Release 1.1 changes the register map for the host firmware that tunes the equalizer. RELOAD_COUNT
+saturates at 255 instead of wrapping (section 6), and the new read-only register SATURATIONS at
+0x0B counts the updates in which an accumulator was clipped (section 5.1). The change is made as a
+functional ECO on the routed slice of release 1.0, which moves no placed cell. The RTL of the
+freeze stays as it is, so that the release 1.0 database can be rebuilt, and the RTL and test
+changes of release 1.1 are kept as a patch that the build applies to a copy. The tile does not
+change.
+
 2 Number formats
 ================
 
@@ -349,7 +360,8 @@ that a tile loads from.
 
 The rotation, the window store addresses and every hub stage run in every clock, whether the word
 is valid or not. The valid bit of each word travels with it, and only a valid update moves the
-accumulators, the update counter and the gear, and only a valid symbol moves the correlator. A gap
+accumulators, the update counter, the saturation counter and the gear, and only a valid symbol
+moves the correlator. A gap
 in smp_valid therefore leaves the adaptation exactly where it was.
 
 4.1 Trunk register
@@ -391,6 +403,43 @@ shift stage uses the gear of its own edge. The gears are listed in the following
 
 Note that gear 1 is skipped when GEAR2_UPDATES is not above GEAR1_UPDATES.
 
+5.1 Saturation counter
+----------------------
+
+An update clips a part when the exact sum of the accumulator and its delta lies outside -32768 to
+32767, so that sat16 replaces it by the nearer limit. A sum of exactly -32768 or 32767 is not a
+clip, and a part that is already at a limit clips again at every update that pushes it further
+out. An update clips when at least one of the 4T parts of the half that it updates clips: the real
+and imaginary accumulators of every tap of hxx and hxy for an X update, and of hyx and hyy for a Y
+update.
+
+The saturation counter (16 bits, saturating at 0xFFFF, read as SATURATIONS) counts the clipped
+updates that the update counter counts, that is every applied update at an edge that does not clear
+the update counter, including the updates applied while the update counter stays at 0xFFFF. A Y
+update dropped for a reload, an update discarded during a restore, a reload's saturating negation,
+a restore word and a follower's chain load are never counted. In a follower the counter does not
+change. It is 0 in a slice that has not been master since core reset, and otherwise it holds the
+count of its last master period, as UPDATES does.
+
+The counter trails the update counter by one edge. After edge n+1 it holds the number, up to
+0xFFFF, of clipped updates counted at the edges after the last clear at or before edge n, up to and
+including edge n. As a result:
+
+* A clipped update counted at edge u increments the counter at edge u+1.
+* A clear of the update counter at edge c (MASTER rising, a reload, a restore starting) clears the
+  counter at edge c+1. An update applied at edge c is not counted, because the clear takes priority
+  over the count. A clipped update counted at edge c-1 still increments the counter at edge c, and
+  that count is cleared again at edge c+1.
+* Core reset clears the counter, like every other register.
+
+At every edge a clip flag for each of the 8T accumulator parts and an X and a Y update strobe are
+registered. They are clocked by the ungated clock, outside the accumulator clock gates. The strobe of a half is
+1 after edge u only if an update of that half is applied at edge u, and the count adds one at edge
+u+1 if a strobe and a clip flag of the same half are both 1. The counter is held at 0 at edge n+1
+whenever the update counter is 0 after edge n. This gives the clears above, because the update
+counter is 0 after every edge that clears it and is not 0 after any edge at which an update has
+been counted since the last clear (it saturates and never wraps).
+
 6 Singularity detection
 =======================
 
@@ -431,7 +480,7 @@ A reload is performed at the first edge where the request is set, no save is run
 is running and no restore starts. At that edge every Y accumulator is loaded from the X
 accumulators as they are before the edge: hyy[n] from conj(hxx[T-1-n]) and hyx[n] from
 -conj(hxy[T-1-n]), with saturating negation (-32768 becomes 32767). At the same edge the request
-clears, the reload count increments (8 bits, wrapping), the update counter and the correlator
+clears, the reload count increments (8 bits, saturating at 255), the update counter and the correlator
 clear, and a save falling due is skipped. While MASTER or SING_ENABLE is clear before an edge, the
 sums, the count, the test flag and the reload request are cleared at that edge.
 
@@ -586,6 +635,16 @@ in the following table.
 |                                | cfg_clk          |                                                    |
 +--------------------------------+------------------+----------------------------------------------------+
 
+A read loads core_rdata at its perform edge p with the register as it is before that edge. It
+therefore returns UPDATES as it stands after edge p-1, which includes an update counted at edge
+p-1, and SATURATIONS as it stands after edge p-1, which includes the clipped updates counted since
+the last clear up to edge p-2. A count that moves at edge p is seen by the next read. Two reads are
+at least 38 clk edges apart, so UPDATES and SATURATIONS read in two accesses are not a consistent
+pair. A host reads SATURATIONS first and UPDATES second. SATURATIONS is then not above UPDATES
+unless the update counter was cleared between the two reads, and the share of clipped updates
+that the pair gives is low by at most the updates of the edges between the reads. Once UPDATES has
+reached 0xFFFF, the ratio of the two counts no longer gives that share.
+
 core_rdata has no reset. Every performed access loads it, a read with the register value and a
 write with 0, so reg_rdata is 0 after a write is acknowledged and is never an unknown power-up value
 once an access has completed.
@@ -644,6 +703,8 @@ that a write or reset enables.
 |          |                  |                | reload count                                       |
 +----------+------------------+----------------+----------------------------------------------------+
 | 0x0A     | UPDATES          | RO             | update counter                                     |
++----------+------------------+----------------+----------------------------------------------------+
+| 0x0B     | SATURATIONS      | RO             | saturation counter                                 |
 +----------+------------------+----------------+----------------------------------------------------+
 
 10 Resets
@@ -707,7 +768,9 @@ continue untouched. When both are asserted, both columns of the following table 
 | contents                           |                                          |                                    |
 +------------------------------------+------------------------------------------+------------------------------------+
 | Written flags, next slot, counters | 0                                        | unchanged                          |
-| (rot, wp, period, update, reload)  |                                          |                                    |
+| (rot, wp, period, update, reload,  |                                          |                                    |
+| saturation), clip flags and update |                                          |                                    |
+| strobes                            |                                          |                                    |
 +------------------------------------+------------------------------------------+------------------------------------+
 | Roll-back request, restore, save,  | cleared                                  | unchanged                          |
 | reload request, correlator         |                                          |                                    |
