@@ -90,7 +90,7 @@ $(eval $(call equiv_level,meq_slice))
 define equiv_run
 equiv-$(1)-$(2): $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_DIR)/$(1)/in/$(2).v tools/equiv_job.py
 	@run_dir=$$$$(readlink -f $(EQUIV_DIR)/$(1)); \
-	stages=$$$$(readlink -f $$(dir $(CHECK_SYNTH_$(1)))stages); \
+	stages=$$$$(readlink -f $(or $(EQUIV_HINTS_$(1)_$(2)),$$(dir $(CHECK_SYNTH_$(1)))stages)); \
 	python3 tools/equiv_job.py --name $(2) --top $(1) --reference in/ref.v --boxes in/ref.v.boxes \
 	  --netlist in/$(2).v --libs $(EQUIV_LIBS) --clocks $(EQUIV_CLOCKS_$(1)) --constants scan_en=0 \
 	  $$$$(test -d "$$$$stages" && echo --hints $$$$stages) \

@@ -37,28 +37,41 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE_FILES  := $(call design_files,designs/meq_tile.json)
 SLICE_FILES := $(call design_files,design.json)
 
-# Level, design description, constraints, black boxes, RTL files
+# Level, design description, constraints, black boxes, RTL files and,
+# for a patched copy of the RTL, the output folder. A content stamp of the
+# inputs and settings stands between them and the netlist, so that
+# synthesis is redone on new content and never on a new date alone.
 define synth_rule
-$(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(2) $(3) $(5)
-	rm -rf $(SYNTH_DIR)/$(1)
-	mkdir -p $(SYNTH_DIR)/$(1)
-	$(SYNTH_TOOL) tools/synth.tcl top $(1) out $(SYNTH_DIR)/$(1) sdc $(3) \
+$(or $(6),$(SYNTH_DIR)/$(1)).sha: synth-always tools/synth.tcl $(2) $(3) $(5)
+	@python3 flow/common/content_stamp.py $$@ tools/synth.tcl $(2) $(3) $(5) \
+	  --value "threads $(SYNTH_THREADS) leak_price $(SYNTH_LEAK_PRICE_$(1)) setup_uncertainty $(SYNTH_SETUP_$(1)) boxes $(4)"
+
+$(or $(6),$(SYNTH_DIR)/$(1))/synth.v: $(or $(6),$(SYNTH_DIR)/$(1)).sha
+	rm -rf $(or $(6),$(SYNTH_DIR)/$(1))
+	mkdir -p $(or $(6),$(SYNTH_DIR)/$(1))
+	$(SYNTH_TOOL) tools/synth.tcl top $(1) out $(or $(6),$(SYNTH_DIR)/$(1)) sdc $(3) \
 	  threads $(SYNTH_THREADS) leak_price $(SYNTH_LEAK_PRICE_$(1)) \
 	  setup_uncertainty $(SYNTH_SETUP_$(1)) \
-	  boxes "$(4)" files "$(5)" > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; rm -f $$@; exit 1; }
-	grep "FLOW-040" $(SYNTH_DIR)/$(1)/synth.log
-	cat $(SYNTH_DIR)/$(1)/figures.txt
+	  boxes "$(4)" files "$(5)" > $(or $(6),$(SYNTH_DIR)/$(1))/synth.log 2>&1 \
+	  || { tail -20 $(or $(6),$(SYNTH_DIR)/$(1))/synth.log; rm -f $$@; exit 1; }
+	grep "FLOW-040" $(or $(6),$(SYNTH_DIR)/$(1))/synth.log
+	cat $(or $(6),$(SYNTH_DIR)/$(1))/figures.txt
 endef
 
 $(eval $(call synth_rule,meq_tile,designs/meq_tile.json,constraints/meq_tile.sdc,,$(TILE_FILES)))
 $(eval $(call synth_rule,meq_slice,design.json,constraints/meq_slice.sdc,meq_tile,$(SLICE_FILES)))
 
+# Release 1.1: the patched copy of the slice's RTL, as the reference of
+# its layout ECO
+RELEASE_SYNTH := $(BUILD)/release/synth/meq_slice
+$(eval $(call synth_rule,meq_slice,$(BUILD)/release/src/design.json,constraints/meq_slice.sdc,meq_tile,$(addprefix $(BUILD)/release/src/,$(SLICE_FILES)),$(RELEASE_SYNTH)))
+
 synth-tile: $(SYNTH_DIR)/meq_tile/synth.v
 synth-slice: $(SYNTH_DIR)/meq_slice/synth.v
 synth: synth-tile synth-slice
+synth-release: $(RELEASE_SYNTH)/synth.v
 
-.PHONY: synth synth-tile synth-slice
+.PHONY: synth synth-tile synth-slice synth-release synth-always
 
 -include tools/sim.mk
 
