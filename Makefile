@@ -16,6 +16,7 @@ BUILD := build
 -include scripts/netlist_checks.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk
+-include scripts/release.mk
 
 help:
 	@echo "make cases | bench | synth | place | signoff-early | ci | signoff | handoff"

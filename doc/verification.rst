@@ -30,8 +30,18 @@ caught.
 | expect_cfg.hex | cfg edge j     | reg_ack, reg_rdata                                           |
 +----------------+----------------+--------------------------------------------------------------+
 | info.hex       | word           | clk cycles, cfg cycles, first compared clk and cfg line,     |
-|                |                | workload flag                                                |
+|                |                | workload flag, clk and cfg block counts                      |
 +----------------+----------------+--------------------------------------------------------------+
+| blocks_clk.hex | block          | length and count of a block of stored clk lines              |
++----------------+----------------+--------------------------------------------------------------+
+| blocks_cfg.hex | block          | length and count of a block of stored cfg lines              |
++----------------+----------------+--------------------------------------------------------------+
+
+A run that holds long stretches of identical lines is stored in blocks. Each line of a block file
+plays the next stored lines (length) count times in a row, and the clk and cfg streams have blocks
+of their own. A stretch is stored as a block when a group of at most 8 lines repeats over at least
+16 lines, and every other line is stored as it is. A run without block files (block counts 0)
+plays each stored line once. Only the count_limits and saturations runs are stored in blocks.
 
 Clk edge c falls at (c + 1) x 727 ps and cfg edge j at 4000 j + 3000.5 ps, so the two clocks never
 share an edge and the model can order every crossing. The host's reaction to reg_ack is already in
@@ -67,7 +77,8 @@ pass before a vector is replayed, and they are listed in the following table.
 | Hold probes         | Accumulators, update counter and correlator hold during valid gaps, and |
 |                     | the follower's set holds during chain gaps and the master's reset       |
 +---------------------+-------------------------------------------------------------------------+
-| Size                | Each run is at most 3,000 clk cycles and tests/cases at most 15 MB      |
+| Size                | Each run stores at most 3,000 clk lines, a run in blocks plays at most  |
+|                     | 120,000 clk cycles, and tests/cases holds at most 15 MB                 |
 +---------------------+-------------------------------------------------------------------------+
 
 1.2 Protocol checks of the testbench
@@ -95,8 +106,8 @@ listed in the following table.
 | Symbol valid            | sym_valid follows smp_valid at one latency of 1 to 64 clocks, and   |
 |                         | is low wherever a core reset lies between sample and symbol         |
 +-------------------------+---------------------------------------------------------------------+
-| Vector files            | No line is missing or unreadable, and the cfg line count matches    |
-|                         | the clk line count                                                  |
+| Vector files            | No line is missing or unreadable, the blocks play exactly the cycle |
+|                         | counts, and the cfg cycle count matches the clk cycle count         |
 +-------------------------+---------------------------------------------------------------------+
 | Watchdog                | The run ends within (clk cycles + 64) clk periods plus two cfg      |
 |                         | periods                                                             |
@@ -144,57 +155,69 @@ as given in section 3.
 2 Runs
 ======
 
-The ten runs are the bench plusargs of the design description (+test=NAME), in the order given
-there. At most 12 runs are allowed, and all of them together must simulate in Verilator in under
+The twelve runs are the bench plusargs of the design description (+test=NAME), in the order given
+there. The saturations and count_limits runs and the block format of the vector files belong to
+release 1.1. They are part of its patch, which the build applies to a copy of the sources, so the
+frozen RTL of release 1.0 keeps its own testbench and its ten runs. At most 12 runs are allowed, and all of them together must simulate in Verilator in under
 40 s. The runs are listed in the following table with their length and their Verilator time.
 
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| Run         | clk   | cfg | Verilator | Content                                                    |
-|             | cycles|     | time (s)  |                                                            |
-+=============+=======+=====+===========+============================================================+
-| workload    | 2,000 | 363 | 0.16      | Sustained DP-QPSK traffic in master with adaptation,       |
-|             |       |     |           | singularity detection and saves every 256 clocks, STATUS   |
-|             |       |     |           | and UPDATES read throughout, the three figures             |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_core  | 2,500 | 454 | 0.20      | Core reset alone in traffic, meeting an access that is     |
-|             |       |     |           | pending, performed, acknowledged and draining, a request   |
-|             |       |     |           | in the first cfg cycle after rst_n rises, one reaching     |
-|             |       |     |           | the core in its first clock out of reset, and core resets  |
-|             |       |     |           | of one and two clk periods with updates in flight          |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_cfg   | 1,250 | 227 | 0.10      | Register port reset alone, meeting an access in each       |
-|             |       |     |           | phase, and a request in the first cfg cycle after          |
-|             |       |     |           | cfg_rst_n rises                                            |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_min   | 1,450 | 263 | 0.12      | Both resets at exactly 16 ns, alone and together, twice,   |
-|             |       |     |           | from an undefined start state                              |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| reset_phase | 2,088 | 379 | 0.17      | Write and read-back with rst_n, then cfg_rst_n, asserted   |
-|             |       |     |           | in each of eight successive cfg cycles of the transfer     |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| follower    | 2,150 | 391 | 0.18      | Follower fed by a master model's chain with gaps of zero   |
-|             |       |     |           | and of live data, the master's reset, then promotion to    |
-|             |       |     |           | master in traffic and demotion                             |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| snapshot    | 2,950 | 536 | 0.24      | Saves at periods of 32, 33 and 20 (used as 32), roll-backs |
-|             |       |     |           | during saves, at a save falling due and to an empty slot,  |
-|             |       |     |           | a roll-back in follower mode, reloads waiting for a        |
-|             |       |     |           | restore, saves skipped during a restore                    |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| singularity | 2,940 | 534 | 0.11      | Y equal to X shifted by -2 to +2 symbols with a reload at  |
-|             |       |     |           | each lag, a reload request waiting for a save, and         |
-|             |       |     |           | SING_THRESHOLD writes one and two edges before a test      |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| saturation  | 2,000 | 363 | 0.17      | Full-scale samples and chain coefficients, saturating      |
-|             |       |     |           | accumulators, 200-clock valid gaps in which adaptation,    |
-|             |       |     |           | gear count and correlator hold                             |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
-| registers   | 2,260 | 411 | 0.10      | Every register written and read back, read-only and        |
-|             |       |     |           | unmapped addresses, W1C of ROLLBACK_REFUSED, the ID value  |
-|             |       |     |           | and back-to-back accesses                                  |
-+-------------+-------+-----+-----------+------------------------------------------------------------+
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| Run          | clk    | cfg    | Verilator | Content                                                    |
+|              | cycles |        | time (s)  |                                                            |
++==============+========+========+===========+============================================================+
+| workload     | 2,000  | 363    | 0.16      | Sustained DP-QPSK traffic in master with adaptation,       |
+|              |        |        |           | singularity detection and saves every 256 clocks, STATUS   |
+|              |        |        |           | and UPDATES read throughout, the three figures             |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| reset_core   | 2,500  | 454    | 0.20      | Core reset alone in traffic, meeting an access that is     |
+|              |        |        |           | pending, performed, acknowledged and draining, a request   |
+|              |        |        |           | in the first cfg cycle after rst_n rises, one reaching     |
+|              |        |        |           | the core in its first clock out of reset, and core resets  |
+|              |        |        |           | of one and two clk periods with updates in flight          |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| reset_cfg    | 1,250  | 227    | 0.10      | Register port reset alone, meeting an access in each       |
+|              |        |        |           | phase, and a request in the first cfg cycle after          |
+|              |        |        |           | cfg_rst_n rises                                            |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| reset_min    | 1,450  | 263    | 0.12      | Both resets at exactly 16 ns, alone and together, twice,   |
+|              |        |        |           | from an undefined start state                              |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| reset_phase  | 2,088  | 379    | 0.17      | Write and read-back with rst_n, then cfg_rst_n, asserted   |
+|              |        |        |           | in each of eight successive cfg cycles of the transfer     |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| follower     | 2,150  | 391    | 0.18      | Follower fed by a master model's chain with gaps of zero   |
+|              |        |        |           | and of live data, the master's reset, then promotion to    |
+|              |        |        |           | master in traffic and demotion                             |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| snapshot     | 2,950  | 536    | 0.24      | Saves at periods of 32, 33 and 20 (used as 32), roll-backs |
+|              |        |        |           | during saves, at a save falling due and to an empty slot,  |
+|              |        |        |           | a roll-back in follower mode, reloads waiting for a        |
+|              |        |        |           | restore, saves skipped during a restore                    |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| singularity  | 2,940  | 534    | 0.11      | Y equal to X shifted by -2 to +2 symbols with a reload at  |
+|              |        |        |           | each lag, a reload request waiting for a save, and         |
+|              |        |        |           | SING_THRESHOLD writes one and two edges before a test      |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| saturation   | 2,000  | 363    | 0.17      | Full-scale samples and chain coefficients, saturating      |
+|              |        |        |           | accumulators, 200-clock valid gaps in which adaptation,    |
+|              |        |        |           | gear count and correlator hold                             |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| registers    | 2,260  | 411    | 0.10      | Every register written and read back, read-only and        |
+|              |        |        |           | unmapped addresses, W1C of ROLLBACK_REFUSED, the ID value  |
+|              |        |        |           | and back-to-back accesses                                  |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| saturations  | 2,850  | 518    | 0.06      | Every accumulator part clipping alone in counted updates,  |
+|              |        |        |           | X-only and Y-only clipping, clipped updates at and before  |
+|              |        |        |           | MASTER rising, reloads and a restore start, SATURATIONS    |
+|              |        |        |           | held in follower, UPDATES and SATURATIONS read at the      |
+|              |        |        |           | edges where they move                                      |
++--------------+--------+--------+-----------+------------------------------------------------------------+
+| count_limits | 69,426 | 12,618 | 0.58      | RELOAD_COUNT reaching 255 at a read's perform edge and     |
+|              |        |        |           | held through further reloads, UPDATES and then SATURATIONS |
+|              |        |        |           | reaching 0xFFFF at a read's perform edge and held          |
++--------------+--------+--------+-----------+------------------------------------------------------------+
 
-The runs hold 21,588 clk cycles and 12.9 MB of vectors in total. The snapshot run sets
+The runs hold 93,864 clk cycles and 13.4 MB of vectors in total. The snapshot run sets
 SNAP_PERIOD to 33 and to 20 with SNAP_ENABLE cleared, so the period counter starts from 0 at each
 new period. Because a period below the running count leaves the wrap of the counter open, the
 period is never lowered while the counter runs. Each of the two settings is followed by a
@@ -208,6 +231,17 @@ the reset. Every pipeline register has its own reset, so UPDATES must read 0 in 
 gradient engine whose hub_vpipe_q kept its valid bits through a reset reads 2 and 1. A reset of
 the minimum length cannot show this, because the symbol output delay is cleared at the same edge
 and hub_vpipe_q empties within four clocks.
+
+The saturations and count_limits runs clip with words that hold a single non-zero sample. Every
+tile then sees at most one tap with a non-zero window, and with CMA_RADIUS at 0xFFFF, above every
+symbol power, its error pushes the coefficient of that tap further out. A part loaded at -1.0 from
+the chain therefore clips alone in every update of its tap, while a part loaded at 0 never moves.
+Four chain sets pin each of the 4T x 2 parts once, and the saturations run checks that each part
+has clipped alone in a counted update before a SATURATIONS read, so that leaving any single term
+out of the clip changes a read. The count_limits run uses a set that a reload maps onto itself, so
+that reloads every four clocks leave the coefficients unchanged and both runs store most of their
+lines in blocks. It reaches 0xFFFF in UPDATES about 2,000 clocks before SATURATIONS, because a
+stretch of empty words updates without clipping, so SATURATIONS also counts after UPDATES holds.
 
 3 Figures
 =========
@@ -340,7 +374,6 @@ mutants that are not equivalent.
 
 The testbenches do not check the following.
 
-* The update counter is never driven to its saturation at 0xFFFF.
 * The correlation window is never longer than 256 valid clocks in traffic, so the limit of W at
   12 (4,096 clocks) is checked only as a register value.
 * Only TAPS = 13 is run. The other legal values need new vectors from the model.

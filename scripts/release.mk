@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# scripts/release.mk
+# Release 1.1: patched RTL copy, its bench and the layout ECO's checks
+# ----------------------------------------------------------------------------
+
+# The frozen RTL of release 1.0 stays as it is, so that its layout can be
+# rebuilt. The RTL and test changes of release 1.1 are a patch, applied to
+# a copy of the sources in the build folder. A patched file takes the
+# patch's date, so that the copy is new to make only when its content is.
+
+RELEASE_DIR   := $(BUILD)/release
+RELEASE_SRC   := $(RELEASE_DIR)/src
+RELEASE_PATCH := eco/release-1.1.patch
+RELEASE_TREE  := Makefile tools model tb tests models designs design.json rtl constraints
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+
+$(RELEASE_SRC)/design.json: $(RELEASE_PATCH) $(shell git ls-files $(RELEASE_TREE) 2>/dev/null)
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)
+	cp -rp $(RELEASE_TREE) $(RELEASE_SRC)/
+	patch -p1 -s -d $(RELEASE_SRC) < $(RELEASE_PATCH)
+	find $(RELEASE_SRC) -type f -newer $(RELEASE_PATCH) -exec touch -r $(RELEASE_PATCH) {} +
+	@echo "release: $(RELEASE_PATCH) applied to $(RELEASE_SRC)"
+
+$(addprefix $(RELEASE_SRC)/,$(SLICE_FILES)): $(RELEASE_SRC)/design.json
+	@test -f $@
+
+# Paths counted from the project's root, as the sign-off configuration
+# reads them
+$(RELEASE_DIR)/design.json: $(RELEASE_SRC)/design.json scripts/release_design.py
+	python3 scripts/release_design.py --design $(RELEASE_SRC)/design.json --out $@
+
+release-source: $(RELEASE_DIR)/design.json
+
+# ============================================================================
+# Model and bench of the copy
+# ============================================================================
+
+# The copy is made with its own build folder, and every run of the bench,
+# the old ones and those of release 1.1, must pass on the patched RTL
+release-bench: $(RELEASE_SRC)/design.json
+	$(MAKE) -C $(RELEASE_SRC) BUILD=build model-test bench
+
+.PHONY: release-source release-bench
+
+# ============================================================================
+# Netlist checks of the ECO layout
+# ============================================================================
+
+# The release's checks are the slice's own, given the ECO layout, the
+# patched RTL and its synthesized netlist, in a folder of their own. The
+# ECO layout keeps the names of release 1.0's synthesis, whose stages
+# therefore guide the layout's comparison, while the patched RTL's own
+# synthesis shares those anonymous names with different logic.
+RELEASE_CHECK_VARS := CHECK_DIR=$(RELEASE_DIR)/verif \
+                      CHECK_DEF_meq_tile=$(BUILD)/tile/final.def \
+                      CHECK_DEF_meq_slice=$(BUILD)/slice/release.def \
+                      CHECK_TILE_LEF=$(BUILD)/tile/views/meq_tile.lef \
+                      CHECK_SYNTH_meq_slice=$(RELEASE_DIR)/synth/meq_slice/synth.v \
+                      EQUIV_FILES_meq_slice="$(addprefix $(RELEASE_SRC)/,$(SLICE_FILES))" \
+                      EQUIV_HINTS_meq_slice_layout=$(BUILD)/synth/meq_slice/stages
+
+release-equiv: $(RELEASE_SRC)/design.json
+	$(MAKE) $(RELEASE_CHECK_VARS) equiv-slice
+
+release-checks: $(RELEASE_SRC)/design.json
+	$(MAKE) -k $(RELEASE_CHECK_VARS) equiv-slice scan-shift-slice reset-sim-slice flat-timing
+
+.PHONY: release-equiv release-checks
