@@ -61,6 +61,8 @@ SLICE_GROUTE_INPUTS    := $(SLICE_BUILD)/cts.def $(SLICE_CORNER_FILES) flow/slic
 SLICE_ROUTE_INPUTS     := $(SLICE_BUILD)/groute.def $(SLICE_BUILD)/groute.guide $(SLICE_CORNER_FILES) \
                           flow/slice/route.tcl
 SLICE_ECO_INPUTS       := $(SLICE_BUILD)/final.odb $(SLICE_CORNER_FILES) flow/slice/eco.tcl
+SLICE_RELEASE_INPUTS   := $(SLICE_BUILD)/eco.odb $(SLICE_CORNER_FILES) flow/slice/release.tcl \
+                          flow/slice/release_edits.py flow/slice/netlist_cones.py
 SLICE_GDS_FILES        := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                           $(SLICE_TILE_VIEWS)/meq_tile.gds
 
@@ -83,6 +85,7 @@ $(eval $(call slice_stamp,cts,$(SLICE_CTS_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call slice_stamp,groute,$(SLICE_GROUTE_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,eco,$(SLICE_ECO_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
+$(eval $(call slice_stamp,release,$(SLICE_RELEASE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 
 # ============================================================================
 # Slice: provisional tile views
@@ -155,6 +158,16 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
 $(SLICE_BUILD)/eco.def: $(SLICE_BUILD)/eco.odb
 	@test -f $@
 
+# Release 1.1: the functional ECO on the routed layout of release 1.0
+$(SLICE_BUILD)/release.odb: $(SLICE_BUILD)/release.sum
+	$(SLICE_ROUTE_RUN) flow/slice/release.tcl > $(SLICE_BUILD)/release.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/release.log; exit 1; }
+	@cat $(SLICE_BUILD)/reports/release_edits.txt | tail -3
+	@cat $(SLICE_BUILD)/reports/release_checks.txt $(SLICE_BUILD)/reports/release_corners.txt
+
+$(SLICE_BUILD)/release.def: $(SLICE_BUILD)/release.odb
+	@test -f $@
+
 # A file that its stage writes beside the database has a recipe of its own,
 # so that make looks at its date again once the stage has run
 
@@ -162,6 +175,14 @@ $(SLICE_BUILD)/eco.def: $(SLICE_BUILD)/eco.odb
 # GDS is written
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/eco.def flow/slice/gds.py
 	python3 flow/slice/gds.py --def $(SLICE_BUILD)/eco.def \
+	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
+	  --gds $(SLICE_GDS_FILES) \
+	  --empty '^(fakeram_256x64|fakeregfile_64x64$(if $(wildcard $(SLICE_TILE_VIEWS)/meq_tile.gds),,|meq_tile))$$' \
+	  --out $@
+
+$(SLICE_BUILD)/release.gds: $(SLICE_BUILD)/release.def flow/slice/gds.py
+	python3 flow/slice/gds.py --def $(SLICE_BUILD)/release.def \
 	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
 	  --gds $(SLICE_GDS_FILES) \
@@ -194,10 +215,11 @@ groute-slice: $(SLICE_BUILD)/groute.odb
 route-slice: $(SLICE_BUILD)/final.odb
 eco-slice: $(SLICE_BUILD)/eco.odb
 gds-slice: $(SLICE_BUILD)/final.gds
+release-slice: $(SLICE_BUILD)/release.gds
 figure-slice: doc/figures/slice_placement.png doc/figures/slice_route.png
 bumps-slice: signoff/meq_slice.bumps.toml
 
-.PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice eco-slice gds-slice \
+.PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice eco-slice gds-slice release-slice \
         figure-slice bumps-slice
 
 # ============================================================================
