@@ -12,6 +12,7 @@ CI_PLACED_meq_slice := $(BUILD)/slice/place.def
 # Routed figures; a later file overrides an earlier one
 CI_ROUTED_meq_tile  := $(BUILD)/tile/reports/4_2_route.figures $(BUILD)/tile/reports/final.figures
 CI_ROUTED_meq_slice := $(BUILD)/slice/reports/route.figures $(BUILD)/slice/reports/eco.figures
+CI_ROUTED_meq_slice_eco := $(BUILD)/slice/reports/release.figures
 
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 ROUTED_CHECK    := scripts/check_routed.py
@@ -27,7 +28,7 @@ CI_CHECK_VARS := CHECK_DEF_meq_tile=$(BUILD)/tile/final.def \
 # not started again from a check
 CI_AS_BUILT := $(addprefix -o ,$(BUILD)/tile/2_2_place.odb $(BUILD)/tile/final.odb \
                                $(BUILD)/slice/place.odb $(BUILD)/slice/final.odb \
-                               $(BUILD)/slice/eco.odb)
+                               $(BUILD)/slice/eco.odb $(BUILD)/slice/release.odb)
 
 # ============================================================================
 # Entry
@@ -42,7 +43,8 @@ ci:
 	$(MAKE) tools-check
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) synth
+	$(MAKE) synth release-source
+	$(MAKE) synth-release
 	$(MAKE) -k -j2 ci-function ci-layout
 
 # ============================================================================
@@ -50,7 +52,14 @@ ci:
 # ============================================================================
 
 ci-function:
-	$(MAKE) -k ci-function-meq_tile ci-function-meq_slice
+	$(MAKE) -k ci-function-meq_tile ci-function-meq_slice ci-function-release
+
+# Release 1.1: the model's tests and every bench run on the patched copy,
+# then the same checks of sign-off as for the frozen RTL
+ci-function-release:
+	$(MAKE) release-bench
+	signoff run signoff/meq_slice_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/meq_slice_eco-function
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*-function
@@ -69,11 +78,13 @@ ci-layout:
 	@status=0; \
 	if $(MAKE) -j1 views-tile; then \
 	  $(MAKE) -j1 gds-slice || status=1; \
+	  $(MAKE) -j1 release-slice || status=1; \
 	else \
 	  echo "ci: slice layout not made, because the tile has no views"; status=1; \
 	fi; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-early-meq_tile ci-early-meq_slice ci-floorplan \
-	  ci-routed-meq_tile ci-routed-meq_slice equiv-tile equiv-slice || status=1; \
+	  ci-routed-meq_tile ci-routed-meq_slice ci-routed-meq_slice_eco equiv-tile equiv-slice || status=1; \
+	$(MAKE) -k $(CI_AS_BUILT) release-equiv || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -96,6 +107,7 @@ ci-early-%:
 ci-floorplan: $(FLOORPLAN_CHECK) $(CI_PLACED_meq_tile) $(CI_PLACED_meq_slice)
 	python3 $(FLOORPLAN_CHECK)
 	python3 $(FLOORPLAN_CHECK) --level slice --def $(BUILD)/slice/eco.def --routed
+	python3 $(FLOORPLAN_CHECK) --level slice --def $(BUILD)/slice/release.def --routed
 
 # ============================================================================
 # Router markers and slack of the routed layouts
@@ -105,4 +117,4 @@ ci-floorplan: $(FLOORPLAN_CHECK) $(CI_PLACED_meq_tile) $(CI_PLACED_meq_slice)
 ci-routed-%: $(ROUTED_CHECK)
 	python3 $(ROUTED_CHECK) --level $* --figures $(CI_ROUTED_$*)
 
-.PHONY: ci ci-function ci-layout ci-floorplan
+.PHONY: ci ci-function ci-function-release ci-layout ci-floorplan
