@@ -86,30 +86,38 @@ $(eval $(call equiv_level,meq_slice))
 # eqcheck refuses a path through a link and inputs in its own folder, so
 # it runs in the resolved folder with the inputs one level below. Only
 # exit 0 passes; 2 (no answer) fails like 1.
-# Top, netlist name
+# Top, netlist name and, for a comparison of two netlists, the reference
+# netlist's name. Synthesis' stages guide only a comparison with the RTL.
 define equiv_run
-equiv-$(1)-$(2): $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_DIR)/$(1)/in/$(2).v tools/equiv_job.py
+equiv-$(1)-$(2)$(if $(3),-$(3)): $(EQUIV_DIR)/$(1)/in/$(or $(3),ref).v $(EQUIV_DIR)/$(1)/in/ref.v \
+    $(EQUIV_DIR)/$(1)/in/$(2).v tools/equiv_job.py
 	@run_dir=$$$$(readlink -f $(EQUIV_DIR)/$(1)); \
-	stages=$$$$(readlink -f $(or $(EQUIV_HINTS_$(1)_$(2)),$$(dir $(CHECK_SYNTH_$(1)))stages)); \
-	python3 tools/equiv_job.py --name $(2) --top $(1) --reference in/ref.v --boxes in/ref.v.boxes \
+	stages=$$$$(readlink -f $$(dir $(CHECK_SYNTH_$(1)))stages); \
+	python3 tools/equiv_job.py --name $(2)$(if $(3),_$(3)) --top $(1) --reference in/$(or $(3),ref).v \
+	  --boxes in/ref.v.boxes \
 	  --netlist in/$(2).v --libs $(EQUIV_LIBS) --clocks $(EQUIV_CLOCKS_$(1)) --constants scan_en=0 \
-	  $$$$(test -d "$$$$stages" && echo --hints $$$$stages) \
-	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS) --out $$$$run_dir/$(2).yaml; \
+	  $(if $(3),,$$$$(test -d "$$$$stages" && echo --hints $$$$stages)) \
+	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS) --out $$$$run_dir/$(2)$(if $(3),_$(3)).yaml; \
 	start=$$$$(date +%s.%N); \
-	( cd $$$$run_dir && $(EQUIV_TOOL) --config $(2).yaml > $(2).out 2>&1 ); \
+	( cd $$$$run_dir && $(EQUIV_TOOL) --config $(2)$(if $(3),_$(3)).yaml > $(2)$(if $(3),_$(3)).out 2>&1 ); \
 	status=$$$$?; \
 	seconds=$$$$(awk "BEGIN { printf \"%.1f\", $$$$(date +%s.%N) - $$$$start }"); \
-	verdict=$$$$(grep -o 'Verdict: [A-Z-]*' $$$$run_dir/$(2).out | tail -n 1); \
+	verdict=$$$$(grep -o 'Verdict: [A-Z-]*' $$$$run_dir/$(2)$(if $(3),_$(3)).out | tail -n 1); \
 	if [ $$$$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-	printf '%-24s %s exit %d %8s s  %s\n' equiv-$(1)-$(2) $$$$result $$$$status $$$$seconds "$$$$verdict" \
-	  | tee $$$$run_dir/$(2).result; \
-	if [ $$$$status -ne 0 ]; then grep -E 'difference for|diagnosis' $$$$run_dir/$(2).out | head -n 6 | cut -c1-240; fi; \
+	printf '%-24s %s exit %d %8s s  %s\n' equiv-$(1)-$(2)$(if $(3),-$(3)) $$$$result $$$$status $$$$seconds "$$$$verdict" \
+	  | tee $$$$run_dir/$(2)$(if $(3),_$(3)).result; \
+	if [ $$$$status -ne 0 ]; then grep -E 'difference for|diagnosis' $$$$run_dir/$(2)$(if $(3),_$(3)).out | head -n 6 | cut -c1-240; fi; \
 	exit $$$$status
 
-.PHONY: equiv-$(1)-$(2)
+.PHONY: equiv-$(1)-$(2)$(if $(3),-$(3))
 endef
 
 $(foreach top,meq_tile meq_slice,$(foreach netlist,synth layout,$(eval $(call equiv_run,$(top),$(netlist)))))
+
+# The layout of a functional ECO keeps the anonymous names of its start's
+# synthesis, which the patched RTL's synthesis reuses for other logic, so
+# it is compared with that synthesized netlist, and the netlist with the RTL
+$(eval $(call equiv_run,meq_slice,layout,synth))
 
 # Both netlists of a level are checked even when the first fails
 equiv-tile:
