@@ -52,21 +52,31 @@ release-bench: $(RELEASE_SRC)/design.json
 
 # The release's checks are the slice's own, given the ECO layout, the
 # patched RTL and its synthesized netlist, in a folder of their own. The
-# ECO layout keeps the names of release 1.0's synthesis, whose stages
-# therefore guide the layout's comparison, while the patched RTL's own
-# synthesis shares those anonymous names with different logic.
+# ECO layout is proved equal to that netlist, and the netlist to the RTL.
 RELEASE_CHECK_VARS := CHECK_DIR=$(RELEASE_DIR)/verif \
                       CHECK_DEF_meq_tile=$(BUILD)/tile/final.def \
                       CHECK_DEF_meq_slice=$(BUILD)/slice/release.def \
                       CHECK_TILE_LEF=$(BUILD)/tile/views/meq_tile.lef \
                       CHECK_SYNTH_meq_slice=$(RELEASE_DIR)/synth/meq_slice/synth.v \
-                      EQUIV_FILES_meq_slice="$(addprefix $(RELEASE_SRC)/,$(SLICE_FILES))" \
-                      EQUIV_HINTS_meq_slice_layout=$(BUILD)/synth/meq_slice/stages
+                      EQUIV_FILES_meq_slice="$(addprefix $(RELEASE_SRC)/,$(SLICE_FILES))"
 
 release-equiv: $(RELEASE_SRC)/design.json
-	$(MAKE) $(RELEASE_CHECK_VARS) equiv-slice
+	$(MAKE) -k $(RELEASE_CHECK_VARS) equiv-meq_slice-synth equiv-meq_slice-layout-synth
 
 release-checks: $(RELEASE_SRC)/design.json
-	$(MAKE) -k $(RELEASE_CHECK_VARS) equiv-slice scan-shift-slice reset-sim-slice flat-timing
+	$(MAKE) -k $(RELEASE_CHECK_VARS) equiv-meq_slice-synth equiv-meq_slice-layout-synth scan-shift-slice \
+	  reset-sim-slice flat-timing
 
 .PHONY: release-equiv release-checks
+
+# ============================================================================
+# Hand-off views of the ECO layout
+# ============================================================================
+
+# The slice's hand-off, made from the ECO layout into a folder of its own
+release-handoff:
+	$(MAKE) HANDOFF_DIR=$(RELEASE_DIR)/handoff HANDOFF_DB_meq_slice=$(BUILD)/slice/release.odb \
+	  HANDOFF_DEF_meq_slice=$(BUILD)/slice/release.def HANDOFF_GDS_meq_slice=$(BUILD)/slice/release.gds \
+	  handoff-slice
+
+.PHONY: release-handoff

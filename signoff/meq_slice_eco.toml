@@ -23,7 +23,7 @@ gds   = "build/slice/release.gds"
 # Release 1.1 is a functional ECO on the routed slice of release 1.0. No
 # placed cell moves, and the outline, ports and pins stay as they were.
 [frozen]
-start  = "build/slice/eco.odb"
+start  = "build/slice/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 adds the saturation counter and its read path in free sites of the routed slice and moves no placed cell"
 

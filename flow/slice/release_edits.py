@@ -331,7 +331,7 @@ def build(netlist, report):
     deselect = patch.inv(select)
     read_data = bus(netlist, "u_reg_port.core_rdata_q", "D")
     for index in range(16):
-        term = patch.gate("NOR2x1", [deselect, saturation_q[index]], "read")
+        term = patch.gate("NOR2x1", [deselect, saturation_qn[index]], "read")
         patch.rewire(find(netlist, f"u_reg_port.core_rdata_q[{index}]"), "D",
                      patch.any_of([(read_data[index], True), (term, True)]))
 
