@@ -62,6 +62,15 @@ margin of 12 ps, which covers the 6.7 ps that sign-off read above the flow at th
 release 1.0. It swapped 620 cells (612, 8 and 0 in three rounds) and closed with the lock-up
 latches at 0.0 ps, as at release 1.0.
 
+The first sign-off run of the ECO configuration found 16 registers whose next state differed from
+the patched RTL's synthesized netlist, u_reg_port.core_rdata_q[0] to [15]. The read path at 0x0B
+took the count's inverted output after the counter had been rebuilt with a true output beside each
+flop, so a read of SATURATIONS returned the complement. A simulation of the cone of
+core_rdata_q[0] with the address held at 0x0B in half of 2,048 random states gave 72 wrong values
+on the layout and none on the synthesized netlist. The read gate now takes the flop's QN, and the
+stage was run again (582 threshold swaps in one round, 4 hold pads, setup -0.0 ps SS, hold +6.4 ps
+FF in the flow).
+
 The figures of the stage as the build ran it and of the sign-off run are given in the release
 notes (Narthex-MEQ Release Notes, section 2) and in runs.csv.
 
