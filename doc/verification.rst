@@ -206,18 +206,18 @@ frozen RTL of release 1.0 keeps its own testbench and its ten runs. At most 12 r
 |              |        |        |           | unmapped addresses, W1C of ROLLBACK_REFUSED, the ID value  |
 |              |        |        |           | and back-to-back accesses                                  |
 +--------------+--------+--------+-----------+------------------------------------------------------------+
-| saturations  | 2,850  | 518    | 0.06      | Every accumulator part clipping alone in counted updates,  |
+| saturations  | 5,480  | 996    | 0.19      | Every accumulator part clipping alone in counted updates,  |
 |              |        |        |           | X-only and Y-only clipping, clipped updates at and before  |
-|              |        |        |           | MASTER rising, reloads and a restore start, SATURATIONS    |
-|              |        |        |           | held in follower, UPDATES and SATURATIONS read at the      |
-|              |        |        |           | edges where they move                                      |
+|              |        |        |           | MASTER rising, reloads and a restore start, sums next to   |
+|              |        |        |           | both limits in every part, SATURATIONS held in follower,   |
+|              |        |        |           | UPDATES and SATURATIONS read at the edges where they move  |
 +--------------+--------+--------+-----------+------------------------------------------------------------+
 | count_limits | 69,426 | 12,618 | 0.58      | RELOAD_COUNT reaching 255 at a read's perform edge and     |
 |              |        |        |           | held through further reloads, UPDATES and then SATURATIONS |
 |              |        |        |           | reaching 0xFFFF at a read's perform edge and held          |
 +--------------+--------+--------+-----------+------------------------------------------------------------+
 
-The runs hold 93,864 clk cycles and 13.4 MB of vectors in total. The snapshot run sets
+The runs hold 96,494 clk cycles and 13.7 MB of vectors in total. The snapshot run sets
 SNAP_PERIOD to 33 and to 20 with SNAP_ENABLE cleared, so the period counter starts from 0 at each
 new period. Because a period below the running count leaves the wrap of the counter open, the
 period is never lowered while the counter runs. Each of the two settings is followed by a
@@ -242,6 +242,17 @@ out of the clip changes a read. The count_limits run uses a set that a reload ma
 that reloads every four clocks leave the coefficients unchanged and both runs store most of their
 lines in blocks. It reaches 0xFFFF in UPDATES about 2,000 clocks before SATURATIONS, because a
 stretch of empty words updates without clipping, so SATURATIONS also counts after UPDATES holds.
+
+A part that clips alone still leaves a fault in the low bits of its clip sum unseen, because a
+sum far beyond the limit clips with or without them. The saturations run therefore ends with two
+chain sets that load every part at +1.0 or -1.0, with opposite signs in the real and imaginary
+parts and the signs swapped in the second set. A shift of 0 first drives every part to 32767 or
+-32768. With a shift of 13 in every gear each update then moves a part by exactly one, inward with
+CMA_RADIUS at 0 and outward with CMA_RADIUS at 0xFFFF. Every part so sees the sums 32764 to 32768
+and -32769 to -32765, and sits at 32767 through updates of other taps and empty words, in which
+no part clips. Inverting any one of delta bits 0 to 3 in the clip of any single part changes at
+least one SATURATIONS read, and the generator checks this by replaying the saturation counter for
+each of the 4T x 2 x 4 faults.
 
 3 Figures
 =========
