@@ -72,7 +72,7 @@ stage was run again (582 threshold swaps in one round, 4 hold pads, setup -0.0 p
 FF in the flow).
 
 The figures of the stage as the build ran it and of the sign-off run are given in the release
-notes (Narthex-MEQ Release Notes, section 2) and in runs.csv.
+notes (Narthex-MEQ Release 1.1, sections 2 and 3) and in runs.csv.
 
 3 Not checked by the flow
 =========================

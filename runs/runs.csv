@@ -66,3 +66,5 @@ meq_slice,eco-7,6502317,ECO,-0.0,0.0,12.0,,0,58944,118415,grid-2; hold at FF; ex
 meq_slice,eco-8,6ce5491,ECO,-0.0,0.0,12.0,,0,58953,118427,on route-7 of the release run; ECO setup margin 25 ps from the measured spread to sign-off (20.2 ps on the register file to tile 7 chain); worst register endpoint +22.7 ps at SS in the flow; sign-off slack (--only slack clocks electrical) passes: setup 0.000 ns at the lock-up latches and +6.7 ps at registers at SS and hold +11.5 ps at FF; SLVT 10.6% of 106420 logic cells
 meq_tile,signoff-6,74a20b9,sign-off,14.9,,3.9,,0,3601,26433,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout; SIGNOFF PASS (28 groups); release run at 37e9ce9 SIGNOFF PASS (29 groups)
 meq_slice,signoff-6,74a20b9,sign-off,0.0,,11.5,,0,14366,106420,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on eco-8; SIGNOFF PASS (30 groups); setup 0.000 ns at the lock-up latches and +6.7 ps at registers (u_singularity.sym_in_q[147]) at SS; hold +11.5 ps at FF; IR VDD 2.36% VSS 2.16%; clock slew 42.9 ps TT; port skew 15.5 ps SS; power 325.9 mW TT
+meq_slice,release-1,4932d93,ECO,-0.0,0.0,6.4,,0,59029,118859,release 1.1 functional ECO on eco-8 (flow/slice/release.tcl); 432 cells added (122 flops) and none moved; 582 threshold swaps and 4 hold pads; hold at FF; extracted; CI at 4932d93 made the same figures; flat timing setup -0.0 ps SS at the lock-up latches and hold +2.0 ps FF
+meq_slice,signoff-7,27f37c7,sign-off,0.0,,6.8,,0,14441,106856,whole run of signoff/meq_slice_eco.toml --record on release-1; SIGNOFF FAIL: 29 groups passed and clocks failed (clock-pin slew 88.8 ps at TT against 60 ps at 101 pins on the leaves of the new flops); frozen passed (436 added 0 moved 0 removed 535 resized); IR 2.36%; power 326.4 mW TT; one mutant survived and was caught by the extended saturations run at 879fe4e

@@ -19,6 +19,17 @@ own passed in the same run. The release runs (`--release`) on the commit that ho
 record gave SIGNOFF PASS for the tile (29 groups) and the slice (31 groups), and make release 1.0
 (`doc/release.rst`). The RTL is frozen at commit 84d22a3.
 
+Release 1.1 (`doc/release_1_1.rst`) makes RELOAD_COUNT saturate at 255 and adds the read-only
+register SATURATIONS at 0x0B, which counts the updates in which an accumulator was clipped. It is a
+functional ECO on the routed slice of release 1.0 that moves no placed cell: the RTL and test
+changes are the patch `eco/release-1.1.patch`, which the build applies to a copy of the sources,
+and the layout stage `flow/slice/release.tcl` adds 432 cells to layout eco-8 (layout release-1).
+Its own sign-off configuration, `signoff/meq_slice_eco.toml`, holds the slice's limits, a frozen
+layout and its own goals. Release 1.1 is not signed off yet: its whole sign-off run signoff-7
+passed every group but clocks, whose clock-pin slew at TT reads 88.8 ps against 60 ps at 101
+pins of the leaves that took the new flops. The miss stands in `signoff/pending`, and release 1.0
+stays the signed-off hand-off.
+
 ## Targets and measured results
 
 The figures below come from sign-off run signoff-6 unless the last column names another run
@@ -61,6 +72,12 @@ The release runs are `runs/signoff_meq_tile_release.txt` and `runs/signoff_meq_s
 | Placed instances | about 310,000 | about 329,900 (8 x 26,433 + 118,427 with taps) | eco-8 |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% | signoff-6, slice coverage |
 | Mutants caught (slice, tile) | 85% and 70% control | 100% and 100% at both levels | signoff-6, mutants groups |
+| Release 1.1: cells moved or removed by the ECO | 0 | 0 moved, 0 removed, 436 added (432 and 4 hold pads), 535 resized | signoff-7, frozen group |
+| Release 1.1: slice setup slack, SS, extracted | at least 0 | 0.000 ns at the lock-up latches | signoff-7 |
+| Release 1.1: slice hold slack, FF, extracted | at least 0 | +6.8 ps | signoff-7 |
+| Release 1.1: slice static IR drop | at most 2.5% | 2.36% (16.5 mV), worst rail | signoff-7 |
+| Release 1.1: sign-off | SIGNOFF PASS | not signed off: every group but clocks passed (slew 88.8 ps at TT against 60 ps) | signoff-7 |
+| Release 1.1: flat timing | no negative slack | setup -0.0 ps at SS (lock-up latches), hold +2.0 ps at FF | make release-checks on release-1 |
 
 ## Status
 
@@ -76,10 +93,22 @@ checks, equivalence of both levels' synthesized and routed netlists, scan shift 
 chain, four-state reset, flat timing, and the chain hop between two slices with its seeded fault.
 `make handoff` builds and checks the hand-off views of both levels, and sign-off compared the
 committed LEF and Liberty views (`views/`) with those just built ([[rebuilt]]) and found them
-equal. `signoff/pending` is empty. Release 1.0 is described in `doc/release.rst`.
+equal. Release 1.0 is described in `doc/release.rst`.
+
+Release 1.1: the specification's change was reviewed before the RTL changed (Narthex-MEQ Design
+Review, section 4, findings E1 to E9, each with its test). The patch, the model, its tests and the
+saturations and count_limits runs pass on the patched copy, with no surviving mutant. The ECO
+layout release-1 adds 432 cells and moves none, routes with no router marker, is proved equal to
+the patched RTL's synthesized netlist and that netlist to the RTL, and passes scan shift through
+every chain, four-state reset and flat timing (setup -0.0 ps at SS, hold +2.0 ps at FF). In its
+whole sign-off run signoff-7 every group passed except clocks.
 
 Open:
 
+- Release 1.1 misses the clock-pin slew limit at TT (88.8 ps against 60 ps at 101 pins, signoff-7,
+  `signoff/pending`). The ECO put up to four new flops on each of the nearest ungated clock leaves,
+  and the flow's own timing does not check slew at TT. The fix is a clock buffer of their own for
+  the new flops, or one new flop to a leaf, and then a whole sign-off run of the ECO again.
 - The pin plan needs routing channels between slices and south of the row, since the register
   port, cfg_clk and the resets face the western neighbour and clk and scan lie among the symbol
   pins (Narthex-MEQ Slice Integration Notes, section 2.3). The chain hop across a 10 um channel is
@@ -102,21 +131,28 @@ routing and GDS on those views. On the layouts it runs `signoff run --early` on 
 the floorplan and scan target check (`scripts/check_floorplan.py`), the router marker and slack
 check of each routed level (`scripts/check_routed.py`, which lets through only the misses that
 `signoff/pending` lists) and the equivalence of each level's synthesized and routed netlists with
-the RTL. Every step runs even after a failure, except the slice's layout, which needs the tile's
-views, and `make ci` fails at the end if any step did. A run from a clean checkout at commit
-dd82294 with an empty HOME took 19.3 minutes on 15 cores and made the slice's layout eco-8 with
-the figures of signoff-6 (no router marker, setup -0.0 ps at SS, hold +12.0 ps at FF). The slice's layout
-runs through an ECO stage after detailed routing (`make eco-slice`), and its GDS, picture and
-sign-off read that stage's layout.
+the RTL. For release 1.1 it also applies the patch to a copy of the sources, synthesizes the copy,
+runs the model's tests and every bench run on it (`make release-bench`) and the same sign-off
+function checks with `signoff/meq_slice_eco.toml`, makes the ECO layout (`make release-slice`),
+checks its router markers and slack, and proves it equal to the copy's synthesized netlist and
+that netlist equal to the patched RTL (`make release-equiv`). Every step runs even after a
+failure, except the slice's layout, which needs the tile's views, and `make ci` fails at the end
+if any step did. A run from a clean checkout at commit 4932d93 with an empty HOME took 37.1
+minutes on 15 cores, made layout eco-8 with the figures of signoff-6 (no router marker, setup
+-0.0 ps at SS, hold +12.0 ps at FF) and the ECO layout release-1 (no router marker, setup -0.0 ps
+at SS, hold +6.4 ps at FF). The slice's layout runs through an ECO stage after detailed routing
+(`make eco-slice`), and its GDS, picture and sign-off read that stage's layout.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels up to date from
 synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of both), writes
-the slice's bump points, builds the hand-off views (`make handoff`), runs `signoff run` in full on
-the tile and then on the slice (with `SIGNOFF_FLAGS=--record` to record their figures), and then
+the slice's bump points, makes release 1.1's copy, synthesis, bench and ECO layout, builds the
+hand-off views (`make handoff`), runs `signoff run` in full on the tile, the slice and the slice's
+release 1.1 ECO (with `SIGNOFF_FLAGS=--record` to record their figures), and then
 runs the floorplan checks of both levels with the slice's seeded pin fault
 (`make check-floorplan-slice-fault`), `scripts/check_routed.py` on both levels,
 `make netlist-checks`, `make flat-timing`, and `make chain-hop` with its seeded fault
-(`make chain-hop-fault`). It also goes on after a failure and fails at the end if anything failed.
+(`make chain-hop-fault`), and the same netlist checks and flat timing on the ECO layout
+(`make release-checks`). It also goes on after a failure and fails at the end if anything failed.
 From a clean checkout it takes about 150 minutes on 15 cores, most of it the slice's sign-off.
 `--record` and `--release` cannot be given together, so a release run is made on its own
 (`signoff run signoff/NAME.toml --release`) once the record is committed.
@@ -138,7 +174,8 @@ are also used.
 
 | Path | Contents |
 |---|---|
-| `rtl/`, `models/` | RTL (one module per file) and the SRAM and clock-gate simulation models |
+| `rtl/`, `models/` | RTL of release 1.0, frozen (one module per file), and the SRAM and clock-gate simulation models |
+| `eco/` | the release 1.1 patch of the RTL, model, testbench and bench runs |
 | `model/`, `tests/cases/` | reference model, channel and case generator, generated bench vectors |
 | `tb/` | slice testbench, tile testbench, scan shift and reset testbenches |
 | `constraints/` | SDC of both levels, modes func and scan_shift, and the slice's layout mode |
@@ -147,5 +184,5 @@ are also used.
 | `scripts/` | the project's own checks and CI make fragment |
 | `doc/` | specification, interface, design review, layout, verification and netlist check documents, integration notes, release notes |
 | `runs/` | run table, run records, sign-off excerpts and the recorded sign-off figures |
-| `views/` | committed LEF and Liberty hand-off views of both levels, with their notes |
+| `views/` | committed LEF and Liberty hand-off views of both levels, and of the slice's release 1.1 (`views/meq_slice_eco/`), with their notes |
 | `tools/` | tool-specific make includes and the synthesis script |
