@@ -168,12 +168,35 @@ legalize_new
 # Clock, scan enable and scan chain of the new flops
 # ============================================================================
 
-# Each new flop takes the clock and scan enable nets of the nearest flop on
-# the ungated clock whose leaf has not yet taken four new flops, which
-# keeps the leaves' slew and latency as they were. The new flops join the
-# anchor's chain ahead of it, in the order of a short path from the
-# anchor's previous stage.
-set references [lmap name $release_clock_references {inst_named $name}]
+# Each new flop hangs on the nearest leaf of the ungated clk tree, measured
+# from the leaf's buffer, and takes the scan enable net of the nearest
+# scan flop on that leaf. A leaf takes at most three new flops. The leaves
+# are those whose buffers lead back to the clk port through buffers alone,
+# so no clock gate lies ahead of them. The leaf buffers stand within about
+# 13 um of every new flop, so a leaf's wire and slew grow little. Hanging
+# the flops instead on the leaves of a few named registers (update_count_q,
+# gear_q and the gradient's) reached up to 71 um away, and sign-off then
+# read 88.8 ps of clock slew at TT on those leaves, against 60 ps.
+set clock_port_net [$block findNet clk]
+proc clock_root {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || $input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
 
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -181,26 +204,63 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-set new_flops [lmap name $release_chain {inst_named $name}]
-set leaf_loads [dict create]
-foreach flop $new_flops {
-  set nearest ""
-  foreach reference $references {
-    set leaf [[[$reference findITerm CLK] getNet] getName]
-    if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 4} {
-      continue
-    }
-    if {$nearest eq "" || [distance $flop $reference] < [distance $flop $nearest]} {
-      set nearest $reference
+# Ungated leaves with their buffers and scan flops
+set leaf_buffers [dict create]
+set leaf_flops [dict create]
+foreach net [$block getNets] {
+  set driver ""
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [$iterm getInst]
     }
   }
-  set leaf [[$nearest findITerm CLK] getNet]
-  dict incr leaf_loads [$leaf getName]
-  [$flop findITerm CLK] connect $leaf
-  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
-  dict set touched [$leaf getName] 1
-  dict set touched [[[$nearest findITerm SE] getNet] getName] 1
+  if {$driver eq "" || [llength $flops] == 0} {
+    continue
+  }
+  if {[clock_root $net] ne $clock_port_net} {
+    continue
+  }
+  dict set leaf_buffers [$net getName] $driver
+  dict set leaf_flops [$net getName] $flops
 }
+puts "release ungated clk leaves: [dict size $leaf_buffers]"
+if {[dict size $leaf_buffers] == 0} {
+  error "release: no ungated clk leaf"
+}
+
+set new_flops [lmap name $release_chain {inst_named $name}]
+set leaf_loads [dict create]
+set leaf_reach 0
+foreach flop $new_flops {
+  set nearest ""
+  dict for {leaf buffer} $leaf_buffers {
+    if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 3} {
+      continue
+    }
+    if {$nearest eq "" || [distance $flop $buffer] < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance [distance $flop $buffer]
+    }
+  }
+  set leaf_reach [expr {max($leaf_reach, $nearest_distance)}]
+  set reference ""
+  foreach candidate [dict get $leaf_flops $nearest] {
+    if {$reference eq "" || [distance $flop $candidate] < [distance $flop $reference]} {
+      set reference $candidate
+    }
+  }
+  set leaf [$block findNet $nearest]
+  dict incr leaf_loads $nearest
+  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm SE] connect [[$reference findITerm SE] getNet]
+  dict set touched $nearest 1
+  dict set touched [[[$reference findITerm SE] getNet] getName] 1
+}
+puts [format "release clock reach: %.1f um at most from a new flop to its leaf buffer" \
+        [expr {$leaf_reach / double([$block getDbUnitsPerMicron])}]]
 puts "release clock leaves: [dict size $leaf_loads]"
 
 set anchor [inst_named $release_scan_anchor]
@@ -423,9 +483,45 @@ report_checks -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_
 report_checks -path_delay min -to [get_cells {u_accumulators.saturation_count_q* u_accumulators.clip_* u_accumulators.update_?_q*}] \
   -group_path_count 5 > $reports/release_new_hold.rpt
 
+# Clock slew on the leaves that took new flops, worst over their clock pins
+# at SS, against the worst on the other ungated leaves
+proc leaf_slew {leaf} {
+  set worst 0.0
+  foreach iterm [[$::block findNet $leaf] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set slew [get_property [get_pins [stored_name [[$iterm getInst] getName]]/CLK] slew_max]
+    if {$slew eq ""} {
+      error "release: no slew at [[$iterm getInst] getName]/CLK"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+set leaf_report [open $reports/release_clock_leaves.txt w]
+puts $leaf_report [format "%-24s %9s %6s %12s" leaf new_flops sinks slew_ss_ps]
+set worst_new_leaf 0.0
+dict for {leaf count} $leaf_loads {
+  set slew [leaf_slew $leaf]
+  set worst_new_leaf [expr {max($worst_new_leaf, $slew)}]
+  puts $leaf_report [format "%-24s %9d %6d %12.1f" $leaf $count [llength [dict get $leaf_flops $leaf]] $slew]
+}
+set worst_other_leaf 0.0
+dict for {leaf buffer} $leaf_buffers {
+  if {![dict exists $leaf_loads $leaf]} {
+    set worst_other_leaf [expr {max($worst_other_leaf, [leaf_slew $leaf])}]
+  }
+}
+puts $leaf_report [format "worst on leaves with new flops %.1f ps, on the other ungated leaves %.1f ps" \
+                     $worst_new_leaf $worst_other_leaf]
+close $leaf_report
+
 set figures [open $reports/release.figures w]
 puts $figures [format "%-20s %d" router_markers $markers]
 puts $figures [format "%-20s %d" cells_added [llength $new_insts]]
+puts $figures [format "%-20s %.1f" new_leaf_slew_ss_ps $worst_new_leaf]
+puts $figures [format "%-20s %.1f" other_leaf_slew_ss_ps $worst_other_leaf]
 foreach corner {ss ff} {
   puts $figures [format "%-20s %.1f" setup_wns_${corner}_ps [worst_slack -max -corner $corner]]
   puts $figures [format "%-20s %.1f" hold_wns_${corner}_ps [worst_slack -min -corner $corner]]
