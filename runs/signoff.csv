@@ -16,23 +16,6 @@ meq_slice,strip_aspect,5.55328
 meq_slice,synth_cells,74389
 meq_slice,timed_endpoints,71754
 meq_slice,wire_length_um,1.99673e+06
-meq_slice-eco,bench_error_to_update_clocks,8
-meq_slice-eco,bench_sample_to_symbol_clocks,6
-meq_slice-eco,bench_symbols_per_clock,8
-meq_slice-eco,cell_area_um2,14441.3
-meq_slice-eco,core_area_um2,120559
-meq_slice-eco,die_area_um2,121573
-meq_slice-eco,excepted_endpoints,780
-meq_slice-eco,exceptions,13
-meq_slice-eco,hold_slack_ns,0.006801
-meq_slice-eco,max_delays_ns,22.435
-meq_slice-eco,period_ns,0.727
-meq_slice-eco,power_mw,326.438
-meq_slice-eco,setup_slack_ns,0
-meq_slice-eco,strip_aspect,5.55328
-meq_slice-eco,synth_cells,74477
-meq_slice-eco,timed_endpoints,72364
-meq_slice-eco,wire_length_um,2.00624e+06
 meq_tile,cell_area_um2,3600.84
 meq_tile,core_area_um2,4957.2
 meq_tile,die_area_um2,5266.3

@@ -11,8 +11,8 @@ CI_PLACED_meq_slice := $(BUILD)/slice/place.def
 
 # Routed figures; a later file overrides an earlier one
 CI_ROUTED_meq_tile  := $(BUILD)/tile/reports/4_2_route.figures $(BUILD)/tile/reports/final.figures
-CI_ROUTED_meq_slice := $(BUILD)/slice/reports/route.figures $(BUILD)/slice/reports/eco.figures
-CI_ROUTED_meq_slice_eco := $(BUILD)/slice/reports/release.figures
+CI_ROUTED_meq_slice_base := $(BUILD)/slice/reports/route.figures $(BUILD)/slice/reports/eco.figures
+CI_ROUTED_meq_slice      := $(BUILD)/slice/reports/release.figures
 
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 ROUTED_CHECK    := scripts/check_routed.py
@@ -52,14 +52,14 @@ ci:
 # ============================================================================
 
 ci-function:
-	$(MAKE) -k ci-function-meq_tile ci-function-meq_slice ci-function-release
+	$(MAKE) -k ci-function-meq_tile ci-function-release
 
-# Release 1.1: the model's tests and every bench run on the patched copy,
-# then the same checks of sign-off as for the frozen RTL
+# The slice's sources are release 1.1's patched copy: the model's tests and
+# every bench run on it, then sign-off's function checks
 ci-function-release:
 	$(MAKE) release-bench
-	signoff run signoff/meq_slice_eco.toml --only lock,design,bench,coverage,mutants \
-	  --out $(CI_DIR)/meq_slice_eco-function
+	signoff run signoff/meq_slice.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/meq_slice-function
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*-function
@@ -83,7 +83,7 @@ ci-layout:
 	  echo "ci: slice layout not made, because the tile has no views"; status=1; \
 	fi; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-early-meq_tile ci-early-meq_slice ci-floorplan \
-	  ci-routed-meq_tile ci-routed-meq_slice ci-routed-meq_slice_eco equiv-tile equiv-slice || status=1; \
+	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice equiv-tile equiv-slice || status=1; \
 	$(MAKE) -k $(CI_AS_BUILT) release-equiv || status=1; \
 	exit $$status
 

@@ -33,9 +33,10 @@ HANDOFF_DEF_meq_tile  := $(HANDOFF_TILE_BUILD)/final.def
 HANDOFF_GDS_meq_tile  := $(HANDOFF_TILE_BUILD)/final.gds
 HANDOFF_SDC_meq_tile  := constraints/meq_tile.sdc
 
-HANDOFF_DB_meq_slice  := $(HANDOFF_SLICE_BUILD)/eco.odb
-HANDOFF_DEF_meq_slice := $(HANDOFF_SLICE_BUILD)/eco.def
-HANDOFF_GDS_meq_slice := $(HANDOFF_SLICE_BUILD)/final.gds
+# The slice is handed off as release 1.1's ECO layout
+HANDOFF_DB_meq_slice  := $(HANDOFF_SLICE_BUILD)/release.odb
+HANDOFF_DEF_meq_slice := $(HANDOFF_SLICE_BUILD)/release.def
+HANDOFF_GDS_meq_slice := $(HANDOFF_SLICE_BUILD)/release.gds
 HANDOFF_SDC_meq_slice := constraints/meq_slice.sdc
 
 # Routing layers that each level owns, all of them obstructed in its abstract

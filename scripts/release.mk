@@ -68,15 +68,3 @@ release-checks: $(RELEASE_SRC)/design.json
 	  reset-sim-slice flat-timing
 
 .PHONY: release-equiv release-checks
-
-# ============================================================================
-# Hand-off views of the ECO layout
-# ============================================================================
-
-# The slice's hand-off, made from the ECO layout into a folder of its own
-release-handoff:
-	$(MAKE) HANDOFF_DIR=$(RELEASE_DIR)/handoff HANDOFF_DB_meq_slice=$(BUILD)/slice/release.odb \
-	  HANDOFF_DEF_meq_slice=$(BUILD)/slice/release.def HANDOFF_GDS_meq_slice=$(BUILD)/slice/release.gds \
-	  handoff-slice
-
-.PHONY: release-handoff

@@ -27,10 +27,10 @@ signoff:
 	else \
 	  echo "signoff: layouts not made, because an earlier level failed"; status=1; \
 	fi; \
-	$(MAKE) -j1 -k signoff-run-meq_tile signoff-run-meq_slice signoff-run-meq_slice_eco || status=1; \
+	$(MAKE) -j1 -k signoff-run-meq_tile signoff-run-meq_slice || status=1; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-floorplan check-floorplan-tile \
 	  check-floorplan-slice check-floorplan-slice-fault \
-	  ci-routed-meq_tile ci-routed-meq_slice ci-routed-meq_slice_eco netlist-checks flat-timing chain-hop \
+	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice netlist-checks flat-timing chain-hop \
 	  chain-hop-fault release-checks || status=1; \
 	exit $$status
 

@@ -1,19 +1,45 @@
 # ----------------------------------------------------------------------------
 # meq_slice.toml
-# Sign-off configuration of the equalizer slice
+# Sign-off configuration of the slice
 # ----------------------------------------------------------------------------
 
 include = ["signoff/meq_slice.limits.toml", "signoff/meq_slice.bumps.toml"]
-design  = "design.json"
+design  = "build/release/design.json"
 
 # ============================================================================
 # Implementation
 # ============================================================================
 
 [files]
-synth = "build/synth/meq_slice/synth.v"
-def   = "build/slice/eco.def"
-gds   = "build/slice/final.gds"
+synth = "build/release/synth/meq_slice/synth.v"
+def   = "build/slice/release.def"
+gds   = "build/slice/release.gds"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# Release 1.1 is a functional ECO on the routed slice of release 1.0, which
+# the flow rebuilds as its base. No placed cell moves, and the outline,
+# ports and pins stay as they were.
+[frozen]
+start  = "build/slice/eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_accumulators.clip_*", "u_accumulators.update_x_q*", "u_accumulators.update_y_q*",
+          "u_accumulators.saturation_count_q*"]
+reason = "release 1.1 adds the saturation counter and its read path in free sites of the routed slice and moves no placed cell; its 122 new flops are the clock tree's only new sinks, hung on existing ungated leaves"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 600
 
 # ============================================================================
 # Macros
@@ -32,7 +58,7 @@ name  = "meq_tile"
 lef   = "build/tile/views/meq_tile.lef"
 gds   = "build/tile/views/meq_tile.gds"
 lib   = { slow = "build/tile/views/meq_tile_ss.lib", typical = "build/tile/views/meq_tile_tt.lib", fast = "build/tile/views/meq_tile_ff.lib" }
-model = ["rtl/meq_tile_cmul.sv", "rtl/meq_tile_cma.sv", "rtl/meq_tile.sv"]
+model = ["build/release/src/rtl/meq_tile_cmul.sv", "build/release/src/rtl/meq_tile_cma.sv", "build/release/src/rtl/meq_tile.sv"]
 
 # ============================================================================
 # Modes
@@ -141,17 +167,12 @@ module = "meq_reg_port"
 text   = ["default: begin"]
 reason = "state_q holds only IDLE, BUSY and DONE once the cfg reset has acted, so the fourth code exists only in the power-up state"
 
-[[coverage.exclude]]
-module = "meq_accumulators"
-text   = ["assign count_step = (update_count_q == 16'hFFFF)"]
-reason = "the update counter saturates only after 65,535 applied updates without a clear, more than twenty times the longest bench run"
-
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
 # The committed abstract and timing views must equal the ones that make
-# handoff builds from the routed layout
+# handoff builds from the ECO layout
 [[rebuilt]]
 committed = "views/meq_slice/*.lef"
 built     = "build/handoff/meq_slice/*.lef"
