@@ -80,12 +80,68 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 
 report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $out/hold.txt
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
 
-# Skew and insertion delay across both levels
+# Skew and insertion delay across both levels. The report reuses the
+# names out and corner, so both are set again after it.
 if {$propagated} {
   set clock_report_file $out/clocks.txt
   source [file dirname [info script]]/clock_report.tcl
-  set out $::env(FLAT_OUT)
+  set out    $::env(FLAT_OUT)
+  set corner $::env(FLAT_CORNER)
 }
+
+# ============================================================================
+# Boundary paths of the tile's view
+# ============================================================================
+
+# Each path that the view session listed is timed flat through the same
+# tile pin: from the top registers into a tile, and out of a tile to the
+# same endpoint. A path that can't be timed is written without a slack, so
+# that the comparison fails on it while this session's figures still stand.
+if {[info exists ::env(FLAT_BOUNDARY_PATHS)] && [file exists $::env(FLAT_BOUNDARY_PATHS)]} {
+  set top_registers {}
+  foreach cell [all_registers -cells] {
+    if {![string match u_tile*/* [get_full_name $cell]]} {
+      lappend top_registers $cell
+    }
+  }
+
+  set listed [open $::env(FLAT_BOUNDARY_PATHS)]
+  set table  [open $out/boundary_flat.txt w]
+  puts $table "# Tile boundary paths of meq_slice at $corner timed flat, in ps"
+  puts $table [join {direction check pin startpoint endpoint slack} \t]
+  foreach line [split [read $listed] \n] {
+    if {$line eq "" || [string match #* $line] || [string match direction\t* $line]} {
+      continue
+    }
+    lassign [split $line \t] direction check pin view_start view_end
+    set row [list $direction $check $pin - - none]
+    catch {
+      if {$direction eq "into"} {
+        set side [list -from $top_registers -through [get_pins $pin]]
+      } else {
+        set side [list -through [get_pins $pin] -to [get_pins $view_end]]
+      }
+      foreach end [find_timing_paths {*}$side -path_delay [dict get {setup max hold min} $check] \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {[$end is_check] && ([lindex $row 5] eq "none" || $slack < [lindex $row 5])} {
+          set row [list $direction $check $pin [get_full_name [get_property $end startpoint]] \
+                     [get_full_name [get_property $end endpoint]] $slack]
+        }
+      }
+    }
+    if {[lindex $row 5] ne "none"} {
+      set row [lreplace $row 5 5 [format %.3f [lindex $row 5]]]
+    }
+    puts $table [join $row \t]
+  }
+  close $listed
+  close $table
+}
+
+# ============================================================================
+# Worst slacks
+# ============================================================================
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]

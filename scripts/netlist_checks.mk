@@ -106,30 +106,94 @@ endef
 $(eval $(call check_parasitics,meq_tile))
 $(eval $(call check_parasitics,meq_slice))
 
-# Each corner runs in a session of its own, so that no corner takes
-# another's delays. Every corner runs even after a failure.
-# Run name, clocks, slice SPEF, tile SPEF
-define check_timing
-@for corner in $(CHECK_CORNERS); do \
-  mkdir -p $(CHECK_TIMING_DIR)/$(1)_$$corner; \
+# ============================================================================
+# Tile views against flat timing
+# ============================================================================
+
+# The worst boundary paths each way are timed from the tile's view of the
+# corner and then flat through the same tile pins, setup at SS and hold at FF
+CHECK_BOUNDARY_COUNT     := 20
+CHECK_BOUNDARY_TOLERANCE := 2.5
+CHECK_BOUNDARY_SS        := setup
+CHECK_BOUNDARY_FF        := hold
+CHECK_TILE_VIEW_SS       := $(dir $(CHECK_TILE_LEF))meq_tile_ss.lib
+CHECK_TILE_VIEW_FF       := $(dir $(CHECK_TILE_LEF))meq_tile_ff.lib
+
+CHECK_BOUNDARY_SCRIPTS   := scripts/boundary_timing.tcl scripts/compare_boundary.py
+
+# ============================================================================
+# Timing runs
+# ============================================================================
+
+# Each corner runs in sessions of its own, so that no corner takes
+# another's delays. The view session goes first, because the flat one
+# times the paths that it lists. Any failure sets failed, and the
+# comparison's own result is left in boundary.
+# Run name, corner, clocks, slice SPEF, tile SPEF, tile view or nothing
+define check_timing_corner
+mkdir -p $(CHECK_TIMING_DIR)/$(1)_$(2); \
+rm -f $(CHECK_TIMING_DIR)/$(1)_$(2)/boundary*.txt; \
+boundary=0; \
+if [ -n "$(6)" ]; then \
   start=$$(date +%s.%N); \
-  $(CHECK_TIMING_ENV) FLAT_CORNER=$$corner FLAT_OUT=$(CHECK_TIMING_DIR)/$(1)_$$corner \
-    FLAT_CLOCKS=$(2) FLAT_SLICE_SPEF=$(3) FLAT_TILE_SPEF=$(4) \
-    $(CHECK_LAYOUT_RUN) scripts/flat_timing.tcl > $(CHECK_TIMING_DIR)/$(1)_$$corner.log 2>&1; \
-  status=$$?; \
-  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-  printf '%-24s %s exit %d %8s s\n' flat-timing-$(1)-$$corner $$result $$status $$seconds; \
-  cat $(CHECK_TIMING_DIR)/$(1)_$$corner/figures.txt 2>/dev/null \
-    || tail -5 $(CHECK_TIMING_DIR)/$(1)_$$corner.log; \
-  [ $$status -eq 0 ] || failed=1; \
-done; \
-exit $${failed:-0}
+  BOUNDARY_THREADS=$(CHECK_THREADS) BOUNDARY_CORNER=$(2) BOUNDARY_CHECK=$(CHECK_BOUNDARY_$(2)) \
+    BOUNDARY_COUNT=$(CHECK_BOUNDARY_COUNT) BOUNDARY_VIEW=$(6) BOUNDARY_NETLIST=$(CHECK_NETLIST_meq_slice) \
+    BOUNDARY_SDC=$(CHECK_SDC_meq_slice) BOUNDARY_SPEF=$(4) \
+    BOUNDARY_OUT=$(CHECK_TIMING_DIR)/$(1)_$(2)/boundary_view.txt \
+    $(CHECK_LAYOUT_RUN) scripts/boundary_timing.tcl > $(CHECK_TIMING_DIR)/$(1)_$(2)_boundary.log 2>&1 \
+    || boundary=1; \
+  view_seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+fi; \
+start=$$(date +%s.%N); \
+$(CHECK_TIMING_ENV) FLAT_CORNER=$(2) FLAT_OUT=$(CHECK_TIMING_DIR)/$(1)_$(2) \
+  FLAT_CLOCKS=$(3) FLAT_SLICE_SPEF=$(4) FLAT_TILE_SPEF=$(5) \
+  $(if $(6),FLAT_BOUNDARY_PATHS=$(CHECK_TIMING_DIR)/$(1)_$(2)/boundary_view.txt) \
+  $(CHECK_LAYOUT_RUN) scripts/flat_timing.tcl > $(CHECK_TIMING_DIR)/$(1)_$(2).log 2>&1; \
+status=$$?; \
+seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+printf '%-33s %s exit %d %8s s\n' flat-timing-$(1)-$(2) $$result $$status $$seconds; \
+cat $(CHECK_TIMING_DIR)/$(1)_$(2)/figures.txt 2>/dev/null \
+  || tail -5 $(CHECK_TIMING_DIR)/$(1)_$(2).log; \
+[ $$status -eq 0 ] || failed=1; \
+if [ -n "$(6)" ]; then \
+  python3 scripts/compare_boundary.py --corner $(2) --count $(CHECK_BOUNDARY_COUNT) \
+    --tolerance $(CHECK_BOUNDARY_TOLERANCE) --view $(CHECK_TIMING_DIR)/$(1)_$(2)/boundary_view.txt \
+    --flat $(CHECK_TIMING_DIR)/$(1)_$(2)/boundary_flat.txt --out $(CHECK_TIMING_DIR)/$(1)_$(2) \
+    > $(CHECK_TIMING_DIR)/$(1)_$(2)_compare.log 2>&1 || boundary=1; \
+  if [ $$boundary -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+  printf '%-33s %s exit %d %8s s\n' flat-timing-$(1)-$(2)-boundary $$result $$boundary $$view_seconds; \
+  grep "^boundary timing" $(CHECK_TIMING_DIR)/$(1)_$(2)_boundary.log \
+    || tail -5 $(CHECK_TIMING_DIR)/$(1)_$(2)_boundary.log; \
+  cat $(CHECK_TIMING_DIR)/$(1)_$(2)_compare.log; \
+  [ $$boundary -eq 0 ] || failed=1; \
+fi;
+endef
+
+# Every corner runs even after a failure
+# Run name, clocks, slice SPEF, tile SPEF, boundary comparison or nothing
+define check_timing
+@failed=0; \
+$(foreach corner,$(CHECK_CORNERS),$(call check_timing_corner,$(1),$(corner),$(2),$(3),$(4),$(if $(5),$(CHECK_TILE_VIEW_$(corner))))) \
+exit $$failed
 endef
 
 flat-timing: $(CHECK_NETLIST_meq_tile) $(CHECK_NETLIST_meq_slice) scripts/flat_timing.tcl \
-             $(CHECK_SPEF_meq_slice) $(CHECK_SPEF_meq_tile)
-	$(call check_timing,routed,propagated,$(CHECK_SPEF_meq_slice),$(CHECK_SPEF_meq_tile))
+             $(CHECK_BOUNDARY_SCRIPTS) $(CHECK_SPEF_meq_slice) $(CHECK_SPEF_meq_tile)
+	$(call check_timing,routed,propagated,$(CHECK_SPEF_meq_slice),$(CHECK_SPEF_meq_tile),boundary)
+
+# The SS session given the tile's FF view must fail the comparison on its
+# tolerance. Only the comparison's result counts here.
+flat-timing-boundary-fault: $(CHECK_NETLIST_meq_tile) $(CHECK_NETLIST_meq_slice) scripts/flat_timing.tcl \
+                            $(CHECK_BOUNDARY_SCRIPTS) $(CHECK_SPEF_meq_slice) $(CHECK_SPEF_meq_tile)
+	@$(call check_timing_corner,fault_ff_view,SS,propagated,$(CHECK_SPEF_meq_slice),$(CHECK_SPEF_meq_tile),$(CHECK_TILE_VIEW_FF)) \
+	if [ $$boundary -eq 0 ]; then \
+	  echo "flat-timing-boundary-fault: the comparison passed with the FF view at SS"; exit 1; \
+	elif ! grep -q "ps apart" $(CHECK_TIMING_DIR)/fault_ff_view_SS/boundary.txt 2>/dev/null; then \
+	  echo "flat-timing-boundary-fault: the comparison failed, but not on its tolerance"; exit 1; \
+	else \
+	  echo "flat-timing-boundary-fault: the comparison failed as it must"; \
+	fi
 
 # Trial before routing: parasitics estimated from placement, and clocks
 # ideal unless both layouts have their trees, so its slacks say nothing
@@ -152,4 +216,4 @@ netlist-checks:
 
 check-always:
 
-.PHONY: flat-timing flat-timing-estimate netlist-checks check-always
+.PHONY: flat-timing flat-timing-estimate flat-timing-boundary-fault netlist-checks check-always
