@@ -36,6 +36,38 @@ $(RELEASE_DIR)/design.json: $(RELEASE_SRC)/design.json scripts/release_design.py
 release-source: $(RELEASE_DIR)/design.json
 
 # ============================================================================
+# Base layout
+# ============================================================================
+
+# The ECO starts from release 1.0's layouts as the flow rebuilds them from
+# the frozen RTL and scripts. Their DEFs must equal those that release 1.0
+# was signed off on, byte for byte, so eco/release-1.0.sha256 holds the
+# digests of that build. The fault check alters one line of a copy of the
+# slice's DEF and must see the comparison fail.
+RELEASE_BASE_DIGESTS := eco/release-1.0.sha256
+RELEASE_BASE_ROOT    ?= $(BUILD)
+
+release-base:
+	@cd $(RELEASE_BASE_ROOT) && sha256sum --check --strict $(CURDIR)/$(RELEASE_BASE_DIGESTS) \
+	  && echo "release-base: the rebuilt base layouts equal release 1.0's" \
+	  || { echo "release-base: the rebuilt base layouts differ from release 1.0's"; exit 1; }
+
+release-base-fault:
+	@rm -rf $(RELEASE_DIR)/base_fault
+	@mkdir -p $(RELEASE_DIR)/base_fault/tile $(RELEASE_DIR)/base_fault/slice
+	@test -f $(BUILD)/slice/eco.def && test -f $(BUILD)/tile/final.def \
+	  || { echo "release-base-fault: no base layout"; exit 1; }
+	@ln -s $(abspath $(BUILD)/tile/final.def) $(RELEASE_DIR)/base_fault/tile/final.def
+	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/slice/eco.def \
+	  > $(RELEASE_DIR)/base_fault/slice/eco.def
+	@if $(MAKE) --no-print-directory release-base RELEASE_BASE_ROOT=$(RELEASE_DIR)/base_fault; then \
+	  echo "release-base-fault: the check passed on an altered base"; exit 1; \
+	else \
+	  echo "release-base-fault: the check failed as it must"; \
+	fi
+	@rm -rf $(RELEASE_DIR)/base_fault
+
+# ============================================================================
 # Model and bench of the copy
 # ============================================================================
 
@@ -67,4 +99,4 @@ release-checks: $(RELEASE_SRC)/design.json
 	$(MAKE) -k $(RELEASE_CHECK_VARS) equiv-meq_slice-synth equiv-meq_slice-layout-synth scan-shift-slice \
 	  reset-sim-slice flat-timing
 
-.PHONY: release-equiv release-checks
+.PHONY: release-equiv release-checks release-base release-base-fault

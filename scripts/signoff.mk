@@ -30,8 +30,8 @@ signoff:
 	$(MAKE) -j1 -k signoff-run-meq_tile signoff-run-meq_slice || status=1; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-floorplan check-floorplan-tile \
 	  check-floorplan-slice check-floorplan-slice-fault \
-	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice netlist-checks flat-timing chain-hop \
-	  chain-hop-fault release-checks || status=1; \
+	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice netlist-checks flat-timing flat-timing-boundary-fault \
+	  chain-hop chain-hop-fault release-base release-base-fault release-checks || status=1; \
 	exit $$status
 
 # ============================================================================
