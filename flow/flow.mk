@@ -208,6 +208,13 @@ doc/figures/slice_route.png: $(SLICE_BUILD)/eco.def flow/slice/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(SLICE_VIEWER) -no_init -no_splash -threads $(SLICE_THREADS) \
 	  -exit flow/slice/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1
 
+# Release 1.1: the ECO's new cells over the slice, from both DEFs
+doc/figures/slice_release.png: $(SLICE_BUILD)/release.def $(SLICE_BUILD)/eco.def flow/slice/release_picture.py \
+                               flow/common/def_reader.py
+	mkdir -p $(@D)
+	python3 flow/slice/release_picture.py --base $(SLICE_BUILD)/eco.def --def $(SLICE_BUILD)/release.def \
+	  --lef $(SLICE_LEFS) --out $@
+
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
@@ -217,9 +224,11 @@ eco-slice: $(SLICE_BUILD)/eco.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 release-slice: $(SLICE_BUILD)/release.gds
 figure-slice: doc/figures/slice_placement.png doc/figures/slice_route.png
+figure-release: doc/figures/slice_release.png
 bumps-slice: signoff/meq_slice.bumps.toml
 
 .PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice eco-slice gds-slice release-slice \
+        figure-release \
         figure-slice bumps-slice
 
 # ============================================================================
