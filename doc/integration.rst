@@ -478,6 +478,34 @@ clocks between the same tiles of neighbouring slices, and its two edges apply to
 (Narthex-MEQ Design Review, case S1) give the same three clocks. The RTL implements three, since the
 reference model and the testbench follow the specification clock for clock.
 
+8.4 Adaptation counters
+-----------------------
+
+Release 1.1 adds a count of clipped updates beside the update counter, so that the host can lower
+the step size when the share of clipped updates grows (Narthex-MEQ Slice Interface Specification,
+sections 7.2 and 7.3). The counters are listed in the following table.
+
++----------------------------+-------+----------------------------+------------------------------------+
+| Register                   | Bits  | Release 1.1                | Host use                           |
++============================+=======+============================+====================================+
+| UPDATES (0x0A)             | 15:0  | unchanged, saturates at    | applied coefficient updates since  |
+|                            |       | 0xFFFF                     | the last clear                     |
++----------------------------+-------+----------------------------+------------------------------------+
+| SATURATIONS (0x0B)         | 15:0  | new, saturates at 0xFFFF,  | updates in which an accumulator    |
+|                            |       | reset value 0              | part was clipped; a release 1.0    |
+|                            |       |                            | slice reads 0 here                 |
++----------------------------+-------+----------------------------+------------------------------------+
+| STATUS.RELOAD_COUNT (0x09) | 31:24 | saturates at 255 instead   | reloads since the last clear of    |
+|                            |       | of wrapping                | the count                          |
++----------------------------+-------+----------------------------+------------------------------------+
+
+SATURATIONS counts an update one clk edge after UPDATES does, and is cleared wherever UPDATES is
+cleared: at MASTER rising, at a reload and at the start of a restore. A reload's negation, a
+restore and a follower's chain load are not updates, so a follower reads 0. The two registers
+are read in two accesses at least 38 clk edges apart and are not a consistent pair. Read
+SATURATIONS first, so that it is not above UPDATES unless a clear came between the reads. Once
+RELOAD_COUNT reads 255, further reloads show only as clears of UPDATES and SATURATIONS.
+
 9 Scan
 ======
 

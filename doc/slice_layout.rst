@@ -425,9 +425,87 @@ abstract views alone, stay empty cells.
 
 .. figure:: figures/slice_route.png
 
-   Routed slice after the ECO of run eco-5, north at the top.
+   Routed slice after the ECO of run eco-8, north at the top.
 
-10 Measured figures
+10 Release 1.1 ECO
+==================
+
+Release 1.1 adds the saturation counter SATURATIONS and makes RELOAD_COUNT saturate (Narthex-MEQ
+Slice Specification, sections 1.3, 5.1 and 6). It is made by the stage flow/slice/release.tcl
+(``make release-slice``) on the routed database of release 1.0, which the flow rebuilds from the
+frozen RTL and scripts (eco-8). The stage moves no placed cell and changes the clock tree only by
+its new sinks. Its steps and their reasons are listed in the following table.
+
++---+--------------------------------+------------------------------------------------------------+
+| # | Step                           | Reason                                                     |
++===+================================+============================================================+
+| 1 | The base is eco-8, whose DEF   | The ECO must change the layout that release 1.0 was signed |
+|   | must equal release 1.0's.      | off on, so make release-base compares the DEF digests of   |
+|   |                                | both levels with those of that build.                      |
++---+--------------------------------+------------------------------------------------------------+
+| 2 | The gate-level patch is found  | Register names match the patched RTL's netlist, but gate   |
+|   | in the routed netlist itself.  | and net names do not, and the adders' overflow exists      |
+|   |                                | there only as anonymous nets. release_edits.py finds the   |
+|   |                                | overflow net of each of the 104 saturating adds by bit-    |
+|   |                                | parallel simulation of the adder's cone against the        |
+|   |                                | arithmetic, and the new logic is built on those nets and   |
+|   |                                | on register outputs.                                       |
++---+--------------------------------+------------------------------------------------------------+
+| 3 | New cells are placed beside    | A clip flag beside the driver that it taps adds only a     |
+|   | their fan-in and legalized     | short load to the accumulate-and-saturate path. Every      |
+|   | with every other cell locked.  | existing cell stays LOCKED during legalization, so none    |
+|   |                                | moves.                                                     |
++---+--------------------------------+------------------------------------------------------------+
+| 4 | Each new flop hangs on the     | No clock buffer is added, and a leaf's slew and latency    |
+|   | nearest ungated clk leaf, at   | grow little. The leaf buffers stand within 15.4 um of      |
+|   | most three on a leaf.          | their new flops. Flops on more distant leaves raised the   |
+|   |                                | clock-pin slew to 88.8 ps at TT in sign-off.               |
++---+--------------------------------+------------------------------------------------------------+
+| 5 | The 122 new flops join scan    | Chain 8 holds the accumulators' registers on the same      |
+|   | chain 8 ahead of u_accumulator | clock, so no lock-up latch is needed. It grows from 2,022  |
+|   | s.update_count_q[0], nearest   | to 2,144 flops, and its lock-up latch ahead of the tile    |
+|   | first.                         | stays.                                                     |
++---+--------------------------------+------------------------------------------------------------+
+| 6 | Every changed net loses its    | The router keeps the wires of a net without checking that  |
+|   | wires and is routed again      | they still reach its pins. 784 nets are routed again.      |
+|   | incrementally.                 |                                                            |
++---+--------------------------------+------------------------------------------------------------+
+| 7 | Hold is padded on new and      | A new scan hop joins flops on different leaves. A pin      |
+|   | rewired pins only.             | below 12 ps of hold slack gets a BUFx2 for each 10 ps that |
+|   |                                | it lacks.                                                  |
++---+--------------------------------+------------------------------------------------------------+
+| 8 | Setup is repaired by threshold | A tapped overflow net carries one more load. A swap keeps  |
+|   | swaps on accumulator endpoints | the footprint, so no cell moves and no wire changes. The   |
+|   | below 12 ps.                   | margin covers the 6.7 ps by which sign-off read these      |
+|   |                                | registers above the flow at release 1.0.                   |
++---+--------------------------------+------------------------------------------------------------+
+
+The patch leaves no cell without a load, so no base cell is removed. The figures of the stage
+run release-2 (commit 1bbc6ae) are listed in the following table.
+
++------------------------------------------+---------------------------------------------------+
+| Figure                                   | release-2                                         |
++==========================================+===================================================+
+| Cells added                              | 432, of them 122 flops (104 clip flags, 2         |
+|                                          | strobes, 16 count bits)                           |
++------------------------------------------+---------------------------------------------------+
+| Cells moved or removed                   | 0                                                 |
++------------------------------------------+---------------------------------------------------+
+| Threshold swaps, hold pads               | 166, 0                                            |
++------------------------------------------+---------------------------------------------------+
+| Clock leaves taken                       | 56 of 415 ungated clk leaves                      |
++------------------------------------------+---------------------------------------------------+
+| Clock-pin slew at SS                     | 68.2 ps on those leaves, 60.4 ps on the others    |
++------------------------------------------+---------------------------------------------------+
+| Nets routed again, router markers        | 784, 0                                            |
++------------------------------------------+---------------------------------------------------+
+| Setup SS, hold FF                        | -0.0 ps at the lock-up latches, +12.0 ps          |
++------------------------------------------+---------------------------------------------------+
+
+The runs that led to this stage are described in the run record "Release 1.1 functional ECO on the
+routed slice".
+
+11 Measured figures
 ===================
 
 The figures below come from the runs at commit b501a23 (place-6, cts-2, groute-2, route-2 and
