@@ -84,7 +84,8 @@ ci-layout:
 	fi; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-early-meq_tile ci-early-meq_slice ci-floorplan \
 	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice equiv-tile equiv-slice || status=1; \
-	$(MAKE) -k $(CI_AS_BUILT) release-base release-base-fault release-equiv || status=1; \
+	$(MAKE) -k $(CI_AS_BUILT) release-base release-base-fault eco-changes-check eco-changes-fault \
+	  release-equiv || status=1; \
 	exit $$status
 
 # ============================================================================

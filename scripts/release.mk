@@ -68,6 +68,41 @@ release-base-fault:
 	@rm -rf $(RELEASE_DIR)/base_fault
 
 # ============================================================================
+# Removed and resized base cells
+# ============================================================================
+
+# The frozen table's kept items count a removed cell and a new flop on the
+# tree, but not a cell swapped to another threshold of the same footprint,
+# and sign-off fails an except name that matches no change. The base cells
+# that the ECO removed or resized are listed in eco/release-1.1.changes
+# instead: eco-changes writes that list from the base and ECO DEFs, and
+# eco-changes-check fails if the committed list differs from them. The
+# fault check drops one name from a copy of the list and must see the
+# comparison fail.
+ECO_CHANGES     := eco/release-1.1.changes
+ECO_CHANGES_RUN := python3 scripts/eco_changes.py --base $(BUILD)/slice/eco.def --eco $(BUILD)/slice/release.def
+
+eco-changes:
+	$(ECO_CHANGES_RUN) --out $(ECO_CHANGES)
+
+eco-changes-check:
+	$(ECO_CHANGES_RUN) --out $(ECO_CHANGES) --check
+
+eco-changes-fault:
+	@rm -rf $(RELEASE_DIR)/changes_fault
+	@mkdir -p $(RELEASE_DIR)/changes_fault
+	@awk 'done || !/^resized / { print; next } { done = 1 }' $(ECO_CHANGES) \
+	  > $(RELEASE_DIR)/changes_fault/release-1.1.changes
+	@if cmp -s $(ECO_CHANGES) $(RELEASE_DIR)/changes_fault/release-1.1.changes; then \
+	  echo "eco-changes-fault: no name was dropped"; exit 1; fi
+	@if $(ECO_CHANGES_RUN) --out $(RELEASE_DIR)/changes_fault/release-1.1.changes --check; then \
+	  echo "eco-changes-fault: the check passed on a list without a resized cell"; exit 1; \
+	else \
+	  echo "eco-changes-fault: the check failed as it must"; \
+	fi
+	@rm -rf $(RELEASE_DIR)/changes_fault
+
+# ============================================================================
 # Model and bench of the copy
 # ============================================================================
 
@@ -99,4 +134,5 @@ release-checks: $(RELEASE_SRC)/design.json
 	$(MAKE) -k $(RELEASE_CHECK_VARS) equiv-meq_slice-synth equiv-meq_slice-layout-synth scan-shift-slice \
 	  reset-sim-slice flat-timing
 
-.PHONY: release-equiv release-checks release-base release-base-fault
+.PHONY: release-equiv release-checks release-base release-base-fault eco-changes eco-changes-check \
+        eco-changes-fault

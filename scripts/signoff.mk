@@ -31,7 +31,8 @@ signoff:
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-floorplan check-floorplan-tile \
 	  check-floorplan-slice check-floorplan-slice-fault \
 	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice netlist-checks flat-timing flat-timing-boundary-fault \
-	  chain-hop chain-hop-fault release-base release-base-fault release-checks || status=1; \
+	  chain-hop chain-hop-fault release-base release-base-fault eco-changes-check eco-changes-fault \
+	  release-checks || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -21,7 +21,12 @@ gds   = "build/slice/release.gds"
 
 # Release 1.1 is a functional ECO on the routed slice of release 1.0, which
 # the flow rebuilds as its base. No placed cell moves, and the outline,
-# ports and pins stay as they were.
+# ports and pins stay as they were. The except list names the new
+# registers that join the clock tree. No base cell is removed. A threshold
+# swap keeps a cell's footprint and place, which the kept items allow, and
+# sign-off fails an except name that matches no change, so the base cells
+# that the ECO resizes are listed in eco/release-1.1.changes (make
+# eco-changes) and not here.
 [frozen]
 start  = "build/slice/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
