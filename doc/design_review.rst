@@ -191,11 +191,19 @@ and on a resistor sheet of the M8 and M9 mesh. Findings G1 to G8 are listed in t
 |      | mA rather than 8, and the edges lie up   |          | are corrected.                             |                          | the hub, under 4 mV over most  |
 |      | to 44.2 um from a bump of one rail.      |          |                                            |                          | of the tile row (eco-7)        |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| G7   | The requirements count 4 mW for each     | medium   | None in the grid: the drop is judged at    | power and ir checks      | open: the power report lists   |
-|      | two-port SRAM and 6 mW for the           |          | the power that the sign-off's analysis     |                          | the snapshot SRAM at 3.83 mW   |
-|      | single-port, while the analysis takes    |          | takes, with the powers of the locked       |                          | (signoff-4)                    |
-|      | the register files at 7.5 mW and the     |          | limits.                                    |                          |                                |
-|      | snapshot SRAM at its own figure.         |          |                                            |                          |                                |
+| G7   | The requirements count 4 mW for each     | medium   | None in the grid: the drop is judged at    | power and ir checks      | closed: in the power check's   |
+|      | two-port SRAM and 6 mW for the           |          | the power that the sign-off's analysis     |                          | instance list each register    |
+|      | single-port, while the analysis takes    |          | takes, with the powers of the locked       |                          | file reads 7.54 to 7.60 mW and |
+|      | the register files at 7.5 mW and the     |          | limits.                                    |                          | the snapshot SRAM 3.83 mW from |
+|      | snapshot SRAM at its own figure.         |          |                                            |                          | Liberty, and the check adds    |
+|      |                                          |          |                                            |                          | the specification's 4.0 and    |
+|      |                                          |          |                                            |                          | 6.0 mW to each copy. Macro     |
+|      |                                          |          |                                            |                          | power 247.4 mW = 8 x 21.03     |
+|      |                                          |          |                                            |                          | (tiles) + 69.4 (register       |
+|      |                                          |          |                                            |                          | files) + 9.8 (snapshot SRAM)   |
+|      |                                          |          |                                            |                          | of 326.2 mW, at which the ir   |
+|      |                                          |          |                                            |                          | check read VDD 2.36% and VSS   |
+|      |                                          |          |                                            |                          | 2.16% (signoff-8, dbbcc78)     |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | G8   | The core M7 straps take about 16% of the | low      | None: M8 and M9 carry no signals, and the  | global route overflow    | passed: every gcell edge with  |
 |      | M7 tracks, the SRAMs' M7 straps about    |          | SRAMs' M6 straps are unchanged.            | after the grid change    | free tracks, 0 router markers  |

@@ -154,22 +154,23 @@ lies in neither slice's sign-off, and ``make chain-hop`` times it from the slice
 (``scripts/chain_hop.tcl``). It joins two slices with the chain's 833 nets, each loaded with 10 um
 of M4 (1.9 fF), derates the views' delays by 5% and applies the specification's uncertainties, and
 puts the western slice's clk pin 50 ps late and then 50 ps early against the eastern one. The hop
-passes in all four cases, as the following table shows for the views of layout eco-8.
+passes in all four cases, as the following table shows for the views of layout release-2
+(signoff-8).
 
 +--------+---------------------+-------------------+------------------+
 | Corner | Western clk pin     | Setup slack (ps)  | Hold slack (ps)  |
 +========+=====================+===================+==================+
-| SS     | 50 ps late          | 144.7             | 271.1            |
+| SS     | 50 ps late          | 143.8             | 269.3            |
 +--------+---------------------+-------------------+------------------+
-| SS     | 50 ps early         | 244.7             | 171.1            |
+| SS     | 50 ps early         | 243.8             | 169.3            |
 +--------+---------------------+-------------------+------------------+
-| FF     | 50 ps late          | 385.8             | 150.4            |
+| FF     | 50 ps late          | 385.2             | 150.2            |
 +--------+---------------------+-------------------+------------------+
-| FF     | 50 ps early         | 485.8             | 50.4             |
+| FF     | 50 ps early         | 485.2             | 50.2             |
 +--------+---------------------+-------------------+------------------+
 
-With no skew the hop has 194.7 ps of setup slack at SS and 100.4 ps of hold slack at FF, so the
-chip must keep the clock of a slice's western neighbour within 100 ps early and 194 ps late of its
+With no skew the hop has 193.8 ps of setup slack at SS and 100.2 ps of hold slack at FF, so the
+chip must keep the clock of a slice's western neighbour within 100 ps early and 193 ps late of its
 own, less whatever the channel's wire adds beyond 10 um. The figures were made from the committed
 views by ``make chain-hop``.
 
@@ -263,6 +264,9 @@ and 2.5% in the top, and the drops of the two levels add (Narthex-MEQ Slice Spec
 +--------------------+------------------------------------+------------------+------------------+----------+
 | Slice top          | sign-off signoff-6, eco-8, 0.326 W | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
 +--------------------+------------------------------------+------------------+------------------+----------+
+| Slice top          | sign-off signoff-8, release-2,     | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
+|                    | 0.326 W                            |                  |                  |          |
++--------------------+------------------------------------+------------------+------------------+----------+
 
 The tile's documents give one figure, 0.247%, for its drop, and the table shows it for both rails
 (Narthex-MEQ Tile Layout, section 5). In grid-2 the worst VDD drop is at an SRAM clock buffer east
@@ -275,26 +279,29 @@ the bump map and grid that grid-2 replaced.
 
 The power of each level at TT and SS is listed in the following table.
 
-+--------------+------------+--------------------+--------------------------------+
-| Level        | Corner     | Power              | Run                            |
-+==============+============+====================+================================+
-| Tile         | TT         | 21.0 mW            | sign-off signoff-6 of the tile |
-+--------------+------------+--------------------+--------------------------------+
-| Tile         | SS         | 17.5 mW            | power check at SS, same layout |
-+--------------+------------+--------------------+--------------------------------+
-| Slice        | TT         | 325.9 mW           | sign-off signoff-6 on eco-8    |
-+--------------+------------+--------------------+--------------------------------+
-| Slice        | SS         | 290.1 mW           | power check at SS on eco-7     |
-+--------------+------------+--------------------+--------------------------------+
++--------------+------------+--------------------+-----------------------------------------------+
+| Level        | Corner     | Power              | Run                                           |
++==============+============+====================+===============================================+
+| Tile         | TT         | 21.0 mW            | sign-off signoff-8 of the tile                |
++--------------+------------+--------------------+-----------------------------------------------+
+| Tile         | SS         | 17.5 mW            | power check at SS on the same layout          |
+|              |            |                    | (release 1.0)                                 |
++--------------+------------+--------------------+-----------------------------------------------+
+| Slice        | TT         | 326.2 mW           | sign-off signoff-8 on release-2               |
++--------------+------------+--------------------+-----------------------------------------------+
+| Slice        | SS         | 313.3 mW           | power check at SS (make power-ss) on the      |
+|              |            |                    | release-2 layout and build of signoff-8       |
++--------------+------------+--------------------+-----------------------------------------------+
 
 The tile's figures come from the tile testbench's activity, whose coefficients change in every
-clock, and the slice's from the workload run. A slice counts each tile at the figure recorded for
-the tile's own run, which was 18.18 mW at TT when the SS figure of the slice was taken, so that
-figure holds the top's own 144.6 mW at SS and eight tiles at 18.18 mW. The SRAM figures rest on
-their typical-only Liberty views and on the powers of the specification, and are estimates. In
-signoff-4 the slice drew 0.303 W at TT, each tile 22 mW and the top's cells and SRAMs 127 mW
-(Narthex-MEQ Slice Layout, section 5.1). The IR runs grid-1 and grid-2 were made at 0.310 W. The analysis takes each register file at 7.5 mW by its timing view, against
-the 4 mW that the specification counts for a two-port SRAM (Narthex-MEQ Design Review, finding G7).
+clock, and the slice's from the workload run. The slice counts each tile at the tile's recorded
+figure at TT, 21.03 mW, at both corners, so the SS figure of the slice holds the top's own 65.9 mW
+at SS and 247.4 mW of macros. The macro power is that of the eight tiles (168.2 mW) and of the
+seven SRAMs (79.2 mW). Each SRAM counts the power of its typical-only Liberty view plus the
+specification's figure for it: each register file 7.54 to 7.60 mW from Liberty plus 4.0 mW, and
+the snapshot SRAM 3.83 mW from Liberty plus 6.0 mW (Narthex-MEQ Design Review, finding G7). The
+SRAM figures are therefore estimates. The IR check judges the drop at the TT workload power of the
+same run.
 
 6 Clocks
 ========
@@ -539,53 +546,59 @@ the functional period is not timed.
 10.1 Runs
 ---------
 
-The runs on which these notes rest are listed in the following table. Run signoff-6 is
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilt both levels from
-synthesis and recorded both sign-off runs, and the release runs followed it on the commit that
-holds its record (Narthex-MEQ Release 1.0).
+The runs on which these notes rest are listed in the following table. Run signoff-8 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilt release 1.0's two
+levels from synthesis, made release 1.1's ECO layout release-2 on them and recorded both sign-off
+runs. The release runs followed on the same build (Narthex-MEQ Releases, section 1.4).
 
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Run                                    | Level  | Layout               | Result                                                       |
 +========================================+========+======================+==============================================================+
-| Whole sign-off, signoff-6              | tile   | routed tile          | SIGNOFF PASS, 28 groups                                      |
+| Whole sign-off, signoff-8              | tile   | routed tile          | SIGNOFF PASS, 28 groups                                      |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Release sign-off (--release)           | tile   | routed tile          | SIGNOFF PASS, 29 groups, the committed views and the record  |
 |                                        |        |                      | among them                                                   |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Whole sign-off, signoff-6              | slice  | eco-8                | SIGNOFF PASS, 30 groups: setup 0.000 ns at SS at the lock-up |
-|                                        |        |                      | latches and +6.7 ps at registers, hold +11.5 ps at FF        |
+| Whole sign-off, signoff-8              | slice  | release-2            | SIGNOFF PASS, 31 groups: setup 0.000 ns at SS at the lock-up |
+|                                        |        |                      | latches, hold +11.5 ps at FF, the frozen layout against      |
+|                                        |        |                      | eco-8                                                        |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Release sign-off (--release)           | slice  | eco-8                | SIGNOFF PASS, 31 groups, the committed views and the record  |
-|                                        |        |                      | among them                                                   |
+| Release sign-off (--release)           | slice  | release-2            | not finished at this commit: started at 898c2d5 after an     |
+|                                        |        |                      | earlier start at d3e711c was ended twice by the machine      |
+|                                        |        |                      | running out of memory beside signoff-8                       |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Netlist checks of the routed netlists  | both   | signoff-6, eco-8     | equivalence, scan shift and four-state reset pass            |
+| Netlist checks of the routed netlists  | both   | signoff-8, eco-8 and | equivalence, scan shift and four-state reset pass            |
+|                                        |        | release-2            |                                                              |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Flat timing across both levels         | both   | signoff-6, eco-8     | setup 0.0 ps at SS at the lock-up latches, hold +8.9 ps at   |
-|                                        |        |                      | FF                                                           |
+| Flat timing across both levels         | both   | signoff-8, release-2 | setup -0.0 ps at SS at the lock-up latches, hold +8.9 ps at  |
+|                                        |        |                      | FF; the tile's views within 1.72 ps of flat timing on the 20 |
+|                                        |        |                      | worst boundary paths each way                                |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Chain hop between two slices           | slice  | signoff-6, eco-8     | setup +144.7 ps at SS and hold +50.4 ps at FF with 50 ps of  |
+| Chain hop between two slices           | slice  | signoff-8, release-2 | setup +143.8 ps at SS and hold +50.2 ps at FF with 50 ps of  |
 |                                        |        | views                | skew; the seeded 300 ps skew fails                           |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Hand-off view checks                   | both   | signoff-6, eco-8     | every view check passes, timing within 0.83 ps of static     |
-|                                        |        |                      | timing at the ten worst ports                                |
+| Hand-off view checks                   | both   | signoff-8, release-2 | every view check passes, the slice's view timing within 0.83 |
+|                                        |        |                      | ps of static timing                                          |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Power at SS (make power-ss)            | slice  | release-2            | 313.3 mW                                                     |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 
 10.2 Not run
 ------------
 
-The power at SS was measured on eco-7 with the power check alone and not again on eco-8. The IR check judges
-no current density, and no check of the project reads it. The shift simulation leaves out the
-lock-up latches, the scan enable tree and the shift timing, and capture in scan mode is not
-simulated (Narthex-MEQ Netlist Checks, section 4). The chain hop between two slices is timed from
-the slice's views alone (section 3.3), not from the two slices' netlists, and the chip's clock tree
-between them is modelled by a fixed skew.
+The IR check judges no current density, and no check of the project reads it. The shift
+simulation leaves out the lock-up latches, the scan enable tree and the shift timing, and capture
+in scan mode is not simulated (Narthex-MEQ Netlist Checks, section 4). The chain hop between two
+slices is timed from the slice's views alone (section 3.3), not from the two slices' netlists, and
+the chip's clock tree between them is modelled by a fixed skew. The tile's power at SS was
+measured on release 1.0's layout, which release 1.1 does not change, and not again.
 
 10.3 Known limitations
 ----------------------
 
-Both levels are signed off on the layouts of the hand-off. The slice's setup at SS has no margin
-at the lock-up latches, which borrow from the next phase, and 6.7 ps at the worst register
-(u_singularity.sym_in_q[147]).
+Both levels are signed off on the layouts of the hand-off, the slice as release 1.1. The slice's
+setup at SS has no margin at the lock-up latches, which borrow from the next phase (in signoff-8
+the worst path ran from u_feed.smp_q[187] to scan_lockup_11).
 
 The SRAMs have typical timing views alone, which the constraints derate by 10% in place of SS and FF
 views, so every figure of a path that starts or ends at an SRAM is an estimate. The SRAMs have

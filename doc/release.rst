@@ -1,9 +1,259 @@
-===========================
-Narthex-MEQ Release 1.0
-===========================
+=====================
+Narthex-MEQ Releases
+=====================
 
-1 Release
-=========
+This document describes the releases of the Narthex-MEQ slice as a hard macro, the newest first.
+Each release names the commit from which it is made and the sign-off runs on which it rests.
+
+1 Release 1.1
+=============
+
+1.1 Items
+---------
+
+Release 1.1 changes the register map of the slice for the host firmware that tunes the equalizer.
+The tile does not change. The change is made as a functional ECO on the routed slice of release
+1.0 (layout eco-8), which moves no placed cell. The items of the release are listed in the
+following table.
+
++------------------+----------------------------------------------------------------------------+
+| Item             | Value                                                                      |
++==================+============================================================================+
+| Release          | 1.1                                                                        |
++------------------+----------------------------------------------------------------------------+
+| Commit           | 898c2d5 (record), built and signed off by run signoff-8 from commit        |
+|                  | dbbcc78, whose views it found equal to those it built                      |
++------------------+----------------------------------------------------------------------------+
+| RTL              | the frozen RTL of release 1.0 with the patch eco/release-1.1.patch         |
++------------------+----------------------------------------------------------------------------+
+| Tile layout      | the routed tile of release 1.0, unchanged (equal DEF digest)               |
++------------------+----------------------------------------------------------------------------+
+| Slice layout     | release-2, the ECO stage on eco-8, 821.664 x 147.960 um                    |
++------------------+----------------------------------------------------------------------------+
+| Sign-off         | signoff/meq_slice.toml, with a frozen table that names eco-8 as its start  |
++------------------+----------------------------------------------------------------------------+
+
+1.2 Change
+----------
+
+Two changes serve the host firmware that tunes the step size (Narthex-MEQ Slice Specification,
+sections 1.3, 5.1, 6 and 9, and Narthex-MEQ Slice Interface Specification, sections 7.2 and 7.3).
+
+- RELOAD_COUNT (STATUS bits 31:24) saturates at 255 instead of wrapping, so that a host that polls
+  rarely reads a storm of reloads as 255 rather than as a small wrapped count. It clears where it
+  cleared before.
+- SATURATIONS, a new read-only register at 0x0B, counts to 0xFFFF and holds there the applied
+  coefficient updates in which at least one accumulator part was clipped by the update's
+  saturating add. It is cleared wherever UPDATES is cleared, resets to 0 and stays 0 in a follower.
+  The host reads it beside UPDATES and lowers the step size when the share of clipped updates
+  grows.
+
+The change's text in the specification was reviewed from the specification alone before the RTL
+changed, and each finding has its test (Narthex-MEQ Design Review, section 4). The RTL and test
+changes are kept as the patch ``eco/release-1.1.patch``, which ``make release-source`` applies to a
+copy of the sources in ``build/release/src``, since release 1.0's RTL and scripts must stay as they
+are to rebuild the ECO's base. The patch holds the RTL of the saturation counter, the clip flags and
+the RELOAD_COUNT limit, the reference model and its tests, the testbench's block format and the
+saturations and count_limits runs. ``make release-bench`` runs the model's tests and all twelve
+bench runs on the copy, and ``make synth-release`` synthesizes it as the reference of the ECO. The
+change and its runs are recorded in the run record "RTL changes after the first full layout pass",
+section 2.
+
+1.3 ECO
+-------
+
+The base of the ECO is release 1.0's routed slice, which the build makes again from the committed
+RTL and scripts of release 1.0. ``make release-base`` checks that the rebuilt tile and slice DEFs
+have the SHA-256 digests of release 1.0's (``eco/release-1.0.sha256``), and they had them in
+signoff-8. The layout stage ``make release-slice`` (flow/slice/release.tcl) derives the gate-level
+patch from the routed netlist, places the new cells in free sites with every base cell locked,
+hangs each new flop on the nearest ungated clk leaf (at most three a leaf), stitches the new flops
+into scan chain 8, routes the changed nets again, pads new hold paths and swaps the cells of
+slowed accumulator paths to a faster threshold of the same footprint. Its steps and their reasons
+are given in Narthex-MEQ Slice Layout, section 10. The patch's size, from the frozen check of
+signoff-8, is listed in the following table.
+
++------------------------------------+--------------------------+------------------------------------+
+| Figure                             | signoff-8, frozen check  | Note                               |
++====================================+==========================+====================================+
+| Cells added                        | 432                      | of them 122 flops: 104 clip flags, |
+|                                    |                          | 2 strobes and 16 count bits        |
++------------------------------------+--------------------------+------------------------------------+
+| Cells removed                      | 0                        | the patch leaves no base cell      |
+|                                    |                          | without a load                     |
++------------------------------------+--------------------------+------------------------------------+
+| Cells resized                      | 113                      | base cells swapped to a faster     |
+|                                    |                          | threshold of the same footprint,   |
+|                                    |                          | listed in eco/release-1.1.changes  |
++------------------------------------+--------------------------+------------------------------------+
+| Cells moved                        | 0                        | every base cell stays locked       |
++------------------------------------+--------------------------+------------------------------------+
+| Nets rerouted                      | 2,543                    | nets whose wires changed; the      |
+|                                    |                          | stage itself destroyed and routed  |
+|                                    |                          | 784 nets again                     |
++------------------------------------+--------------------------+------------------------------------+
+| Registers joining the clock tree   | 122                      | on 56 of the 415 ungated clk       |
+|                                    |                          | leaves, at most three a leaf       |
++------------------------------------+--------------------------+------------------------------------+
+
+The timing, clock, IR drop and power figures of the base and of the ECO layout are compared side
+by side in the run record "Release 1.1 functional ECO on the routed slice", section 3.
+
+1.4 Sign-off
+------------
+
+Release 1.1 rests on run signoff-8, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit dbbcc78 with an empty build folder. It rebuilt both levels of release 1.0 from
+synthesis to GDS, checked the rebuilt base against release 1.0's digests, made the patched copy,
+its synthesis, bench and ECO layout, built the hand-off views, ran the sign-off command in full on
+the tile and on the slice's ECO layout, and ran the project's own checks. The release runs
+(``--release``) were made on the same build, the tile's at commit d3e711c, which adds the list of
+resized base cells and its check and changes no build input, and the slice's at commit 898c2d5,
+which holds signoff-8's record. The verdicts are listed in the following table.
+
++-----------------------------------+--------+---------------------------------------------------------+
+| Run                               | Level  | Verdict                                                 |
++===================================+========+=========================================================+
+| signoff-8, whole run, --record    | tile   | SIGNOFF PASS, 28 groups                                 |
++-----------------------------------+--------+---------------------------------------------------------+
+| signoff-8, whole run, --record    | slice  | SIGNOFF PASS, 31 groups: frozen, equivalence with the   |
+|                                   |        | patched RTL's netlist and the committed views among     |
+|                                   |        | them                                                    |
++-----------------------------------+--------+---------------------------------------------------------+
+| release run, --release, d3e711c   | tile   | SIGNOFF PASS, 29 groups                                 |
++-----------------------------------+--------+---------------------------------------------------------+
+| release run, --release, 898c2d5   | slice  | not finished at this commit: started at 898c2d5 after   |
+|                                   |        | an earlier start at d3e711c was ended twice by the      |
+|                                   |        | machine running out of memory beside signoff-8          |
++-----------------------------------+--------+---------------------------------------------------------+
+
+The excerpts are ``runs/signoff_meq_tile_8.txt``, ``runs/signoff_meq_slice_8.txt``,
+``runs/signoff_meq_tile_release_1_1.txt``, ``runs/signoff_meq_slice_release_1_1.txt`` and
+``runs/checks_signoff_8.txt``. The project's own checks in signoff-8 are listed in the next table.
+
++----------------------------------------------+----------------------------------------------------+
+| Check                                        | Result                                             |
++==============================================+====================================================+
+| Base digests (make release-base)             | the rebuilt tile and eco-8 DEFs have release 1.0's |
+|                                              | digests, and the check fails on a copy with one    |
+|                                              | altered line                                       |
++----------------------------------------------+----------------------------------------------------+
+| Resized base cells (make eco-changes-check)  | eco/release-1.1.changes lists the 113 resized      |
+|                                              | cells, and the check fails on a list with one name |
+|                                              | dropped (run at d3e711c on the same build)         |
++----------------------------------------------+----------------------------------------------------+
+| Floorplan and scan targets                   | pass at both levels, on eco-8 and release-2 too,   |
+|                                              | and fail on the seeded moved chain pin             |
++----------------------------------------------+----------------------------------------------------+
+| Router markers and slack of the routed flow  | 0 markers on the tile, eco-8 and release-2;        |
+|                                              | release-2 setup -0.0 ps SS, hold +12.0 ps FF       |
++----------------------------------------------+----------------------------------------------------+
+| Equivalence                                  | tile and eco-8 with their synthesized netlists and |
+|                                              | the RTL; release-2 with the patched copy's         |
+|                                              | netlist, and that netlist with the patched RTL     |
++----------------------------------------------+----------------------------------------------------+
+| Scan shift through every chain               | pass on eco-8 and release-2: 17 slice chains,      |
+|                                              | chain 8 of 2,144 flops on release-2; 2 tile chains |
++----------------------------------------------+----------------------------------------------------+
+| Four-state reset                             | pass, no control output unknown after reset        |
++----------------------------------------------+----------------------------------------------------+
+| Flat timing across both levels               | release-2: setup -0.0 ps at SS (lock-up latches),  |
+|                                              | hold +8.9 ps at FF                                 |
++----------------------------------------------+----------------------------------------------------+
+| Tile views against flat timing, 20 boundary  | within 1.72 ps of flat timing (limit 2.5 ps), and  |
+| paths each way                               | the check fails by 12.2 to 173.9 ps with the FF    |
+|                                              | view in an SS session                              |
++----------------------------------------------+----------------------------------------------------+
+| Chain hop between two slices                 | setup +143.8 ps at SS, hold +50.2 ps at FF with 50 |
+|                                              | ps of skew, and fails on the seeded 300 ps         |
++----------------------------------------------+----------------------------------------------------+
+| Hand-off views                               | make handoff: every view check passes, the slice's |
+|                                              | view timing within 0.83 ps at SS and 0.40 ps at FF |
+|                                              | of static timing at the 42 worst figures;          |
+|                                              | sign-off's rebuilt group found the committed views |
+|                                              | equal                                              |
++----------------------------------------------+----------------------------------------------------+
+
+1.5 Figures
+-----------
+
+The main figures of signoff-8 are listed in the following table against the specification, with
+release 1.0's figures from signoff-6 beside them.
+
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Figure                         | Specification        | Release 1.1 (signoff-8)  | Release 1.0 (signoff-6)  |
++================================+======================+==========================+==========================+
+| Tile setup slack, SS           | at least 0           | +14.9 ps                 | +14.9 ps                 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Tile hold slack, FF            | at least 0           | +3.9 ps                  | +3.9 ps                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice setup slack, SS          | at least 0           | 0.000 ns at the lock-up  | 0.000 ns at the lock-up  |
+|                                |                      | latches                  | latches                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice hold slack, FF           | at least 0           | +11.5 ps                 | +11.5 ps                 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice static IR drop           | at most 2.5% a rail  | VDD 2.36%, VSS 2.16%     | VDD 2.36%, VSS 2.16%     |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice clock-pin slew, TT       | at most 60 ps        | 47.3 ps                  | 42.9 ps                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice port-register skew, SS   | at most 36.35 ps     | 15.9 ps                  | 15.5 ps                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice die area                 | at most 122,000 um2  | 121,573 um2, aspect 5.55 | 121,573 um2, aspect 5.55 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice logic cells              |                      | 106,852, 10.6% SLVT      | 106,420, 10.6% SLVT      |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Power at TT, workload          |                      | tile 21.0 mW, slice      | tile 21.0 mW, slice      |
+|                                |                      | 326.2 mW                 | 325.9 mW                 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice power at SS, workload    |                      | 313.3 mW (make power-ss) | 290.1 mW on eco-7        |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Coverage, lines and branches   | at least 90%         | 100% (595 lines, 211     | 100%                     |
+|                                |                      | branches)                |                          |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Mutants caught, all and        | 85% and 70%          | 100% and 100%            | 100% and 100%            |
+| control                        |                      |                          |                          |
++--------------------------------+----------------------+--------------------------+--------------------------+
+
+The slice's power counts its macros at 247.4 mW: the eight tiles at the tile's recorded
+21.0 mW each, and the seven SRAMs at the power of their typical-only Liberty views plus the
+specification's figure for each (4.0 mW for each register file, 6.0 mW for the snapshot SRAM), so
+the SRAM part is an estimate (Narthex-MEQ Design Review, finding G7).
+
+1.6 Open
+--------
+
+The limitations of release 1.0 (section 2.5) stand: the SRAMs' typical-only views, which make every
+SRAM figure an estimate, the routing channels that the pin plan needs between slices, the chain hop
+timed from the views with a fixed skew, and the bump map that repeats with the slice. Release 1.1
+adds the following.
+
+- UPDATES and SATURATIONS are read in two accesses at least 38 clk edges apart, so they are not a
+  consistent pair (Narthex-MEQ Design Review, section 4, finding E3). A host reads SATURATIONS
+  first.
+- The frozen table cannot list the 113 resized base cells under except, since sign-off fails an
+  except name that matches no change and the kept items allow a swap in place. They are listed in
+  ``eco/release-1.1.changes`` and checked against the layouts by ``make eco-changes-check``.
+- The slice's power at SS counts each tile at its TT figure of 21.03 mW, because the power check
+  takes the tile's recorded figure at every corner, so it is about 28 mW above the slice's SS power
+  with the tile's own SS figure (17.5 mW).
+- Placed instances are about 330,300 (8 x 26,433 in the tiles and 118,859 in the top with taps),
+  over the planned 310,000.
+
+1.7 Rebuilding
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilds release 1.0's two levels, the patched copy and the
+ECO layout from a clean checkout, writes the views, runs sign-off at both levels and the project's
+checks, in 189 minutes on 15 cores (signoff-8). The release runs are then made with
+``signoff run signoff/NAME.toml --release``, since the command takes ``--release`` and
+``--record`` only in runs of their own. ``make release-checks`` runs the netlist checks and flat
+timing on the ECO layout alone.
+
+2 Release 1.0
+=============
+
+2.1 Items
+---------
 
 Release 1.0 is the first hand-off of the Narthex-MEQ slice as a hard macro for chip integration.
 It holds both hardened levels, the tile (meq_tile) and the slice top (meq_slice) with its eight
@@ -26,8 +276,8 @@ ECO layout eco-8.
 | Slice layout     | eco-8, 821.664 x 147.960 um                                                |
 +------------------+----------------------------------------------------------------------------+
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 ``make handoff`` builds the views of each level into ``build/handoff/LEVEL/`` from the database
 that sign-off reads, and checks each one against the routed layout. The LEF and Liberty views are
@@ -59,8 +309,8 @@ without driving cells. Paths that meet an SRAM rest on the SRAMs' typical-only v
 figures in the slice's views are estimates. The Narthex-MEQ Slice Integration Notes say how to
 place, supply, clock, reset and test the slice.
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 The release rests on run signoff-6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout,
 which rebuilt both levels from synthesis to GDS and their views, ran the sign-off command in full
@@ -104,8 +354,8 @@ The project's own checks in signoff-6 are listed in the next table, and all of t
 | Hand-off view checks                         | pass, view timing within 0.83 ps of static timing |
 +----------------------------------------------+---------------------------------------------------+
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
 The main figures of signoff-6 are listed in the following table against the specification.
 
@@ -141,8 +391,8 @@ The main figures of signoff-6 are listed in the following table against the spec
 The slice's power counts 247.4 mW in its macros, the eight tiles at 21.0 mW each and the seven
 SRAMs by their typical-only views and the specification's powers, so the SRAM part is an estimate.
 
-5 Known limitations
-===================
+2.5 Known limitations
+---------------------
 
 The SRAMs have typical timing views alone, which the constraints derate by 10% at SS and FF, and
 abstract views alone, so they stay empty cells in the GDS. Every figure that rests on them is an
@@ -159,11 +409,13 @@ with the slice and not on a chip-wide grid. The package and the bumps themselves
 Placed instances are about 329,900 (8 x 26,433 in the tiles and 118,427 in the top with taps),
 over the planned 310,000, because of the band repeater chains and the hold buffers.
 
-6 Rebuilding
-============
+2.6 Rebuilding
+--------------
 
-``make signoff SIGNOFF_FLAGS=--record`` rebuilds both levels from a clean checkout, writes the
-views, runs sign-off at both levels and the project's checks, in about 150 minutes on 15 cores.
-A release run is then made at each level with ``signoff run signoff/NAME.toml --release`` on the
-commit that holds the record, since the command takes ``--release`` and ``--record`` only in runs
-of their own.
+Release 1.0 is rebuilt from its commit: in a clean checkout of commit 37e9ce9,
+``make signoff SIGNOFF_FLAGS=--record`` rebuilds both levels, writes the views, runs sign-off at
+both levels and the project's checks, in about 160 minutes on 15 cores. A release run is then made
+at each level with ``signoff run signoff/NAME.toml --release``, since the command takes
+``--release`` and ``--record`` only in runs of their own. Later commits rebuild the same two
+layouts as the base of release 1.1, and ``make release-base`` checks their DEF digests against
+release 1.0's.
