@@ -563,9 +563,8 @@ runs. The release runs followed on the same build (Narthex-MEQ Releases, section
 |                                        |        |                      | latches, hold +11.5 ps at FF, the frozen layout against      |
 |                                        |        |                      | eco-8                                                        |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Release sign-off (--release)           | slice  | release-2            | not finished at this commit: started at 898c2d5 after an     |
-|                                        |        |                      | earlier start at d3e711c was ended twice by the machine      |
-|                                        |        |                      | running out of memory beside signoff-8                       |
+| Release sign-off (--release)           | slice  | release-2            | SIGNOFF PASS, 32 groups, the committed views and the record  |
+|                                        |        |                      | among them                                                   |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Netlist checks of the routed netlists  | both   | signoff-8, eco-8 and | equivalence, scan shift and four-state reset pass            |
 |                                        |        | release-2            |                                                              |

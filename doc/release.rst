@@ -122,9 +122,8 @@ which holds signoff-8's record. The verdicts are listed in the following table.
 +-----------------------------------+--------+---------------------------------------------------------+
 | release run, --release, d3e711c   | tile   | SIGNOFF PASS, 29 groups                                 |
 +-----------------------------------+--------+---------------------------------------------------------+
-| release run, --release, 898c2d5   | slice  | not finished at this commit: started at 898c2d5 after   |
-|                                   |        | an earlier start at d3e711c was ended twice by the      |
-|                                   |        | machine running out of memory beside signoff-8          |
+| release run, --release, 898c2d5   | slice  | SIGNOFF PASS, 32 groups, the committed views and the    |
+|                                   |        | record among them                                       |
 +-----------------------------------+--------+---------------------------------------------------------+
 
 The excerpts are ``runs/signoff_meq_tile_8.txt``, ``runs/signoff_meq_slice_8.txt``,

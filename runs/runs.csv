@@ -70,4 +70,4 @@ meq_slice,release-1,4932d93,ECO,-0.0,0.0,6.4,,0,59029,118859,release 1.1 functio
 meq_slice,signoff-7,27f37c7,sign-off,0.0,,6.8,,0,14441,106856,whole run of signoff/meq_slice_eco.toml --record on release-1; SIGNOFF FAIL: 29 groups passed and clocks failed (clock-pin slew 88.8 ps at TT against 60 ps at 101 pins on the leaves of the new flops); frozen passed (436 added 0 moved 0 removed 535 resized); IR 2.36%; power 326.4 mW TT; one mutant survived and was caught by the extended saturations run at 879fe4e
 meq_slice,release-2,1bbc6ae,ECO,-0.0,0.0,12.0,,0,59028,118859,release 1.1 functional ECO on eco-8 (flow/slice/release.tcl); each new flop on the nearest ungated clk leaf (56 of 415 leaves; at most 3 a leaf; within 15.4 um of its leaf buffer); 432 cells added (122 flops) and none moved; 166 threshold swaps (113 of them base cells) and no hold pad; 784 nets rerouted; clock-pin slew at SS 68.2 ps on the new leaves and 60.4 ps on the others; hold at FF; extracted; signoff-8 and CI at dbbcc78 made the same figures
 meq_tile,signoff-8,dbbcc78,sign-off,14.9,,3.9,,0,3601,26433,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder (189 minutes alongside other runs); the rebuilt tile has release 1.0's DEF digest; SIGNOFF PASS (28 groups); release run at d3e711c SIGNOFF PASS (29 groups)
-meq_slice,signoff-8,dbbcc78,sign-off,0.0,,11.5,,0,14441,106852,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on release-2 with eco-8 (release 1.0's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 432 added 0 removed 113 resized 0 moved 2543 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.36% VSS 2.16%; clock slew 47.3 ps TT; port skew 15.9 ps SS; power 326.2 mW TT; 313.3 mW SS (make power-ss on the same build); flat timing setup -0.0 ps SS and hold +8.9 ps FF; boundary comparison within 1.72 ps
+meq_slice,signoff-8,dbbcc78,sign-off,0.0,,11.5,,0,14441,106852,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on release-2 with eco-8 (release 1.0's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 432 added 0 removed 113 resized 0 moved 2543 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.36% VSS 2.16%; clock slew 47.3 ps TT; port skew 15.9 ps SS; power 326.2 mW TT; 313.3 mW SS (make power-ss on the same build); flat timing setup -0.0 ps SS and hold +8.9 ps FF; boundary comparison within 1.72 ps; release run at 898c2d5 SIGNOFF PASS (32 groups)

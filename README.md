@@ -12,8 +12,7 @@ detection, the snapshot store on a 256x64 SRAM, the coefficient spine and the re
 
 ![Routed slice of release 1.1, layout release-2 of sign-off run signoff-8: the ECO's 432 new cells (new flops in amber) over release 1.0's layout eco-8](doc/figures/slice_release.png)
 
-Release 1.1 is signed off by its whole sign-off run signoff-8; the slice's release run had not
-finished at this commit. It makes RELOAD_COUNT saturate at 255 and adds the read-only
+Release 1.1 is signed off at both levels, by the whole run and by the release runs. It makes RELOAD_COUNT saturate at 255 and adds the read-only
 register SATURATIONS at 0x0B, which counts the updates in which an accumulator part was clipped,
 as a functional ECO on the routed slice of release 1.0 that moves no placed cell. The RTL and test
 changes are the patch `eco/release-1.1.patch`, which the build applies to a copy of the frozen
@@ -24,7 +23,8 @@ layout, and its frozen table names the rebuilt eco-8 as the start. One
 tile and slice from synthesis to GDS, checked that their DEFs have release 1.0's digests, made the
 patched copy and the ECO layout, and gave SIGNOFF PASS for `meq_tile` (28 groups) and
 `meq_slice` (31 groups, the frozen check among them), and every check of the
-project's own passed. The tile's release run (`--release`) gave SIGNOFF PASS. The
+project's own passed. The release runs (`--release`) gave SIGNOFF PASS for the tile (29 groups) and the slice (32
+groups). The
 releases are described in `doc/release.rst`: release 1.1 first, and release 1.0, made from commit
 37e9ce9, after it.
 
@@ -67,7 +67,7 @@ section 2.
 | Slice SLVT share | at most 28% | 10.6% of 106,852 logic cells | release-2 |
 | Slice power, TT |  | 326.2 mW (tiles at 21.03 mW each; SRAMs estimated) | signoff-8 |
 | Slice power, SS |  | 313.3 mW (tiles counted at their TT figure) | make power-ss on the build of signoff-8 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (31 groups), the release run had not finished at this commit | signoff-8; release run at 898c2d5 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (31 groups), and with --release (32 groups) | signoff-8; release run at 898c2d5 |
 | Release 1.1 ECO: cells moved, removed | 0 and 0 | 0 moved, 0 removed; 432 added, 113 resized, 2,543 nets rerouted | signoff-8, frozen group |
 | Flat timing across both levels | no negative slack | setup -0.0 ps at SS (lock-up latches), hold +8.9 ps at FF | signoff-8, release-2 |
 | Tile views against flat timing, 20 boundary paths each way | within 2.5 ps | within 1.72 ps | signoff-8 |
@@ -105,9 +105,6 @@ each SRAM at its Liberty power plus the specification's figure.
 
 Open:
 
-- The slice's release run (`signoff run signoff/meq_slice.toml --release`) at commit 898c2d5 had
-  not finished at this commit. Two earlier starts at d3e711c, beside signoff-8, were ended by the
-  machine running out of memory.
 - The pin plan needs routing channels between slices and south of the row, since the register
   port, cfg_clk and the resets face the western neighbour and clk and scan lie among the symbol
   pins (Narthex-MEQ Slice Integration Notes, section 2.3). The chain hop across a 10 um channel is
@@ -143,7 +140,8 @@ fault), and the equivalence of the ECO layout with the patched copy's netlist an
 with the patched RTL (`make release-equiv`). Every step runs even after a failure, except the
 slice's layouts, which need the tile's views, and `make ci` fails at the end if any step did. A run
 from a clean checkout at commit dbbcc78 with an empty HOME took 28.7 minutes on 15 cores and made
-layouts eco-8 and release-2 with the figures of signoff-8, the ECO layout's DEF byte for byte.
+layouts eco-8 and release-2 with the figures of signoff-8, the ECO layout's DEF byte for byte. At
+commit 898c2d5, which adds the list check, it passed in 32.7 minutes beside a sign-off run.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels of release 1.0
 up to date from synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of
