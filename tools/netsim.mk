@@ -25,10 +25,11 @@ NETSIM_FILES_meq_slice  = $(NETSIM_CELLS) $(NETSIM_SRAMS) $(CHECK_SIM_TILE) $(CH
 NETSIM_LEVEL_meq_tile  := -G TILE=1
 NETSIM_LEVEL_meq_slice :=
 
-# Scan flops that the chains must hold, the tile copies included at the top
-NETSIM_FLOPS_meq_tile   = $$(grep -cE '^ *SDFH' $(CHECK_NETLIST_meq_tile))
-NETSIM_FLOPS_meq_slice  = $$(( $$(grep -cE '^ *SDFH' $(CHECK_NETLIST_meq_slice)) \
-                          + 8 * $$(grep -cE '^ *SDFH' $(CHECK_SIM_TILE)) ))
+# Scan flops that the chains must hold, the tile copies included at the
+# top. Spare flops sit in no chain, so they are left out by name.
+NETSIM_FLOPS_meq_tile   = $$(grep -E '^ *SDFH' $(CHECK_NETLIST_meq_tile) | grep -cv ' spare_')
+NETSIM_FLOPS_meq_slice  = $$(( $$(grep -E '^ *SDFH' $(CHECK_NETLIST_meq_slice) | grep -cv ' spare_') \
+                          + 8 * $$(grep -E '^ *SDFH' $(CHECK_SIM_TILE) | grep -cv ' spare_') ))
 
 # ============================================================================
 # Runs
