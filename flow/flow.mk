@@ -66,6 +66,19 @@ SLICE_RELEASE_INPUTS   := $(SLICE_BUILD)/eco.odb $(SLICE_CORNER_FILES) flow/slic
 SLICE_GDS_FILES        := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                           $(SLICE_TILE_VIEWS)/meq_tile.gds
 
+# Release 1.2: spares and decap on release 1.1's layout, timed with the
+# views of the tile that has its own spares and decap, whose GDS it merges
+TILE_SPARE_VIEWS       := $(BUILD)/tile/spares_views
+SLICE_SPARE_TILE_FILES := $(addprefix $(TILE_SPARE_VIEWS)/,meq_tile.lef meq_tile_ss.lib meq_tile_ff.lib)
+SLICE_SPARES_INPUTS    := $(SLICE_BUILD)/release.odb $(SLICE_SPARE_TILE_FILES) $(SLICE_SDC) \
+                          flow/slice/common.tcl flow/slice/corners.tcl flow/slice/reports.tcl \
+                          scripts/clock_report.tcl flow/slice/spares.tcl flow/common/spares.tcl \
+                          flow/common/spare_plan.tcl
+SLICE_SPARES_ENV       := $(SLICE_LATE_ENV) SLICE_THREADS=$(SLICE_ROUTE_THREADS) SLICE_TILE_VIEWS=$(TILE_SPARE_VIEWS)
+SLICE_SPARES_RUN       := $(SLICE_SPARES_ENV) $(LAYOUT_TOOL) -no_init -no_splash -threads $(SLICE_ROUTE_THREADS) -exit
+SLICE_SPARE_GDS_FILES  := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                          $(TILE_SPARE_VIEWS)/meq_tile.gds
+
 # ============================================================================
 # Slice: content stamps
 # ============================================================================
@@ -86,6 +99,7 @@ $(eval $(call slice_stamp,groute,$(SLICE_GROUTE_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,eco,$(SLICE_ECO_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,release,$(SLICE_RELEASE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
+$(eval $(call slice_stamp,spares,$(SLICE_SPARES_INPUTS),$(SLICE_SPARES_ENV)))
 
 # ============================================================================
 # Slice: provisional tile views
@@ -168,6 +182,15 @@ $(SLICE_BUILD)/release.odb: $(SLICE_BUILD)/release.sum
 $(SLICE_BUILD)/release.def: $(SLICE_BUILD)/release.odb
 	@test -f $@
 
+# Release 1.2: spares and decap on the layout of release 1.1
+$(SLICE_BUILD)/spares.odb: $(SLICE_BUILD)/spares.sum
+	$(SLICE_SPARES_RUN) flow/slice/spares.tcl > $(SLICE_BUILD)/spares.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/spares.log; exit 1; }
+	@cat $(SLICE_BUILD)/reports/spares.figures $(SLICE_BUILD)/reports/spares_checks.txt
+
+$(SLICE_BUILD)/spares.def: $(SLICE_BUILD)/spares.odb
+	@test -f $@
+
 # A file that its stage writes beside the database has a recipe of its own,
 # so that make looks at its date again once the stage has run
 
@@ -187,6 +210,14 @@ $(SLICE_BUILD)/release.gds: $(SLICE_BUILD)/release.def flow/slice/gds.py
 	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
 	  --gds $(SLICE_GDS_FILES) \
 	  --empty '^(fakeram_256x64|fakeregfile_64x64$(if $(wildcard $(SLICE_TILE_VIEWS)/meq_tile.gds),,|meq_tile))$$' \
+	  --out $@
+
+$(SLICE_BUILD)/spares.gds: $(SLICE_BUILD)/spares.def $(TILE_SPARE_VIEWS)/meq_tile.gds flow/slice/gds.py
+	python3 flow/slice/gds.py --def $(SLICE_BUILD)/spares.def \
+	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
+	  --gds $(SLICE_SPARE_GDS_FILES) \
+	  --empty '^(fakeram_256x64|fakeregfile_64x64)$$' \
 	  --out $@
 
 # ============================================================================
@@ -215,6 +246,13 @@ doc/figures/slice_release.png: $(SLICE_BUILD)/release.def $(SLICE_BUILD)/eco.def
 	python3 flow/slice/release_picture.py --base $(SLICE_BUILD)/eco.def --def $(SLICE_BUILD)/release.def \
 	  --lef $(SLICE_LEFS) --out $@
 
+# Release 1.2: the spare groups and the decap over the slice
+doc/figures/slice_spares.png: $(SLICE_BUILD)/spares.def $(SLICE_BUILD)/release.def flow/slice/release_picture.py \
+                              flow/common/def_reader.py
+	mkdir -p $(@D)
+	python3 flow/slice/release_picture.py --base $(SLICE_BUILD)/release.def --def $(SLICE_BUILD)/spares.def \
+	  --lef $(SLICE_LEFS) --decap --out $@
+
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
@@ -223,12 +261,15 @@ route-slice: $(SLICE_BUILD)/final.odb
 eco-slice: $(SLICE_BUILD)/eco.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 release-slice: $(SLICE_BUILD)/release.gds
+spares-slice: $(SLICE_BUILD)/spares.gds
 figure-slice: doc/figures/slice_placement.png doc/figures/slice_route.png
 figure-release: doc/figures/slice_release.png
+figure-spares: doc/figures/slice_spares.png
 bumps-slice: signoff/meq_slice.bumps.toml
 
 .PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice eco-slice gds-slice release-slice \
-        figure-release \
+        spares-slice \
+        figure-release figure-spares \
         figure-slice bumps-slice
 
 # ============================================================================
@@ -275,6 +316,14 @@ TILE_INPUTS_gds              := $(TILE_BUILD)/final.def flow/tile/stream.py
 TILE_INPUTS_views            := $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds $(TILE_SDC) $(TILE_KIT) \
                                 flow/tile/views.tcl $(TILE_SETTINGS)\#Clocks
 
+# Release 1.2: spares and decap on the routed tile of releases 1.0 and 1.1
+TILE_INPUTS_spares           := $(TILE_BUILD)/final.def $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/spares.tcl flow/tile/report.tcl flow/common/spares.tcl \
+                                flow/common/spare_plan.tcl $(TILE_SETTINGS)\#Clocks $(TILE_SETTINGS)\#Routing
+TILE_INPUTS_spares_gds       := $(TILE_BUILD)/spares.def flow/tile/stream.py
+TILE_INPUTS_spares_views     := $(TILE_BUILD)/spares.def $(TILE_BUILD)/spares.gds $(TILE_SDC) $(TILE_KIT) \
+                                flow/tile/views.tcl $(TILE_SETTINGS)\#Clocks
+
 # ============================================================================
 # Tile: content stamps
 # ============================================================================
@@ -295,6 +344,9 @@ $(TILE_BUILD)/stamps/4_2_route.sha:        $(TILE_BUILD)/4_1_global_route.odb
 $(TILE_BUILD)/stamps/final.sha:            $(TILE_BUILD)/4_2_route.odb
 $(TILE_BUILD)/stamps/gds.sha:              $(TILE_BUILD)/final.odb
 $(TILE_BUILD)/stamps/views.sha:            $(TILE_BUILD)/final.gds
+$(TILE_BUILD)/stamps/spares.sha:           $(TILE_BUILD)/final.odb
+$(TILE_BUILD)/stamps/spares_gds.sha:       $(TILE_BUILD)/spares.odb
+$(TILE_BUILD)/stamps/spares_views.sha:     $(TILE_BUILD)/spares.gds
 
 # ============================================================================
 # Tile: stages
@@ -329,6 +381,7 @@ $(eval $(call tile_stage,3_1_clock,2_2_place,clock_tree.tcl))
 $(eval $(call tile_stage,4_1_global_route,3_1_clock,global_route.tcl))
 $(eval $(call tile_stage,4_2_route,4_1_global_route,detail_route.tcl))
 $(eval $(call tile_stage,final,4_2_route,final.tcl))
+$(eval $(call tile_stage,spares,final,spares.tcl))
 
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.sha
 	python3 flow/tile/stream.py --def $(TILE_BUILD)/final.def --top meq_tile --out $@ \
@@ -346,6 +399,26 @@ $(TILE_BUILD)/views/meq_tile.lef: $(TILE_BUILD)/stamps/views.sha
 	    || { tail -20 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/views/meq_tile.gds
+
+# Release 1.2: the tile with spares and decap, streamed and viewed as
+# above, its views in TILE_SPARE_VIEWS
+$(TILE_BUILD)/spares.gds: $(TILE_BUILD)/stamps/spares_gds.sha
+	python3 flow/tile/stream.py --def $(TILE_BUILD)/spares.def --top meq_tile --out $@ \
+	  > $(TILE_BUILD)/logs/spares_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/spares_gds.log; rm -f $@; exit 1; }
+	@grep -a "^stream:" $(TILE_BUILD)/logs/spares_gds.log
+
+$(TILE_SPARE_VIEWS)/meq_tile.lef: $(TILE_BUILD)/stamps/spares_views.sha
+	@rm -f $(addprefix $(TILE_SPARE_VIEWS)/meq_tile_,$(addsuffix .lib,$(TILE_CORNERS)))
+	for corner in $(TILE_CORNERS); do \
+	  $(TILE_ENV) SDC_VIEWS=1 TILE_CORNER=$$(echo $$corner | tr a-z A-Z) TILE_IN=$(TILE_BUILD)/spares \
+	    TILE_VIEWS=$(TILE_SPARE_VIEWS) $(TILE_RUN) flow/tile/views.tcl \
+	    > $(TILE_BUILD)/logs/spares_views_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/spares_views_$$corner.log; exit 1; }; \
+	done
+	cp $(TILE_BUILD)/spares.gds $(TILE_SPARE_VIEWS)/meq_tile.gds
+
+$(addprefix $(TILE_SPARE_VIEWS)/,meq_tile.gds $(TILE_CORNERS:%=meq_tile_%.lib)): $(TILE_SPARE_VIEWS)/meq_tile.lef
+	@test -f $@
 
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 	@test -f $@
@@ -385,7 +458,8 @@ clock-tile: $(TILE_BUILD)/3_1_clock.odb
 route-tile: $(TILE_BUILD)/final.odb
 gds-tile: $(TILE_BUILD)/final.gds
 views-tile: $(TILE_BUILD)/views/meq_tile.lef
+spares-tile: $(TILE_SPARE_VIEWS)/meq_tile.lef
 figure-tile: doc/figures/meq_tile_place.png doc/figures/meq_tile_route.png
 
-.PHONY: tile-always floorplan-tile place-tile clock-tile route-tile gds-tile views-tile figure-tile \
+.PHONY: tile-always floorplan-tile place-tile clock-tile route-tile gds-tile views-tile spares-tile figure-tile \
         check-floorplan-tile

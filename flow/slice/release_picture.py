@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # release_picture.py
-# Picture of the release 1.1 ECO's new cells
+# Picture of a release ECO's new cells over the slice
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -22,6 +22,7 @@ KINDS = {
     "macro": (3, 0x6d8299, 0x3b4d61),
     "new":   (4, 0xe0301e, 0xa01e10),
     "flop":  (5, 0xf2a900, 0x9c6d00),
+    "decap": (6, 0xcfe8c8, 0xcfe8c8),
 }
 MARK_UM = 2.4
 
@@ -46,6 +47,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2400)
+    parser.add_argument("--decap", action="store_true", help="draw decap cells too")
     args = parser.parse_args()
 
     base = read_def(args.base)
@@ -66,9 +68,10 @@ def main():
     x0, y0, x1, y1 = design.die
     top.shapes(layers["die"]).insert(db.Box(x0, y0, x1, y1))
 
-    # Logic cells and macros
+    # Logic cells, macros and decap
     for name, component in design.components.items():
-        if skipped.match(component.master):
+        is_decap = args.decap and component.master.startswith("DECAP")
+        if skipped.match(component.master) and not is_decap:
             continue
         if component.master not in sizes:
             print(f"release_picture: no LEF size for {component.master}")
@@ -78,7 +81,12 @@ def main():
             width, height = height, width
         box = db.Box(component.x, component.y, component.x + round(width * design.units),
                      component.y + round(height * design.units))
-        kind = "cell" if re.search(r"_ASAP7_75t_(R|L|SL)$", component.master) else "macro"
+        if is_decap:
+            kind = "decap"
+        elif re.search(r"_ASAP7_75t_(R|L|SL)$", component.master):
+            kind = "cell"
+        else:
+            kind = "macro"
         top.shapes(layers[kind]).insert(box)
 
     # New cells as marks large enough to see at the slice's scale

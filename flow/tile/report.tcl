@@ -78,7 +78,7 @@ set tap_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[string match FILLER* [$master getName]]} {
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   if {[string match TAPCELL* [$master getName]]} {
