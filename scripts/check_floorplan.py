@@ -5,11 +5,13 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
 import tomllib
 import traceback
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -21,9 +23,11 @@ from tcl_settings import read_settings  # noqa: E402
 import register_slices  # noqa: E402
 
 FILLER = "FILLER"
+DECAP = "DECAP"
 TAP = "TAPCELL"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 KIT_LEFS = [f"platforms/asap7/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+SPARE_PLAN = ROOT / "flow" / "common" / "spare_plan.tcl"
 
 
 class Report:
@@ -53,6 +57,26 @@ def macro_sizes(lef_files):
             elif len(words) >= 4 and words[0] == "SIZE" and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def macro_pins(lef_files):
+    """Direction and use of every pin by macro, as {"DIRECTION": ..., "USE": ...}."""
+    pins = {}
+    for path in lef_files:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif len(words) == 2 and words[0] == "PIN" and macro:
+                pin = words[1]
+                pins[macro][pin] = {}
+            elif len(words) == 2 and words[0] == "END" and words[1] in (pin, macro):
+                macro, pin = (macro, None) if words[1] == pin else (None, None)
+            elif len(words) >= 2 and words[0] in ("DIRECTION", "USE") and pin:
+                pins[macro][pin][words[0]] = words[1]
+    return pins
 
 
 def layer_index(name):
@@ -96,7 +120,7 @@ def check_utilization(report, design, sizes, settings):
         report.check("utilization", [f"no LEF size for {master}" for master in missing])
         return
     area = sum(sizes[c.master][0] * sizes[c.master][1] for c in design.components.values()
-               if not c.master.startswith(FILLER))
+               if not c.master.startswith((FILLER, DECAP)))
     share = area / core
     problems = []
     if share > settings["utilization_limit"]:
@@ -578,10 +602,281 @@ def check_slice_pins(report, design, sizes, tracks):
 
 
 # ==========================================================================
+# Spare rules
+# ==========================================================================
+
+PIN_KINDS = {"clock": "a clock pin", "port": "a top port", "other": "neither an input nor an output",
+             "unknown": "of no component or LEF pin"}
+
+
+def size_of(sizes, component):
+    if component.master not in sizes:
+        raise ValueError(f"no LEF size for {component.master} of {component.name}")
+    return sizes[component.master]
+
+
+def centre(design, sizes, component):
+    width, height = size_of(sizes, component)
+    return design.um(component.x) + width / 2, design.um(component.y) + height / 2
+
+
+# Served areas by level, each a group letter with its box in um
+def spare_areas(level, design, sizes, plan):
+    um = design.um
+    if level == "tile":
+        return {"g": tuple(um(value) for value in core_box(design))}
+
+    def box(component):
+        width, height = size_of(sizes, component)
+        return um(component.x), um(component.y), um(component.x) + width, um(component.y) + height
+
+    tiles = [box(c) for c in design.components.values() if c.master == "meq_tile"]
+    memories = [box(c) for c in design.components.values() if c.master.startswith(("fakeram", "fakeregfile"))]
+    if not tiles or not memories:
+        raise ValueError(f"{len(tiles)} tiles and {len(memories)} SRAMs, no spare areas without both")
+    x_low, y_low, x_high, y_high = (um(value) for value in core_box(design))
+    west = min(tile[0] for tile in tiles)
+    east = max(tile[2] for tile in tiles)
+    return {
+        "c": (max(memory[2] for memory in memories) + plan["spare_sram_gap"], y_low, west, y_high),
+        "n": (west, max(tile[3] for tile in tiles), east, y_high),
+        "s": (west, y_low, east, min(tile[1] for tile in tiles)),
+        "e": (east, y_low, x_high, y_high),
+    }
+
+
+# Same rule as spare_grid in spares.tcl, which places the groups
+def spare_grid(box, reach):
+    x_low, y_low, x_high, y_high = box
+    width, height = x_high - x_low, y_high - y_low
+    best = None
+    for rows in range(1, 21):
+        left = reach - height / (2.0 * rows)
+        if left <= 0:
+            continue
+        columns = max(1, math.ceil(width / (2.0 * left)))
+        if best is None or columns * rows < best[0] * best[1]:
+            best = (columns, rows)
+    return best
+
+
+def samples(low, high, step=2.0):
+    points = [low + step * index for index in range(int((high - low) / step) + 1)]
+    return points + [high] if points[-1] < high else points
+
+
+def check_spares(report, level, design, sizes, pins, plan):
+    prefix = plan["spare_prefix"]
+    suffix = f"_ASAP7_75t_{plan['spare_threshold']}"
+    flop = plan["spare_flop"] + suffix
+    tie_master = plan["spare_tie"] + suffix
+    areas = spare_areas(level, design, sizes, plan)
+    name_pattern = re.compile(rf"{re.escape(prefix)}_([a-z])(0|[1-9]\d*)_(0|[1-9]\d*|tie)")
+
+    # Groups by name
+    spares = {name: c for name, c in design.components.items() if name.startswith(prefix + "_")}
+    if not spares:
+        report.check("spare mix", [f"no {prefix}_* components in the DEF"])
+        return
+    groups = {}
+    ties = {}
+    mix = []
+    for name, component in sorted(spares.items()):
+        match = name_pattern.fullmatch(name)
+        if not match:
+            mix.append(f"{name} does not match {prefix}_<group>_<index> or {prefix}_<group>_tie")
+            continue
+        group = match.group(1) + match.group(2)
+        if match.group(1) not in areas:
+            mix.append(f"{name}: no group letter {match.group(1)} at the {level} level")
+            continue
+        members = groups.setdefault(group, {})
+        if match.group(3) == "tie":
+            ties[group] = component
+        else:
+            members[int(match.group(3))] = component
+
+    # Mix
+    cells = 0
+    for group, members in sorted(groups.items()):
+        flop_count = plan["spare_control_flops"] if group[0] == "c" else plan["spare_datapath_flops"]
+        wanted = Counter([gate + suffix for gate in plan["spare_gates"]] + [flop] * flop_count)
+        found = Counter(component.master for component in members.values())
+        cells += len(members)
+        for master, count in sorted((wanted - found).items()):
+            mix.append(f"group {group} lacks {count} {master}")
+        for master, count in sorted((found - wanted).items()):
+            mix.append(f"group {group} has {count} {master} over the plan")
+        if sorted(members) != list(range(len(members))):
+            mix.append(f"group {group} is numbered {' '.join(map(str, sorted(members)))}, not from 0 on")
+        if group not in ties:
+            mix.append(f"group {group} has no tie cell {prefix}_{group}_tie")
+        elif ties[group].master != tie_master:
+            mix.append(f"{prefix}_{group}_tie is {ties[group].master}, not {tie_master}")
+    report.check("spare mix", mix, f"{len(groups)} groups, {cells} cells and {len(ties)} tie cells")
+
+    # Count and area
+    members_of = {group: list(members.values()) + ([ties[group]] if group in ties else [])
+                  for group, members in groups.items()}
+    counts = []
+    problems = []
+    for letter, box in areas.items():
+        grid = spare_grid(box, plan["spare_reach"])
+        found = sorted(int(group[1:]) for group in groups if group[0] == letter)
+        if grid is None:
+            corners = ", ".join(f"{value:.3f}" for value in box)
+            problems.append(f"area {letter}: no grid brings ({corners}) within {plan['spare_reach']} um")
+            continue
+        counts.append(f"{letter} {len(found)} ({grid[0]} x {grid[1]})")
+        if found != list(range(grid[0] * grid[1])):
+            problems.append(f"area {letter}: {len(found)} groups, the grid of {grid[0]} x {grid[1]} wants "
+                            f"{grid[0] * grid[1]} numbered from 0")
+        for group in (group for group in groups if group[0] == letter):
+            for component in members_of[group]:
+                x, y = centre(design, sizes, component)
+                if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+                    problems.append(f"{component.name} at ({x:.3f}, {y:.3f}) outside area {letter}")
+    report.check("spare count", problems, f"groups by area {', '.join(counts)}, every cell inside its area")
+
+    # Compact
+    radius = plan["spare_group_radius"]
+    centroids = {}
+    problems = []
+    widest = 0.0
+    for group, members in sorted(members_of.items()):
+        points = [centre(design, sizes, component) for component in members]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        centroids[group] = middle
+        for component, (x, y) in zip(members, points):
+            distance = abs(x - middle[0]) + abs(y - middle[1])
+            widest = max(widest, distance)
+            if distance > radius:
+                problems.append(f"{component.name} {distance:.2f} um from the centre of group {group}")
+    report.check("spare compact", problems,
+                 f"farthest cell {widest:.2f} um from its group centre, limit {radius} um")
+
+    # Reach
+    reach = plan["spare_reach"] + radius
+    problems = []
+    farthest = 0.0
+    points = 0
+    for letter, box in areas.items():
+        centres = [centroids[group] for group in centroids if group[0] == letter]
+        if not centres:
+            problems.append(f"area {letter} has no groups")
+            continue
+        beyond = []
+        for x in samples(box[0], box[2]):
+            for y in samples(box[1], box[3]):
+                distance = min(abs(x - x_centre) + abs(y - y_centre) for x_centre, y_centre in centres)
+                farthest = max(farthest, distance)
+                points += 1
+                if distance > reach:
+                    beyond.append((distance, x, y))
+        if beyond:
+            distance, x, y = max(beyond)
+            problems.append(f"area {letter}: {len(beyond)} points beyond {reach} um, such as "
+                            f"({x:.1f}, {y:.1f}) at {distance:.1f} um")
+    report.check("spare reach", problems,
+                 f"{points} points on a 2 um grid, the farthest {farthest:.1f} um from a group, limit {reach} um")
+
+    # Nets of the spare pins
+    nets_of = {}
+    for net, pairs in design.nets.items():
+        for component, pin in pairs:
+            if component in spares:
+                nets_of.setdefault((component, pin), []).append(net)
+
+    # A top port drives its net when it is an input
+    def kind(component, pin):
+        if component == "PIN":
+            port = design.pins.get(pin)
+            return "driver" if port and port.direction == "INPUT" else "port"
+        master = design.components[component].master if component in design.components else None
+        found = pins.get(master, {}).get(pin)
+        if found is None:
+            return "unknown"
+        if found.get("USE") == "CLOCK":
+            return "clock"
+        return {"INPUT": "input", "OUTPUT": "driver"}.get(found.get("DIRECTION"), "other")
+
+    def signal_pins(component):
+        if component.master not in pins:
+            raise ValueError(f"no LEF pins for {component.master} of {component.name}")
+        return [pin for pin, found in pins[component.master].items()
+                if found.get("USE") not in ("POWER", "GROUND")]
+
+    tied_kinds = ("input", "clock")
+
+    # Tied
+    problems = []
+    tied = 0
+    for group, members in sorted(groups.items()):
+        low = f"{prefix}_{group}_low"
+        tie = f"{prefix}_{group}_tie"
+        for component in members.values():
+            for pin in signal_pins(component):
+                if kind(component.name, pin) not in tied_kinds:
+                    continue
+                on = nets_of.get((component.name, pin), [])
+                if on == [low]:
+                    tied += 1
+                else:
+                    problems.append(f"{component.name} {pin} on {' '.join(on) or 'no net'}, not {low}")
+        if nets_of.get((tie, "L"), [low]) != [low]:
+            problems.append(f"{tie} L on {' '.join(nets_of[(tie, 'L')])}, not {low} alone")
+        if low not in design.nets:
+            problems.append(f"no net {low}")
+            continue
+        names = {component.name for component in members_of[group]}
+        drivers = []
+        for component, pin in design.nets[low]:
+            pin_kind = kind(component, pin)
+            if pin_kind == "driver":
+                drivers.append(f"{component} {pin}")
+            if component not in names:
+                problems.append(f"{low} holds {component} {pin}, not of group {group}")
+            elif pin_kind not in tied_kinds + ("driver",):
+                problems.append(f"{low} holds {component} {pin}, {PIN_KINDS[pin_kind]}")
+        if drivers != [f"{tie} L"]:
+            problems.append(f"{low} is driven by {', '.join(drivers) or 'nothing'}, not {tie} L alone")
+    report.check("spare tied", problems, f"{tied} inputs on the tie nets of their groups")
+
+    # Open
+    problems = []
+    outputs = 0
+    for members in groups.values():
+        for component in members.values():
+            for pin in signal_pins(component):
+                if kind(component.name, pin) == "driver":
+                    outputs += 1
+                    for net in nets_of.get((component.name, pin), []):
+                        problems.append(f"{component.name} {pin} on {net}")
+    report.check("spare open", problems, f"{outputs} outputs open")
+
+    # Clock pins
+    problems = []
+    flops = [(group, component) for group, members in sorted(groups.items()) for component in members.values()
+             if component.master == flop]
+    for group, component in flops:
+        clocks = [pin for pin in signal_pins(component) if kind(component.name, pin) == "clock"]
+        if not clocks:
+            problems.append(f"{component.name} has no clock pin")
+        low = f"{prefix}_{group}_low"
+        for pin in clocks:
+            on = nets_of.get((component.name, pin), [])
+            if on != [low]:
+                problems.append(f"{component.name} {pin} on {' '.join(on) or 'no net'}, not {low}")
+    if not flops:
+        problems.append(f"no spare flops {flop}")
+    report.check("spare clocked", problems, f"{len(flops)} flops with their clock pins tied low, on no clock tree")
+
+
+# ==========================================================================
 # Main
 # ==========================================================================
 
-def check_level(report, level, def_file, settings_file, lefs, max_channel, routed=False):
+def check_level(report, level, def_file, settings_file, lefs, max_channel, routed=False, spares=False):
     print(f"{level} {def_file}")
     try:
         sizes = macro_sizes(lefs)
@@ -607,6 +902,8 @@ def check_level(report, level, def_file, settings_file, lefs, max_channel, route
         else:
             check_slice_macros(report, design, sizes, max_channel)
             check_slice_pins(report, design, sizes, read_tracks(def_file))
+        if spares:
+            check_spares(report, level, design, sizes, macro_pins(lefs), read_settings(SPARE_PLAN))
     except Exception as error:  # a check that cannot run fails
         traceback.print_exc()
         report.check(f"{level} run", [f"{type(error).__name__}: {error}"])
@@ -621,6 +918,8 @@ def main():
     parser.add_argument("--level", choices=("tile", "slice"), default="tile")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell and macro sizes")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed and filled")
+    parser.add_argument("--spares", action="store_true",
+                        help="the DEF holds spare groups; check them against the spare plan")
     parser.add_argument("--max-channel", type=float, default=10.0, help="widest channel between tiles in um")
     arguments = parser.parse_args()
 
@@ -640,7 +939,8 @@ def main():
     report = Report()
     for level, def_file in runs:
         lefs = arguments.lef or (kit if level == "tile" else kit + [str(tile_lef)] + memories)
-        check_level(report, level, def_file, arguments.settings, lefs, arguments.max_channel, arguments.routed)
+        check_level(report, level, def_file, arguments.settings, lefs, arguments.max_channel, arguments.routed,
+                    arguments.spares)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -9,26 +9,31 @@ CI_DIR := $(BUILD)/signoff-cfg/ci
 CI_PLACED_meq_tile  := $(BUILD)/tile/2_2_place.def
 CI_PLACED_meq_slice := $(BUILD)/slice/place.def
 
-# Routed figures; a later file overrides an earlier one
-CI_ROUTED_meq_tile  := $(BUILD)/tile/reports/4_2_route.figures $(BUILD)/tile/reports/final.figures
-CI_ROUTED_meq_slice_base := $(BUILD)/slice/reports/route.figures $(BUILD)/slice/reports/eco.figures
-CI_ROUTED_meq_slice      := $(BUILD)/slice/reports/release.figures
+# Routed figures; a later file overrides an earlier one. Each level's last
+# layout is release 1.2's with spares, and the layouts before it are the
+# bases that the release ECOs start from.
+CI_ROUTED_meq_tile_base     := $(BUILD)/tile/reports/4_2_route.figures $(BUILD)/tile/reports/final.figures
+CI_ROUTED_meq_tile          := $(BUILD)/tile/reports/spares.figures
+CI_ROUTED_meq_slice_base    := $(BUILD)/slice/reports/route.figures $(BUILD)/slice/reports/eco.figures
+CI_ROUTED_meq_slice_release := $(BUILD)/slice/reports/release.figures
+CI_ROUTED_meq_slice         := $(BUILD)/slice/reports/spares.figures
 
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 ROUTED_CHECK    := scripts/check_routed.py
 
-# The netlist checks are given the final routed layouts by name. Their
-# defaults take the last stage present, which after a failed route would
-# be an earlier one.
+# The netlist checks are given the routed layouts of release 1.0 by name.
+# Their defaults take the last stage present, which after a failed route
+# would be an earlier one. Release 1.2's layouts have checks of their own
+# in scripts/release.mk.
 CI_CHECK_VARS := CHECK_DEF_meq_tile=$(BUILD)/tile/final.def \
                  CHECK_DEF_meq_slice=$(BUILD)/slice/eco.def \
                  CHECK_TILE_LEF=$(BUILD)/tile/views/meq_tile.lef
 
 # Checks read the layouts as they stand, so that a stage that failed is
 # not started again from a check
-CI_AS_BUILT := $(addprefix -o ,$(BUILD)/tile/2_2_place.odb $(BUILD)/tile/final.odb \
+CI_AS_BUILT := $(addprefix -o ,$(BUILD)/tile/2_2_place.odb $(BUILD)/tile/final.odb $(BUILD)/tile/spares.odb \
                                $(BUILD)/slice/place.odb $(BUILD)/slice/final.odb \
-                               $(BUILD)/slice/eco.odb $(BUILD)/slice/release.odb)
+                               $(BUILD)/slice/eco.odb $(BUILD)/slice/release.odb $(BUILD)/slice/spares.odb)
 
 # ============================================================================
 # Entry
@@ -70,23 +75,33 @@ ci-function-%:
 
 # The slice is made in a make of its own, because it takes the tile's
 # views only if they exist when its make starts, and it is not made at
-# all when the tile fails. The layout makes run serially, because the
-# slice's place stage reads files of its floorplan that no rule names. The
-# checks run in any case and fail on a layout that is missing. The entry
-# fails if any step did.
+# all when the tile fails. The slice's layout stages run serially, because
+# its place stage reads files of its floorplan that no rule names. The
+# tile's spare stage and the slice's base layouts need nothing of each
+# other, so they run side by side, and the slice's spare stage follows
+# both. The checks run in any case and fail on a layout that is missing.
+# The entry fails if any step did.
 ci-layout:
 	@status=0; \
 	if $(MAKE) -j1 views-tile; then \
-	  $(MAKE) -j1 gds-slice || status=1; \
-	  $(MAKE) -j1 release-slice || status=1; \
+	  $(MAKE) -j2 ci-layout-tile-spares ci-layout-slice-base || status=1; \
+	  $(MAKE) -j1 spares-slice || status=1; \
 	else \
 	  echo "ci: slice layout not made, because the tile has no views"; status=1; \
 	fi; \
 	$(MAKE) -k $(CI_AS_BUILT) $(CI_CHECK_VARS) ci-early-meq_tile ci-early-meq_slice ci-floorplan \
-	  ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice equiv-tile equiv-slice || status=1; \
+	  ci-routed-meq_tile_base ci-routed-meq_tile ci-routed-meq_slice_base ci-routed-meq_slice_release \
+	  ci-routed-meq_slice equiv-slice || status=1; \
 	$(MAKE) -k $(CI_AS_BUILT) release-base release-base-fault eco-changes-check eco-changes-fault \
-	  release-equiv || status=1; \
+	  check-floorplan-spares check-floorplan-spares-fault spares-equiv || status=1; \
 	exit $$status
+
+ci-layout-tile-spares:
+	$(MAKE) -j1 spares-tile
+
+ci-layout-slice-base:
+	$(MAKE) -j1 gds-slice
+	$(MAKE) -j1 release-slice
 
 # ============================================================================
 # Constraints and taps on the placed layouts
@@ -104,7 +119,8 @@ ci-early-%:
 # ============================================================================
 
 # Both placed levels are read from their build folders, and the slice's
-# pins and fill again after its ECO
+# pins and fill again after its ECOs. The layouts with spares are checked
+# by check-floorplan-spares.
 ci-floorplan: $(FLOORPLAN_CHECK) $(CI_PLACED_meq_tile) $(CI_PLACED_meq_slice)
 	python3 $(FLOORPLAN_CHECK)
 	python3 $(FLOORPLAN_CHECK) --level slice --def $(BUILD)/slice/eco.def --routed
@@ -118,4 +134,4 @@ ci-floorplan: $(FLOORPLAN_CHECK) $(CI_PLACED_meq_tile) $(CI_PLACED_meq_slice)
 ci-routed-%: $(ROUTED_CHECK)
 	python3 $(ROUTED_CHECK) --level $* --figures $(CI_ROUTED_$*)
 
-.PHONY: ci ci-function ci-function-release ci-layout ci-floorplan
+.PHONY: ci ci-function ci-function-release ci-layout ci-layout-tile-spares ci-layout-slice-base ci-floorplan

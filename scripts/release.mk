@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # scripts/release.mk
-# Release 1.1: patched RTL copy, its bench and the layout ECO's checks
+# Releases 1.1 and 1.2: patched RTL copy, its bench and the ECOs' checks
 # ----------------------------------------------------------------------------
 
 # The frozen RTL of release 1.0 stays as it is, so that its layout can be
@@ -36,35 +36,50 @@ $(RELEASE_DIR)/design.json: $(RELEASE_SRC)/design.json scripts/release_design.py
 release-source: $(RELEASE_DIR)/design.json
 
 # ============================================================================
-# Base layout
+# Base layouts
 # ============================================================================
 
-# The ECO starts from release 1.0's layouts as the flow rebuilds them from
-# the frozen RTL and scripts. Their DEFs must equal those that release 1.0
-# was signed off on, byte for byte, so eco/release-1.0.sha256 holds the
-# digests of that build. The fault check alters one line of a copy of the
-# slice's DEF and must see the comparison fail.
-RELEASE_BASE_DIGESTS := eco/release-1.0.sha256
+# Each ECO starts from the layouts of the releases before it, as the flow
+# rebuilds them from the frozen RTL and scripts. Their DEFs must equal
+# those that were signed off, byte for byte: eco/release-1.0.sha256 holds
+# the digests of the routed tile and of release 1.0's slice, and
+# eco/release-1.1.sha256 that of release 1.1's slice, which release 1.2
+# starts from. The fault check alters one line of a copy of each slice DEF
+# in turn and must see the comparison fail both times.
+RELEASE_BASE_DIGESTS := eco/release-1.0.sha256 eco/release-1.1.sha256
 RELEASE_BASE_ROOT    ?= $(BUILD)
 
 release-base:
-	@cd $(RELEASE_BASE_ROOT) && sha256sum --check --strict $(CURDIR)/$(RELEASE_BASE_DIGESTS) \
-	  && echo "release-base: the rebuilt base layouts equal release 1.0's" \
-	  || { echo "release-base: the rebuilt base layouts differ from release 1.0's"; exit 1; }
+	@cd $(RELEASE_BASE_ROOT) && status=0; for digests in $(RELEASE_BASE_DIGESTS); do \
+	  sha256sum --check --strict $(CURDIR)/$$digests || status=1; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "release-base: the rebuilt base layouts equal those of releases 1.0 and 1.1"; \
+	else \
+	  echo "release-base: the rebuilt base layouts differ from those signed off"; exit 1; \
+	fi
 
 release-base-fault:
-	@rm -rf $(RELEASE_DIR)/base_fault
-	@mkdir -p $(RELEASE_DIR)/base_fault/tile $(RELEASE_DIR)/base_fault/slice
-	@test -f $(BUILD)/slice/eco.def && test -f $(BUILD)/tile/final.def \
+	@test -f $(BUILD)/slice/eco.def && test -f $(BUILD)/slice/release.def && test -f $(BUILD)/tile/final.def \
 	  || { echo "release-base-fault: no base layout"; exit 1; }
-	@ln -s $(abspath $(BUILD)/tile/final.def) $(RELEASE_DIR)/base_fault/tile/final.def
-	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/slice/eco.def \
-	  > $(RELEASE_DIR)/base_fault/slice/eco.def
-	@if $(MAKE) --no-print-directory release-base RELEASE_BASE_ROOT=$(RELEASE_DIR)/base_fault; then \
-	  echo "release-base-fault: the check passed on an altered base"; exit 1; \
-	else \
-	  echo "release-base-fault: the check failed as it must"; \
-	fi
+	@for altered in eco release; do \
+	  rm -rf $(RELEASE_DIR)/base_fault; \
+	  mkdir -p $(RELEASE_DIR)/base_fault/tile $(RELEASE_DIR)/base_fault/slice; \
+	  ln -s $(abspath $(BUILD)/tile/final.def) $(RELEASE_DIR)/base_fault/tile/final.def; \
+	  for layout in eco release; do \
+	    if [ $$layout = $$altered ]; then \
+	      sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/slice/$$layout.def \
+	        > $(RELEASE_DIR)/base_fault/slice/$$layout.def; \
+	    else \
+	      ln -s $(abspath $(BUILD))/slice/$$layout.def $(RELEASE_DIR)/base_fault/slice/$$layout.def; \
+	    fi; \
+	  done; \
+	  if $(MAKE) --no-print-directory release-base RELEASE_BASE_ROOT=$(RELEASE_DIR)/base_fault; then \
+	    echo "release-base-fault: the check passed on an altered $$altered.def"; exit 1; \
+	  else \
+	    echo "release-base-fault: the check failed on an altered $$altered.def, as it must"; \
+	  fi; \
+	done
 	@rm -rf $(RELEASE_DIR)/base_fault
 
 # ============================================================================
@@ -136,3 +151,72 @@ release-checks: $(RELEASE_SRC)/design.json
 
 .PHONY: release-equiv release-checks release-base release-base-fault eco-changes eco-changes-check \
         eco-changes-fault
+
+# ============================================================================
+# Release 1.2: checks of the layouts with spares
+# ============================================================================
+
+# Both levels' checks run on the layouts with spares and decap, in a folder
+# of their own. The function is release 1.1's, so the slice is proved
+# equal to the patched RTL's synthesized netlist, and that netlist to the
+# patched RTL.
+SPARES_CHECK_VARS := CHECK_DIR=$(BUILD)/spares/verif \
+                     CHECK_DEF_meq_tile=$(BUILD)/tile/spares.def \
+                     CHECK_DEF_meq_slice=$(BUILD)/slice/spares.def \
+                     CHECK_TILE_LEF=$(BUILD)/tile/spares_views/meq_tile.lef \
+                     CHECK_SYNTH_meq_slice=$(RELEASE_DIR)/synth/meq_slice/synth.v \
+                     EQUIV_FILES_meq_slice="$(addprefix $(RELEASE_SRC)/,$(SLICE_FILES))"
+
+spares-equiv: $(RELEASE_SRC)/design.json
+	$(MAKE) -k $(SPARES_CHECK_VARS) equiv-meq_tile-synth equiv-meq_tile-layout \
+	  equiv-meq_slice-synth equiv-meq_slice-layout-synth
+
+spares-checks: $(RELEASE_SRC)/design.json
+	$(MAKE) -k $(SPARES_CHECK_VARS) equiv-meq_tile-synth equiv-meq_tile-layout \
+	  equiv-meq_slice-synth equiv-meq_slice-layout-synth scan-shift-tile scan-shift-slice \
+	  reset-sim-tile reset-sim-slice flat-timing flat-timing-boundary-fault
+
+# ============================================================================
+# Release 1.2: floorplan and spare rules
+# ============================================================================
+
+# Both levels with spares keep every floorplan rule, the tile's register
+# slices at their scripted sites among them, and the spare plan
+SPARES_TILE_DEF  := $(BUILD)/tile/spares.def
+SPARES_SLICE_DEF := $(BUILD)/slice/spares.def
+
+check-floorplan-spares:
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(SPARES_TILE_DEF) --settings flow/tile/settings.tcl \
+	  --routed --spares || status=1; \
+	python3 scripts/check_floorplan.py --level slice --def $(SPARES_SLICE_DEF) --routed --spares || status=1; \
+	exit $$status
+
+# Two faults in copies of the tile's DEF: one spare input taken off its tie
+# net, and one whole group removed. Each must fail its own rule, which
+# passes on the unaltered DEF.
+SPARES_FAULT_DIR   := $(BUILD)/spares/floorplan_fault
+SPARES_FAULT_CHECK := python3 scripts/check_floorplan.py --settings flow/tile/settings.tcl --routed --spares
+
+# Copy, rule that must fail on it
+define spares_fault
+if $(SPARES_FAULT_CHECK) --def $(SPARES_FAULT_DIR)/$(1).def > $(SPARES_FAULT_DIR)/$(1).txt 2>&1; then \
+  echo "check-floorplan-spares-fault: the check passed on $(1).def"; exit 1; fi; \
+grep "^FAIL $(2):" $(SPARES_FAULT_DIR)/$(1).txt \
+  || { echo "check-floorplan-spares-fault: '$(2)' does not fail on $(1).def"; exit 1; }; \
+grep -q "^PASS $(2):" $(SPARES_FAULT_DIR)/clean.txt \
+  || { echo "check-floorplan-spares-fault: '$(2)' does not pass on $(SPARES_TILE_DEF)"; exit 1; }; \
+echo "check-floorplan-spares-fault: $(1).def fails '$(2)' as it must"
+endef
+
+check-floorplan-spares-fault: $(SPARES_TILE_DEF)
+	@rm -rf $(SPARES_FAULT_DIR)
+	@mkdir -p $(SPARES_FAULT_DIR)
+	@$(SPARES_FAULT_CHECK) --def $(SPARES_TILE_DEF) > $(SPARES_FAULT_DIR)/clean.txt 2>&1 || true
+	@grep -q '( spare_g0_3 A )' $(SPARES_TILE_DEF) || { echo "check-floorplan-spares-fault: no pin spare_g0_3 A"; exit 1; }
+	@sed 's/( spare_g0_3 A ) *//' $(SPARES_TILE_DEF) > $(SPARES_FAULT_DIR)/open_input.def
+	@grep -v '^ *- spare_g3_' $(SPARES_TILE_DEF) > $(SPARES_FAULT_DIR)/missing_group.def
+	@$(call spares_fault,open_input,spare tied)
+	@$(call spares_fault,missing_group,spare count)
+
+.PHONY: spares-equiv spares-checks check-floorplan-spares check-floorplan-spares-fault

@@ -49,6 +49,7 @@ class Design:
     pins: dict = field(default_factory=dict)
     net_layers: set = field(default_factory=set)
     special_layers: set = field(default_factory=set)
+    nets: dict = field(default_factory=dict)
 
     def um(self, value):
         return value / self.units
@@ -80,6 +81,18 @@ def statements(path):
                     tokens = []
                 else:
                     tokens.append(word)
+
+
+def connections(tokens):
+    """The (component, pin) pairs of a NETS statement, a port as ("PIN", name)."""
+    pairs = []
+    index = 2
+    while index < len(tokens) and tokens[index] != "+":
+        if tokens[index] != "(" or ")" not in tokens[index + 3:index + 6]:
+            raise ValueError(f"net {tokens[1]}: cannot read its connections at {' '.join(tokens[index:index + 4])}")
+        pairs.append((tokens[index + 1], tokens[index + 2]))
+        index = tokens.index(")", index + 3) + 1
+    return pairs
 
 
 def read_def(path):
@@ -120,6 +133,8 @@ def read_def(path):
                     pin.x, pin.y = int(tokens[index + 2]), int(tokens[index + 3])
             design.pins[pin.name] = pin
         elif section in ("NETS", "SPECIALNETS"):
+            if section == "NETS" and head == "-":
+                design.nets[tokens[1]] = connections(tokens)
             layers = design.net_layers if section == "NETS" else design.special_layers
             for index, word in enumerate(tokens[:-1]):
                 if word == "NEW" or (word in ROUTE_WORDS and tokens[index - 1] == "+"):
