@@ -50,8 +50,9 @@ SIGNOFF_FLAGS ?=
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
-# The slice's power at SS, which the whole run gives at TT alone
+# Each level's power at SS, which the whole runs give at TT alone
 power-ss:
+	signoff run signoff/meq_tile_ss.toml --only power --out $(BUILD)/signoff-cfg/meq_tile-ss
 	signoff run signoff/meq_slice_ss.toml --only power --out $(BUILD)/signoff-cfg/meq_slice-ss
 
 # The signoff folder has the same name, so the target must be phony

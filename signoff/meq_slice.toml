@@ -12,27 +12,24 @@ design  = "build/release/design.json"
 
 [files]
 synth = "build/release/synth/meq_slice/synth.v"
-def   = "build/slice/release.def"
-gds   = "build/slice/release.gds"
+def   = "build/slice/spares.def"
+gds   = "build/slice/spares.gds"
 
 # ============================================================================
 # Frozen layout
 # ============================================================================
 
-# Release 1.1 is a functional ECO on the routed slice of release 1.0, which
-# the flow rebuilds as its base. No placed cell moves, and the outline,
-# ports and pins stay as they were. The except list names the new
-# registers that join the clock tree. No base cell is removed. A threshold
-# swap keeps a cell's footprint and place, which the kept items allow, and
-# sign-off fails an except name that matches no change, so the base cells
-# that the ECO resizes are listed in eco/release-1.1.changes (make
-# eco-changes) and not here.
+# Release 1.2 adds spare cells and decap in free sites of release 1.1's
+# routed slice, which the flow rebuilds as its base, and merges the tile
+# of release 1.2. No placed cell moves or goes, and the function does not
+# change. The spares are the only new logic cells: their inputs, the
+# flops' clock pins among them, are tied low and their outputs are open,
+# so they add no clock sink.
 [frozen]
-start  = "build/slice/eco.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_accumulators.clip_*", "u_accumulators.update_x_q*", "u_accumulators.update_y_q*",
-          "u_accumulators.saturation_count_q*"]
-reason = "release 1.1 adds the saturation counter and its read path in free sites of the routed slice and moves no placed cell; its 122 new flops are the clock tree's only new sinks, hung on existing ungated leaves"
+start  = "build/slice/release.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "spare groups of release 1.2, tied low with open outputs, placed in free sites with every base cell locked"
 
 [[goal]]
 figure = "cells_moved"
@@ -42,9 +39,11 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
+# Eight control groups of 19 cells and 38 datapath groups of 17
 [[goal]]
 figure = "cells_added"
-max    = 600
+min    = 798
+max    = 798
 
 # ============================================================================
 # Macros
@@ -60,9 +59,9 @@ model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name  = "meq_tile"
-lef   = "build/tile/views/meq_tile.lef"
-gds   = "build/tile/views/meq_tile.gds"
-lib   = { slow = "build/tile/views/meq_tile_ss.lib", typical = "build/tile/views/meq_tile_tt.lib", fast = "build/tile/views/meq_tile_ff.lib" }
+lef   = "build/tile/spares_views/meq_tile.lef"
+gds   = "build/tile/spares_views/meq_tile.gds"
+lib   = { slow = "build/tile/spares_views/meq_tile_ss.lib", typical = "build/tile/spares_views/meq_tile_tt.lib", fast = "build/tile/spares_views/meq_tile_ff.lib" }
 model = ["build/release/src/rtl/meq_tile_cmul.sv", "build/release/src/rtl/meq_tile_cma.sv", "build/release/src/rtl/meq_tile.sv"]
 
 # ============================================================================
@@ -176,8 +175,8 @@ reason = "state_q holds only IDLE, BUSY and DONE once the cfg reset has acted, s
 # Hand-off views
 # ============================================================================
 
-# The committed abstract and timing views must equal the ones that make
-# handoff builds from the ECO layout
+# The committed abstract, timing views and spare list must equal the ones
+# that make handoff builds from the layout of release 1.2
 [[rebuilt]]
 committed = "views/meq_slice/*.lef"
 built     = "build/handoff/meq_slice/*.lef"
@@ -185,3 +184,7 @@ built     = "build/handoff/meq_slice/*.lef"
 [[rebuilt]]
 committed = "views/meq_slice/*.lib"
 built     = "build/handoff/meq_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/meq_slice/*_spares.txt"
+built     = "build/handoff/meq_slice/*_spares.txt"

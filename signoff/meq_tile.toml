@@ -12,8 +12,37 @@ design  = "designs/meq_tile.json"
 
 [files]
 synth = "build/synth/meq_tile/synth.v"
-def   = "build/tile/final.def"
-gds   = "build/tile/final.gds"
+def   = "build/tile/spares.def"
+gds   = "build/tile/spares.gds"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# Release 1.2 adds spare cells and decap in free sites of the routed tile of
+# releases 1.0 and 1.1, which the flow rebuilds as its base. No placed cell
+# moves or goes, and the function does not change. The spares are the only
+# new logic cells: their inputs, the flops' clock pins among them, are
+# tied low and their outputs are open, so they add no clock sink.
+[frozen]
+start  = "build/tile/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "spare groups of release 1.2, tied low with open outputs, placed in free sites with every base cell locked"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# Four groups of 17 cells
+[[goal]]
+figure = "cells_added"
+min    = 68
+max    = 68
 
 # ============================================================================
 # Macros
@@ -94,8 +123,8 @@ plusargs  = [
 # Hand-off views
 # ============================================================================
 
-# The committed abstract and timing views must equal the ones that make
-# handoff builds from the routed layout
+# The committed abstract, timing views and spare list must equal the ones
+# that make handoff builds from the layout of release 1.2
 [[rebuilt]]
 committed = "views/meq_tile/*.lef"
 built     = "build/handoff/meq_tile/*.lef"
@@ -103,3 +132,7 @@ built     = "build/handoff/meq_tile/*.lef"
 [[rebuilt]]
 committed = "views/meq_tile/*.lib"
 built     = "build/handoff/meq_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/meq_tile/*_spares.txt"
+built     = "build/handoff/meq_tile/*_spares.txt"
