@@ -71,3 +71,12 @@ meq_slice,signoff-7,27f37c7,sign-off,0.0,,6.8,,0,14441,106856,whole run of signo
 meq_slice,release-2,1bbc6ae,ECO,-0.0,0.0,12.0,,0,59028,118859,release 1.1 functional ECO on eco-8 (flow/slice/release.tcl); each new flop on the nearest ungated clk leaf (56 of 415 leaves; at most 3 a leaf; within 15.4 um of its leaf buffer); 432 cells added (122 flops) and none moved; 166 threshold swaps (113 of them base cells) and no hold pad; 784 nets rerouted; clock-pin slew at SS 68.2 ps on the new leaves and 60.4 ps on the others; hold at FF; extracted; signoff-8 and CI at dbbcc78 made the same figures
 meq_tile,signoff-8,dbbcc78,sign-off,14.9,,3.9,,0,3601,26433,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder (189 minutes alongside other runs); the rebuilt tile has release 1.0's DEF digest; SIGNOFF PASS (28 groups); release run at d3e711c SIGNOFF PASS (29 groups)
 meq_slice,signoff-8,dbbcc78,sign-off,0.0,,11.5,,0,14441,106852,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on release-2 with eco-8 (release 1.0's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 432 added 0 removed 113 resized 0 moved 2543 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.36% VSS 2.16%; clock slew 47.3 ps TT; port skew 15.9 ps SS; power 326.2 mW TT; 313.3 mW SS (make power-ss on the same build); flat timing setup -0.0 ps SS and hold +8.9 ps FF; boundary comparison within 1.72 ps; release run at 898c2d5 SIGNOFF PASS (32 groups)
+meq_tile,spares-1,,ECO,5.4,0.0,9.4,,0,3611,26501,release 1.2 spare stage on the routed tile (flow/tile/spares.tcl) with the spare flops on the nearest ungated clk leaves (8 flops on 5 leaves); 68 spares and 7498 decap cells; port slacks moved by up to 6.1 ps (err[7]) because the register nearest the mean clock arrival changed; not kept; scripts of the working tree before a573b4a, never committed
+meq_tile,spares-2,,ECO,4.9,0.0,9.4,,0,3611,26501,every spare input tied low including the flops' clock pins; 4 tie nets routed and 12 neighbouring nets moved by the router; port slacks within 0.12 ps; 0 decap cells gave way to router markers; scripts of the working tree before a573b4a, never committed
+meq_tile,spares-3,a573b4a,ECO,4.9,0.0,9.4,,0,3611,26501,group centres moved up to 6 um to the least occupied spot; 68 spares (4 groups) and 7487 decap cells (1138.2 um2; 19.6 pF estimated); every cell within 5.1 um of its group centre and every point of the core within 42.4 um of a group; floorplan and spare checks pass; sign-off on the development build SIGNOFF PASS (30 groups)
+meq_slice,spares-1,,ECO,-0.0,0.0,12.0,,0,14561,107650,release 1.2 spare stage on release-2 (flow/slice/spares.tcl) with group names of two digits; the floorplan check read no group; not kept; scripts of the working tree before a573b4a, never committed
+meq_slice,spares-2,,ECO,-0.0,0.0,12.0,,0,14561,107650,group names as in the tile; 6 cells of groups c0 and c3 legalized 14.3 to 16.1 um from their centre (limit 10 um); scripts of the working tree before a573b4a, never committed
+meq_slice,spares-3,,ECO,-0.0,0.0,12.0,,0,14561,107650,cells started as a block of 4 um rows; 5 cells of groups c3 and c4 up to 19.5 um from their centre; scripts of the working tree before a573b4a, never committed
+meq_slice,spares-4,a573b4a,ECO,-0.0,0.0,12.0,,0,14561,107650,group centres moved up to 6 um to the least occupied spot; 798 spares (46 groups) and 196141 decap cells (54029 um2; 1027 pF estimated); every cell within 6.0 um of its centre and every served point within 48.1 um of a group; 46 tie nets routed; 0 router markers
+meq_tile,signoff-9,323f1e3,sign-off,14.9,,3.9,,0,3611,26501,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder (66 minutes); the rebuilt base tile has release 1.0's DEF digest; spares-3 with 68 spares and 7487 decap cells; SIGNOFF PASS (29 groups); frozen: 68 added 0 removed 0 resized 0 moved 15 nets rerouted; IR VDD 0.228% VSS 0.245%; clock slew 27.2 ps TT; power 21.026 mW TT
+meq_slice,signoff-9,323f1e3,sign-off,0.0,,11.5,,0,14561,107650,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on spares-4 with release-2 (release 1.1's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 798 added 0 removed 0 resized 0 moved 263 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.49% VSS 2.16%; clock slew 47.3 ps TT; port skew 16.3 ps SS; power 326.2 mW TT; flat timing setup -0.0 ps SS and hold +8.8 ps FF; boundary comparison within 1.72 ps; chain hop setup +143.9 ps SS and hold +50.2 ps FF
