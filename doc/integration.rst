@@ -154,22 +154,22 @@ lies in neither slice's sign-off, and ``make chain-hop`` times it from the slice
 (``scripts/chain_hop.tcl``). It joins two slices with the chain's 833 nets, each loaded with 10 um
 of M4 (1.9 fF), derates the views' delays by 5% and applies the specification's uncertainties, and
 puts the western slice's clk pin 50 ps late and then 50 ps early against the eastern one. The hop
-passes in all four cases, as the following table shows for the views of layout release-2
-(signoff-8).
+passes in all four cases, as the following table shows for the views of layout spares-4 of
+release 1.2 (signoff-9).
 
 +--------+---------------------+-------------------+------------------+
 | Corner | Western clk pin     | Setup slack (ps)  | Hold slack (ps)  |
 +========+=====================+===================+==================+
-| SS     | 50 ps late          | 143.8             | 269.3            |
+| SS     | 50 ps late          | 143.9             | 269.2            |
 +--------+---------------------+-------------------+------------------+
-| SS     | 50 ps early         | 243.8             | 169.3            |
+| SS     | 50 ps early         | 243.9             | 169.2            |
 +--------+---------------------+-------------------+------------------+
-| FF     | 50 ps late          | 385.2             | 150.2            |
+| FF     | 50 ps late          | 385.3             | 150.2            |
 +--------+---------------------+-------------------+------------------+
-| FF     | 50 ps early         | 485.2             | 50.2             |
+| FF     | 50 ps early         | 485.3             | 50.2             |
 +--------+---------------------+-------------------+------------------+
 
-With no skew the hop has 193.8 ps of setup slack at SS and 100.2 ps of hold slack at FF, so the
+With no skew the hop has 193.9 ps of setup slack at SS and 100.2 ps of hold slack at FF, so the
 chip must keep the clock of a slice's western neighbour within 100 ps early and 193 ps late of its
 own, less whatever the channel's wire adds beyond 10 um. The figures were made from the committed
 views by ``make chain-hop``.
@@ -267,6 +267,13 @@ and 2.5% in the top, and the drops of the two levels add (Narthex-MEQ Slice Spec
 | Slice top          | sign-off signoff-8, release-2,     | 2.36%, 16.5 mV   | 2.16%, 15.1 mV   | 2.5%     |
 |                    | 0.326 W                            |                  |                  |          |
 +--------------------+------------------------------------+------------------+------------------+----------+
+| Tile               | sign-off signoff-9, spares-3       | 0.228%, 1.6 mV   | 0.245%, 1.7 mV   | 0.5%     |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Slice top          | sign-off signoff-9, spares-4,      | 2.49%, 17.4 mV   | 2.16%, 15.1 mV   | 2.5%     |
+|                    | 0.326 W                            |                  |                  |          |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Both levels added  | signoff-9                          | at most 2.72%    | at most 2.41%    | 3%       |
++--------------------+------------------------------------+------------------+------------------+----------+
 
 The tile's documents give one figure, 0.247%, for its drop, and the table shows it for both rails
 (Narthex-MEQ Tile Layout, section 5). In grid-2 the worst VDD drop is at an SRAM clock buffer east
@@ -282,15 +289,15 @@ The power of each level at TT and SS is listed in the following table.
 +--------------+------------+--------------------+-----------------------------------------------+
 | Level        | Corner     | Power              | Run                                           |
 +==============+============+====================+===============================================+
-| Tile         | TT         | 21.0 mW            | sign-off signoff-8 of the tile                |
+| Tile         | TT         | 21.0 mW            | sign-off signoff-9 of the tile, spares-3      |
 +--------------+------------+--------------------+-----------------------------------------------+
-| Tile         | SS         | 17.5 mW            | power check at SS on the same layout          |
-|              |            |                    | (release 1.0)                                 |
+| Tile         | SS         | 17.5 mW            | power check at SS (make power-ss) on the same |
+|              |            |                    | layout                                        |
 +--------------+------------+--------------------+-----------------------------------------------+
-| Slice        | TT         | 326.2 mW           | sign-off signoff-8 on release-2               |
+| Slice        | TT         | 326.2 mW           | sign-off signoff-9 on spares-4                |
 +--------------+------------+--------------------+-----------------------------------------------+
-| Slice        | SS         | 313.3 mW           | power check at SS (make power-ss) on the      |
-|              |            |                    | release-2 layout and build of signoff-8       |
+| Slice        | SS         | 313.4 mW           | power check at SS (make power-ss) on the same |
+|              |            |                    | layout                                        |
 +--------------+------------+--------------------+-----------------------------------------------+
 
 The tile's figures come from the tile testbench's activity, whose coefficients change in every
@@ -546,40 +553,41 @@ the functional period is not timed.
 10.1 Runs
 ---------
 
-The runs on which these notes rest are listed in the following table. Run signoff-8 is
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, which rebuilt release 1.0's two
-levels from synthesis, made release 1.1's ECO layout release-2 on them and recorded both sign-off
-runs. The release runs followed on the same build (Narthex-MEQ Releases, section 1.4).
+The runs on which these notes rest are listed in the following table. Run signoff-9 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder, which
+rebuilt release 1.0's two levels from synthesis, made release 1.1's ECO layout release-2 on them,
+then release 1.2's spare stages on both levels, and recorded both sign-off runs. The release runs
+followed on the same build (Narthex-MEQ Releases, section 1.4).
 
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Run                                    | Level  | Layout               | Result                                                       |
 +========================================+========+======================+==============================================================+
-| Whole sign-off, signoff-8              | tile   | routed tile          | SIGNOFF PASS, 28 groups                                      |
+| Whole sign-off, signoff-9              | tile   | tile spares-3        | SIGNOFF PASS, 29 groups, the frozen layout against the       |
+|                                        |        |                      | rebuilt tile                                                 |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Release sign-off (--release)           | tile   | routed tile          | SIGNOFF PASS, 29 groups, the committed views and the record  |
-|                                        |        |                      | among them                                                   |
+| Release sign-off (--release)           | tile   | tile spares-3        | SIGNOFF PASS, 30 groups, the record among them               |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Whole sign-off, signoff-8              | slice  | release-2            | SIGNOFF PASS, 31 groups: setup 0.000 ns at SS at the lock-up |
+| Whole sign-off, signoff-9              | slice  | spares-4             | SIGNOFF PASS, 31 groups: setup 0.000 ns at SS at the lock-up |
 |                                        |        |                      | latches, hold +11.5 ps at FF, the frozen layout against      |
-|                                        |        |                      | eco-8                                                        |
+|                                        |        |                      | release-2                                                    |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Release sign-off (--release)           | slice  | release-2            | SIGNOFF PASS, 32 groups, the committed views and the record  |
-|                                        |        |                      | among them                                                   |
+| Release sign-off (--release)           | slice  | spares-4             | SIGNOFF PASS, 32 groups, the record among them               |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Netlist checks of the routed netlists  | both   | signoff-8, eco-8 and | equivalence, scan shift and four-state reset pass            |
-|                                        |        | release-2            |                                                              |
+| Netlist checks of the routed netlists  | both   | signoff-9, spares-3  | equivalence, scan shift and four-state reset pass            |
+|                                        |        | and spares-4         |                                                              |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Flat timing across both levels         | both   | signoff-8, release-2 | setup -0.0 ps at SS at the lock-up latches, hold +8.9 ps at  |
-|                                        |        |                      | FF; the tile's views within 1.72 ps of flat timing on the 20 |
+| Flat timing across both levels         | both   | signoff-9, spares-3  | setup -0.0 ps at SS at the lock-up latches, hold +8.8 ps at  |
+|                                        |        | and spares-4         | FF; the tile's views within 1.72 ps of flat timing on the 20 |
 |                                        |        |                      | worst boundary paths each way                                |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Chain hop between two slices           | slice  | signoff-8, release-2 | setup +143.8 ps at SS and hold +50.2 ps at FF with 50 ps of  |
+| Chain hop between two slices           | slice  | signoff-9, spares-4  | setup +143.9 ps at SS and hold +50.2 ps at FF with 50 ps of  |
 |                                        |        | views                | skew; the seeded 300 ps skew fails                           |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Hand-off view checks                   | both   | signoff-8, release-2 | every view check passes, the slice's view timing within 0.83 |
-|                                        |        |                      | ps of static timing                                          |
+| Hand-off view checks                   | both   | signoff-9, spares-3  | every view check passes, the slice's view timing within 0.83 |
+|                                        |        | and spares-4         | ps of static timing                                          |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
-| Power at SS (make power-ss)            | slice  | release-2            | 313.3 mW                                                     |
+| Power at SS (make power-ss)            | both   | spares-3 and         | tile 17.5 mW, slice 313.4 mW, on the development build of    |
+|                                        |        | spares-4             | the same layouts                                             |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 
 10.2 Not run
@@ -589,15 +597,17 @@ The IR check judges no current density, and no check of the project reads it. Th
 simulation leaves out the lock-up latches, the scan enable tree and the shift timing, and capture
 in scan mode is not simulated (Narthex-MEQ Netlist Checks, section 4). The chain hop between two
 slices is timed from the slice's views alone (section 3.3), not from the two slices' netlists, and
-the chip's clock tree between them is modelled by a fixed skew. The tile's power at SS was
-measured on release 1.0's layout, which release 1.1 does not change, and not again.
+the chip's clock tree between them is modelled by a fixed skew. The decap's capacitance is an
+estimate, and no dynamic drop analysis is run.
 
 10.3 Known limitations
 ----------------------
 
-Both levels are signed off on the layouts of the hand-off, the slice as release 1.1. The slice's
-setup at SS has no margin at the lock-up latches, which borrow from the next phase (in signoff-8
-the worst path ran from u_feed.smp_q[187] to scan_lockup_11).
+Both levels are signed off on the layouts of the hand-off, those of release 1.2 with spares and
+decap. The slice's setup at SS has no margin at the lock-up latches, which borrow from the next
+phase (in signoff-8 the worst path ran from u_feed.smp_q[187] to scan_lockup_11). Its VDD drop of
+2.49% leaves 0.09 mV to its limit, after a rise of 0.9 mV with the decap that came with no change
+of current.
 
 The SRAMs have typical timing views alone, which the constraints derate by 10% in place of SS and FF
 views, so every figure of a path that starts or ends at an SRAM is an estimate. The SRAMs have
@@ -610,3 +620,35 @@ a chip-wide grid. The IR drop was judged at that one map, with ideal sources at 
 The pin plan needs the routing channels of section 2.3, so the slices cannot abut edge to edge.
 The chain's hop across a 10 um channel is timed from the views with a 50 ps skew either way
 (section 3.3), and a wider channel or a larger skew must be timed by the chip.
+
+11 Spare cells
+==============
+
+From release 1.2 both levels carry spare cells for metal-only fixes, and their free sites hold
+decap (Narthex-MEQ Tile Layout, section 14, and Narthex-MEQ Slice Layout, section 12). Each tile
+has 4 groups of 17 cells, and the slice's top has 46 groups, 8 of 19 cells in the hub's control
+area and 38 of 17 along the bands and the east column. A group holds INVx2, BUFx4, two each of
+NAND2x1 and NOR2x1, one each of NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1 and
+XNOR2x1, two SDFHx1 flops (four in the control area), all RVT, and one TIELOx1.
+
+A spare is named spare_<group>_<n>, with the group c0 to c7, n0 to n12, s0 to s21 or e0 to e2 in
+the slice and g0 to g3 in the tile. Every input of a spare, the flops' CLK, D, SI and SE pins
+included, is on its group's net spare_<group>_low, which the group's tie cell spare_<group>_tie
+drives low, and every output is open. The spare flops are on no clock tree and in no scan chain,
+so a fix that takes one must connect its CLK pin to an ungated clk leaf, stitch it into a chain
+and write the timing views again, because the port budgets are referenced to the register nearest
+the mean clock arrival.
+
+make handoff writes each level's spare list as meq_tile_spares.txt and meq_slice_spares.txt beside
+the other views, and the lists are committed in views/. Each line gives the instance, its cell,
+its location in um (the lower-left corner, as in the DEF) and the net on each signal pin, with an
+open output as a dash, as in the following example.
+
+.. code-block:: text
+
+   instance                 cell                         x_um       y_um  pins
+   spare_c0_15              SDFHx1_ASAP7_75t_R         92.178     19.170  CLK=spare_c0_low QN=- D=spare_c0_low SE=spare_c0_low SI=spare_c0_low
+   spare_c0_tie             TIELOx1_ASAP7_75t_R        96.282     18.360  L=spare_c0_low
+
+The decap cells (DECAPx1 to DECAPx10) are physical cells with supply pins alone. They are in the
+GDS and the DEF, and not in the netlists or the timing views.

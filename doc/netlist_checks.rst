@@ -76,7 +76,9 @@ gives the chain's length, because every flop starts unknown. It then shifts 64 b
 its own into every chain and checks each bit as it leaves. The scan flop has only an inverted output
 and every stage passes SI to QN, so a chain of length n returns its input inverted n times. The check
 passes when every output bit matches and the chain lengths add up to the scan flop count of the
-netlist (the top's scan flops plus eight times the tile's).
+netlist (the top's scan flops plus eight times the tile's). From release 1.2 the spare flops
+(spare_*) sit in no chain, so the count leaves them out by name (Narthex-MEQ Tile Layout, section
+14).
 
 The lock-up latches, the scan enable tree and the shift timing are not checked here, since the run
 has no delays. Capture in scan mode is not simulated.

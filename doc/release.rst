@@ -5,10 +5,268 @@ Narthex-MEQ Releases
 This document describes the releases of the Narthex-MEQ slice as a hard macro, the newest first.
 Each release names the commit from which it is made and the sign-off runs on which it rests.
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Items
+---------
+
+Release 1.2 prepares the macro for tape-out. It adds spare cells, so that a logic fix found after
+tape-out can be made in the metal layers alone, and decap in the free sites of both levels. The
+function does not change. Both are added by scripted stages on the released routed databases,
+which move no placed cell. The items of the release are listed in the following table.
+
++------------------+----------------------------------------------------------------------------+
+| Item             | Value                                                                      |
++==================+============================================================================+
+| Release          | 1.2                                                                        |
++------------------+----------------------------------------------------------------------------+
+| Commit           | 3e1fe4d (record), built and signed off by run signoff-9 from commit        |
+|                  | 323f1e3, whose views it found equal to those it built                      |
++------------------+----------------------------------------------------------------------------+
+| RTL              | release 1.1's: the frozen RTL with eco/release-1.1.patch                   |
++------------------+----------------------------------------------------------------------------+
+| Tile layout      | the tile of releases 1.0 and 1.1 with 4 spare groups and decap             |
+|                  | (flow/tile/spares.tcl)                                                     |
++------------------+----------------------------------------------------------------------------+
+| Slice layout     | release-2 with 46 spare groups and decap (flow/slice/spares.tcl), merging  |
+|                  | the tile of release 1.2                                                    |
++------------------+----------------------------------------------------------------------------+
+| Sign-off         | signoff/meq_tile.toml and signoff/meq_slice.toml, each with a frozen table |
+|                  | that names its rebuilt base as the start                                   |
++------------------+----------------------------------------------------------------------------+
+
+1.2 Change
+----------
+
+The free sites of both levels held filler alone. A fix after tape-out would have changed every
+mask, and the tile row, which switches about 4 W/mm2 at 0.7 V, had no decap. Release 1.2 places
+spare groups on a grid that brings every point of a served area within 40 um of a group, the
+distance whose wire a spare x1 gate drives in at most 88 ps at SS. Each group holds inverters and
+buffers, two- and three-input NAND and NOR, AND-OR and OR-AND inverting gates, XOR and XNOR, scan
+flops and a tie cell, all RVT. Every spare input, the flops' clock pins included, is tied low and
+every output is open, so the spare flops are on no clock tree and in no chain: a clock sink would
+move the register that the port budgets are referenced to, and with it the timing views. The
+known fix of finding E3 (16 flops and 40 gates by the register port and the accumulators) fits
+twice in the slice's control area, whose eight groups carry four flops each. The free sites that
+are left take decap where it fits and filler elsewhere. The plan, the number and spacing of the
+groups and the decap figures are derived in Narthex-MEQ Tile Layout, section 14, and Narthex-MEQ
+Slice Layout, section 12, and the spare lists of both levels are described in Narthex-MEQ Slice
+Integration Notes, section 11. The spares and decap are listed in the following table.
+
++-----------------------------+-------------------------------+-------------------------------+
+| Figure                      | Tile                          | Slice top                     |
++=============================+===============================+===============================+
+| Spare groups, cells         | 4, 68 (56 gates, 8 flops, 4   | 46, 798 (644 gates, 108       |
+|                             | tie cells)                    | flops, 46 tie cells)          |
++-----------------------------+-------------------------------+-------------------------------+
+| Spare area                  | 9.9 um2                       | 119.9 um2                     |
++-----------------------------+-------------------------------+-------------------------------+
+| Decap cells, area           | 7,487, 1,138.2 um2            | 196,141, 54,029 um2           |
++-----------------------------+-------------------------------+-------------------------------+
+| Decap capacitance, estimate | 19.6 pF, 0.63 times the       | 1,027 pF, 4.4 times the top's |
+|                             | switched capacitance          | switched capacitance          |
++-----------------------------+-------------------------------+-------------------------------+
+| Starting utilization        | 73.1% (cells and taps over    | 49.0% (cells, taps and macros |
+|                             | the core)                     | over the core)                |
++-----------------------------+-------------------------------+-------------------------------+
+
+The decap's capacitance is an estimate from its gate area, since the kit's decap cells have no
+timing view, and their leakage is not counted by the power check. No dynamic drop analysis is run.
+
+1.3 ECO
+-------
+
+The tile's stage starts from the tile of releases 1.0 and 1.1 and the slice's from release 1.1's
+release-2, both rebuilt from committed files. ``make release-base`` checks their DEF digests
+against eco/release-1.0.sha256 and eco/release-1.1.sha256, and fails on a copy of either slice DEF
+with one altered line. Each stage removes the filler, places the groups with every base cell
+locked, routes the tie nets alone, fills, runs the router's check and streams GDS. The slice's
+stage times its layout with the tile's views of release 1.2 and merges its GDS. The frozen checks
+of signoff-9 give the sizes in the following table.
+
++------------------------------------+--------------------------+--------------------------+
+| Figure                             | Tile, frozen check       | Slice, frozen check      |
++====================================+==========================+==========================+
+| Cells added                        | 68                       | 798                      |
++------------------------------------+--------------------------+--------------------------+
+| Cells removed, resized, moved      | 0, 0, 0                  | 0, 0, 0                  |
++------------------------------------+--------------------------+--------------------------+
+| Nets rerouted                      | 15 (4 routed by the      | 263 (46 routed by the    |
+|                                    | stage)                   | stage)                   |
++------------------------------------+--------------------------+--------------------------+
+| Clock sinks added                  | none: the 8 spare flops' | none: the 108 spare      |
+|                                    | clock pins are tied      | flops' clock pins are    |
+|                                    |                          | tied                     |
++------------------------------------+--------------------------+--------------------------+
+
+The frozen tables keep ports, pins, pin_order, outline, placement, clock_tree and logic, and list
+spare_* under except. The clock_tree and logic items count each spare flop as a change that the
+except list allows. The LEFs of both levels are unchanged but for their header lines. The tile's
+timing views changed by the rerouting of 15 nets around the tie nets, which moved its port slacks
+by 0.12 ps at most, and they carry no power. The stages' runs and the figures before and after
+them are recorded in the run record "Release 1.2 spare cells and decap".
+
+1.4 Sign-off
+------------
+
+Release 1.2 rests on run signoff-9, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 323f1e3 with an empty build folder, which exited 0 in 66 minutes on 15 cores. It rebuilt
+both levels of release 1.0 from synthesis to GDS, made release 1.1's patched copy, its synthesis,
+bench and ECO layout, held the rebuilt bases to the digests of releases 1.0 and 1.1, made both
+spare stages, built the hand-off views, ran the sign-off command in full on both levels' layouts
+with spares, and ran the project's own checks. The release runs (``--release``) were made on the
+same build at commit 3e1fe4d, which holds signoff-9's record and changes no build input. The
+verdicts are listed in the following table.
+
++-----------------------------------+--------+---------------------------------------------------------+
+| Run                               | Level  | Verdict                                                 |
++===================================+========+=========================================================+
+| signoff-9, whole run, --record    | tile   | SIGNOFF PASS, 29 groups: frozen against the rebuilt     |
+|                                   |        | tile, and the committed views and spare list among them |
++-----------------------------------+--------+---------------------------------------------------------+
+| signoff-9, whole run, --record    | slice  | SIGNOFF PASS, 31 groups: frozen against the rebuilt     |
+|                                   |        | release-2, equivalence with the patched RTL's netlist,  |
+|                                   |        | and the committed views and spare list among them       |
++-----------------------------------+--------+---------------------------------------------------------+
+| release run, --release, 3e1fe4d   | tile   | SIGNOFF PASS, 30 groups, the record among them          |
++-----------------------------------+--------+---------------------------------------------------------+
+| release run, --release, 3e1fe4d   | slice  | SIGNOFF PASS, 32 groups, the record among them          |
++-----------------------------------+--------+---------------------------------------------------------+
+
+The excerpts are ``runs/signoff_meq_tile_9.txt``, ``runs/signoff_meq_slice_9.txt``,
+``runs/signoff_meq_tile_release_1_2.txt``, ``runs/signoff_meq_slice_release_1_2.txt`` and
+``runs/checks_signoff_9.txt``. The project's own checks in signoff-9 are listed
+in the next table.
+
++----------------------------------------------+----------------------------------------------------+
+| Check                                        | Result                                             |
++==============================================+====================================================+
+| Base digests (make release-base)             | the rebuilt tile and eco-8 have release 1.0's      |
+|                                              | digests and release-2 has release 1.1's, and the   |
+|                                              | check fails on a copy of eco-8 or of release-2     |
+|                                              | with one altered line                              |
++----------------------------------------------+----------------------------------------------------+
+| Floorplan, scan and spare rules              | pass at both levels, on the placed and routed      |
+|                                              | layouts and on both layouts with spares, the       |
+|                                              | tile's 2,504 register slices at their sites; the   |
+|                                              | pin fault fails, and the spare rules fail on a     |
+|                                              | tile DEF with one spare input untied and on one    |
+|                                              | with a group removed                               |
++----------------------------------------------+----------------------------------------------------+
+| Router markers and slack of the routed flow  | 0 markers on every routed layout; tile spares-3    |
+|                                              | setup +4.9 ps SS, hold +9.4 ps FF; slice spares-4  |
+|                                              | setup -0.0 ps SS, hold +12.0 ps FF                 |
++----------------------------------------------+----------------------------------------------------+
+| Equivalence                                  | both layouts with spares with their synthesized    |
+|                                              | netlists, the slice's the patched RTL's, and those |
+|                                              | netlists with the RTL                              |
++----------------------------------------------+----------------------------------------------------+
+| Scan shift through every chain               | pass: 2 tile chains of 1,329 and 1,330 flops, 17   |
+|                                              | slice chains holding 32,560 flops with the tiles', |
+|                                              | the spare flops in none                            |
++----------------------------------------------+----------------------------------------------------+
+| Four-state reset                             | pass, no control output unknown after reset        |
++----------------------------------------------+----------------------------------------------------+
+| Flat timing across both levels               | setup -0.0 ps at SS (lock-up latches), hold +8.8   |
+|                                              | ps at FF                                           |
++----------------------------------------------+----------------------------------------------------+
+| Tile views against flat timing, 20 boundary  | within 1.72 ps of flat timing (limit 2.5 ps), and  |
+| paths each way                               | the check fails by 12.2 to 174.1 ps with the FF    |
+|                                              | view in an SS session                              |
++----------------------------------------------+----------------------------------------------------+
+| Chain hop between two slices                 | setup +143.9 ps at SS, hold +50.2 ps at FF with 50 |
+|                                              | ps of skew, and fails on the seeded 300 ps         |
++----------------------------------------------+----------------------------------------------------+
+| Hand-off views                               | make handoff: every view check passes, the view    |
+|                                              | timing within 0.39 ps (tile) and 0.83 ps (slice)   |
+|                                              | of static timing at the 42 worst figures; the      |
+|                                              | spare lists of both levels; sign-off's rebuilt     |
+|                                              | group found the committed views equal              |
++----------------------------------------------+----------------------------------------------------+
+| Resized cells of release 1.1 (make           | the list still matches release-2 against eco-8,    |
+| eco-changes-check)                           | and the check fails on a list with one name        |
+|                                              | dropped                                            |
++----------------------------------------------+----------------------------------------------------+
+
+1.5 Figures
+-----------
+
+The main figures of signoff-9 are listed in the following table against the specification, with
+release 1.1's from signoff-8 beside them.
+
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Figure                         | Specification        | Release 1.2 (signoff-9)  | Release 1.1 (signoff-8)  |
++================================+======================+==========================+==========================+
+| Tile setup slack, SS           | at least 0           | +14.9 ps                 | +14.9 ps                 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Tile hold slack, FF            | at least 0           | +3.9 ps                  | +3.9 ps                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Tile static IR drop            | at most 0.5% a rail  | VDD 0.228%, VSS 0.245%   | 0.24%                    |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice setup slack, SS          | at least 0           | 0.000 ns at the lock-up  | 0.000 ns at the lock-up  |
+|                                |                      | latches                  | latches                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice hold slack, FF           | at least 0           | +11.5 ps                 | +11.5 ps                 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice static IR drop           | at most 2.5% a rail  | VDD 2.49%, VSS 2.16%     | VDD 2.36%, VSS 2.16%     |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice clock-pin slew, TT       | at most 60 ps        | 47.3 ps                  | 47.3 ps                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice port-register skew, SS   | at most 36.35 ps     | 16.3 ps                  | 15.9 ps                  |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Slice die area                 | at most 122,000 um2  | 121,573 um2, aspect 5.55 | 121,573 um2, aspect 5.55 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Cell area (no fill, decap or   |                      | tile 3,610.8 um2, slice  | tile 3,600.8 um2, slice  |
+| tap)                           |                      | 14,560.9 um2             | 14,441 um2               |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Power at TT, workload          |                      | tile 21.03 mW, slice     | tile 21.03 mW, slice     |
+|                                |                      | 326.2 mW                 | 326.2 mW                 |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Power at SS, workload (make    |                      | tile 17.5 mW, slice      | tile 17.5 mW (release    |
+| power-ss)                      |                      | 313.4 mW                 | 1.0), slice 313.3 mW     |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Coverage, lines and branches   | at least 90%         | 100% (595 lines, 211     | 100%                     |
+|                                |                      | branches)                |                          |
++--------------------------------+----------------------+--------------------------+--------------------------+
+| Mutants caught, all and        | 85% and 70%          | 100% and 100%            | 100% and 100%            |
+| control                        |                      |                          |                          |
++--------------------------------+----------------------+--------------------------+--------------------------+
+
+The slice's VDD drop rose by 0.9 mV with no change in the power given to each instance, and the
+run record "Release 1.2 spare cells and decap" describes what was compared.
+
+1.6 Open
+--------
+
+The limitations of releases 1.0 and 1.1 (sections 2.6 and 3.5) stand. Release 1.2 adds the
+following.
+
+- The spare flops are on no clock tree and in no scan chain, so a fix that takes one also connects
+  its clock pin to an ungated clk leaf, stitches it into a chain and writes the views again.
+- The tile's timing views changed by up to 0.12 ps of port slack through the rerouting of 15 nets
+  next to the tie nets, not by power alone, since the views carry no power.
+- The decap's capacitance is an estimate from its gate area, its leakage is not counted, and no
+  dynamic drop analysis is run.
+- The SRAM columns of the hub and the channels between the tiles hold no spare group.
+- No fix has been built from the spares, so the reach of 40 um rests on the load slope of the kit's
+  x1 gates and its average wire, not on a routed trial.
+
+1.7 Rebuilding
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilds release 1.0's two levels, release 1.1's patched
+copy and ECO layout and release 1.2's spare stages from a clean checkout, writes the views, runs
+sign-off at both levels and the project's checks, in 66 minutes on 15 cores (signoff-9). The
+release runs are then made with ``signoff run signoff/NAME.toml --release``. ``make spares-checks``
+runs the netlist checks and flat timing on release 1.2's layouts alone. Earlier releases'
+sign-off configurations stay at their commits: release 1.1's at 898c2d5 and 37f274b, and release
+1.0's at 37e9ce9.
+
+2 Release 1.1
+=============
+
+2.1 Items
 ---------
 
 Release 1.1 changes the register map of the slice for the host firmware that tunes the equalizer.
@@ -33,7 +291,7 @@ following table.
 | Sign-off         | signoff/meq_slice.toml, with a frozen table that names eco-8 as its start  |
 +------------------+----------------------------------------------------------------------------+
 
-1.2 Change
+2.2 Change
 ----------
 
 Two changes serve the host firmware that tunes the step size (Narthex-MEQ Slice Specification,
@@ -59,7 +317,7 @@ bench runs on the copy, and ``make synth-release`` synthesizes it as the referen
 change and its runs are recorded in the run record "RTL changes after the first full layout pass",
 section 2.
 
-1.3 ECO
+2.3 ECO
 -------
 
 The base of the ECO is release 1.0's routed slice, which the build makes again from the committed
@@ -99,7 +357,7 @@ signoff-8, is listed in the following table.
 The timing, clock, IR drop and power figures of the base and of the ECO layout are compared side
 by side in the run record "Release 1.1 functional ECO on the routed slice", section 3.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 Release 1.1 rests on run signoff-8, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
@@ -173,7 +431,7 @@ The excerpts are ``runs/signoff_meq_tile_8.txt``, ``runs/signoff_meq_slice_8.txt
 |                                              | equal                                              |
 +----------------------------------------------+----------------------------------------------------+
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The main figures of signoff-8 are listed in the following table against the specification, with
@@ -218,10 +476,10 @@ The slice's power counts its macros at 247.4 mW: the eight tiles at the tile's r
 specification's figure for each (4.0 mW for each register file, 6.0 mW for the snapshot SRAM), so
 the SRAM part is an estimate (Narthex-MEQ Design Review, finding G7).
 
-1.6 Open
+2.6 Open
 --------
 
-The limitations of release 1.0 (section 2.5) stand: the SRAMs' typical-only views, which make every
+The limitations of release 1.0 (section 3.5) stand: the SRAMs' typical-only views, which make every
 SRAM figure an estimate, the routing channels that the pin plan needs between slices, the chain hop
 timed from the views with a fixed skew, and the bump map that repeats with the slice. Release 1.1
 adds the following.
@@ -238,7 +496,7 @@ adds the following.
 - Placed instances are about 330,300 (8 x 26,433 in the tiles and 118,859 in the top with taps),
   over the planned 310,000.
 
-1.7 Rebuilding
+2.7 Rebuilding
 --------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` rebuilds release 1.0's two levels, the patched copy and the
@@ -248,10 +506,15 @@ checks, in 189 minutes on 15 cores (signoff-8). The release runs are then made w
 ``--record`` only in runs of their own. ``make release-checks`` runs the netlist checks and flat
 timing on the ECO layout alone.
 
-2 Release 1.0
+Release 1.1 is rebuilt and signed off from its commits, 898c2d5 and, for the release runs'
+excerpts, 37f274b, whose sign-off configurations read release-2 and the tile of release 1.0. Later
+commits rebuild release-2 as the base of release 1.2, and ``make release-base`` checks its DEF
+digest against release 1.1's (eco/release-1.1.sha256).
+
+3 Release 1.0
 =============
 
-2.1 Items
+3.1 Items
 ---------
 
 Release 1.0 is the first hand-off of the Narthex-MEQ slice as a hard macro for chip integration.
@@ -275,7 +538,7 @@ ECO layout eco-8.
 | Slice layout     | eco-8, 821.664 x 147.960 um                                                |
 +------------------+----------------------------------------------------------------------------+
 
-2.2 Contents
+3.2 Contents
 ------------
 
 ``make handoff`` builds the views of each level into ``build/handoff/LEVEL/`` from the database
@@ -308,7 +571,7 @@ without driving cells. Paths that meet an SRAM rest on the SRAMs' typical-only v
 figures in the slice's views are estimates. The Narthex-MEQ Slice Integration Notes say how to
 place, supply, clock, reset and test the slice.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release rests on run signoff-6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout,
@@ -353,7 +616,7 @@ The project's own checks in signoff-6 are listed in the next table, and all of t
 | Hand-off view checks                         | pass, view timing within 0.83 ps of static timing |
 +----------------------------------------------+---------------------------------------------------+
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The main figures of signoff-6 are listed in the following table against the specification.
@@ -390,7 +653,7 @@ The main figures of signoff-6 are listed in the following table against the spec
 The slice's power counts 247.4 mW in its macros, the eight tiles at 21.0 mW each and the seven
 SRAMs by their typical-only views and the specification's powers, so the SRAM part is an estimate.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The SRAMs have typical timing views alone, which the constraints derate by 10% at SS and FF, and
@@ -408,7 +671,7 @@ with the slice and not on a chip-wide grid. The package and the bumps themselves
 Placed instances are about 329,900 (8 x 26,433 in the tiles and 118,427 in the top with taps),
 over the planned 310,000, because of the band repeater chains and the hold buffers.
 
-2.6 Rebuilding
+3.6 Rebuilding
 --------------
 
 Release 1.0 is rebuilt from its commit: in a clean checkout of commit 37e9ce9,

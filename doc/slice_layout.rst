@@ -671,3 +671,112 @@ pins, which hang on the leaf nets of the hub registers.
 No timing of the slice on extracted parasitics has been made yet, and this document gives no
 sign-off result. The whole sign-off run of the slice is recorded separately, and its results are
 not repeated here.
+
+12 Release 1.2 spare cells and decap
+====================================
+
+12.1 Spare plan
+---------------
+
+Release 1.2 adds spare cells and decap to the slice, in the same way as to the tile (Narthex-MEQ
+Tile Layout, section 14). The stage flow/slice/spares.tcl (``make spares-slice``) starts from
+release 1.1's routed slice, which make release-base holds to its signed-off DEF digest
+(eco/release-1.1.sha256), and times it with the views of the tile of release 1.2, whose GDS the
+slice's GDS merges. The plan, the naming, the mix of cells and the tie of every input are those of
+the tile, with a reach of 40 um from any served point to a group centre.
+
+One expected fix is known: finding E3's copy of SATURATIONS, taken when UPDATES is read, needs about
+16 flops and 40 gates beside the register port and the accumulators. The control area therefore
+takes groups of four flops, eight groups on its grid, which gives 32 flops and 112 gates within
+reach of the register port, the accumulators with the gear-shift, the gradient engine and the
+snapshot sequencer. That is twice E3's flops and nearly three times its gates, so E3 and one more
+fix of its size fit there. The sample and coefficient paths get the tile's datapath groups of two
+flops, at the spacing that the reach gives. The served areas come from the placed macros and the
+core, and their groups are listed in the following table (coordinates in um).
+
++------------------+------------------------------------+---------------------+--------+--------+
+| Area             | Box                                | Holds               | Groups | Flops  |
++==================+====================================+=====================+========+========+
+| Control (c)      | 72.3 to 146.4, 0.5 to 147.4: the   | register port,      | 2 x 4  | 4 each |
+|                  | hub east of the SRAM columns and   | register file,      |        |        |
+|                  | their 2 um gap                     | accumulators,       |        |        |
+|                  |                                    | gradient, snapshot  |        |        |
++------------------+------------------------------------+---------------------+--------+--------+
+| North band (n)   | 146.4 to 807.4, 119.9 to 147.4     | sample registers,   | 13 x 1 | 2 each |
+|                  |                                    | window fan-out      |        |        |
++------------------+------------------------------------+---------------------+--------+--------+
+| South band (s)   | 146.4 to 807.4, 0.5 to 50.2        | spine trunk, error  | 22 x 1 | 2 each |
+|                  |                                    | collection,         |        |        |
+|                  |                                    | singularity         |        |        |
+|                  |                                    | correlator, symbol  |        |        |
+|                  |                                    | registers           |        |        |
++------------------+------------------------------------+---------------------+--------+--------+
+| East column (e)  | 807.4 to 821.2, 0.5 to 147.4       | coef_out registers  | 1 x 3  | 2 each |
++------------------+------------------------------------+---------------------+--------+--------+
+
+The 46 groups hold 798 cells: 108 flops, 644 gates and 46 tie cells. Every cell lies within 6.0 um
+of its group's centroid, and every point of the four areas within 48.1 um of a group (the check's
+limit is 50 um). Without the move of each centre to the least occupied spot, the flops of two
+control groups in the accumulators' dense area landed up to 19.5 um from their centre. The SRAM columns west of the
+control area and the channels between the tiles hold no group, because they hold the SRAMs' hold
+buffers and through wires alone. As in the tile, the spare flops sit on no clock leaf and in no
+scan chain. The slice's port budgets, too, are set against the register nearest the mean clock
+arrival, and a spare flop on a leaf would move them.
+
+12.2 Decap
+----------
+
+The free sites then take decap and filler, with the same check of the router and the same
+estimate of the decap's capacitance as in the tile. The first check found no marker. The amount is
+set against the top's own charge per cycle, the slice's power at TT without its eight tiles, in the
+following table. No dynamic drop analysis is run, and the decap's leakage is not counted by the
+power check.
+
++-----------------------------------------------+----------------------------------------------+
+| Figure                                        | Value                                        |
++===============================================+==============================================+
+| Power at TT without the tiles (signoff-8)     | 158.0 mW (326.2 - 8 x 21.03), the SRAMs'     |
+|                                               | 30 mW among it                               |
++-----------------------------------------------+----------------------------------------------+
+| Current at 0.7 V, charge per 727 ps cycle     | 225.7 mA, 164.1 pC                           |
++-----------------------------------------------+----------------------------------------------+
+| Switched capacitance, P / (V^2 f)             | 234.5 pF                                     |
++-----------------------------------------------+----------------------------------------------+
+| Decap cells, area                             | 196,141, 54,029 um2 (70.8% of the core       |
+|                                               | outside the macros)                          |
++-----------------------------------------------+----------------------------------------------+
+| Decap capacitance (estimate)                  | 1,027 pF, 4.4 times the switched capacitance |
++-----------------------------------------------+----------------------------------------------+
+| Charge that the decap gives at a 5% droop     | 36.0 pC, 21.9% of a cycle's charge           |
++-----------------------------------------------+----------------------------------------------+
+
+The static drop of the top was judged again in signoff-9 at the same power: VDD 2.49% (17.4 mV,
+between the SRAM columns) and VSS 2.16%, against 2.5%. The VDD figure was 2.36% without the spares
+and decap, and the rise came with no change of the power given to any instance (Run record:
+Release 1.2 spare cells and decap, section 3).
+
+12.3 Areas
+----------
+
+The areas of the slice's core are given in the following table. Utilization counts cells, taps
+and macros over the core, as the placement check of sign-off does.
+
++-------------------------------------------+--------------------------------------------+
+| Area                                      | um2                                        |
++===========================================+============================================+
+| Core                                      | 120,559                                    |
++-------------------------------------------+--------------------------------------------+
+| Macros (8 tiles, 7 SRAMs)                 | 44,237                                     |
++-------------------------------------------+--------------------------------------------+
+| Logic cells of releases 1.0 and 1.1       | 14,441 (18.9% of the core outside the      |
+|                                           | macros), utilization 49.0%                 |
++-------------------------------------------+--------------------------------------------+
+| Spares                                    | 119.9                                      |
++-------------------------------------------+--------------------------------------------+
+| Decap                                     | 54,029                                     |
++-------------------------------------------+--------------------------------------------+
+
+The stage removes the filler, places the spares with every other cell locked, routes the 46 tie
+nets alone, fills, and writes build/slice/spares.{odb,def} and build/slice/spares.gds. make
+check-floorplan-spares holds the slice to every rule of section 4 and to the spare plan, as in
+the tile.

@@ -78,5 +78,5 @@ meq_slice,spares-1,,ECO,-0.0,0.0,12.0,,0,14561,107650,release 1.2 spare stage on
 meq_slice,spares-2,,ECO,-0.0,0.0,12.0,,0,14561,107650,group names as in the tile; 6 cells of groups c0 and c3 legalized 14.3 to 16.1 um from their centre (limit 10 um); scripts of the working tree before a573b4a, never committed
 meq_slice,spares-3,,ECO,-0.0,0.0,12.0,,0,14561,107650,cells started as a block of 4 um rows; 5 cells of groups c3 and c4 up to 19.5 um from their centre; scripts of the working tree before a573b4a, never committed
 meq_slice,spares-4,a573b4a,ECO,-0.0,0.0,12.0,,0,14561,107650,group centres moved up to 6 um to the least occupied spot; 798 spares (46 groups) and 196141 decap cells (54029 um2; 1027 pF estimated); every cell within 6.0 um of its centre and every served point within 48.1 um of a group; 46 tie nets routed; 0 router markers
-meq_tile,signoff-9,323f1e3,sign-off,14.9,,3.9,,0,3611,26501,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder (66 minutes); the rebuilt base tile has release 1.0's DEF digest; spares-3 with 68 spares and 7487 decap cells; SIGNOFF PASS (29 groups); frozen: 68 added 0 removed 0 resized 0 moved 15 nets rerouted; IR VDD 0.228% VSS 0.245%; clock slew 27.2 ps TT; power 21.026 mW TT
-meq_slice,signoff-9,323f1e3,sign-off,0.0,,11.5,,0,14561,107650,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on spares-4 with release-2 (release 1.1's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 798 added 0 removed 0 resized 0 moved 263 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.49% VSS 2.16%; clock slew 47.3 ps TT; port skew 16.3 ps SS; power 326.2 mW TT; flat timing setup -0.0 ps SS and hold +8.8 ps FF; boundary comparison within 1.72 ps; chain hop setup +143.9 ps SS and hold +50.2 ps FF
+meq_tile,signoff-9,323f1e3,sign-off,14.9,,3.9,,0,3611,26501,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder (66 minutes); the rebuilt base tile has release 1.0's DEF digest; spares-3 with 68 spares and 7487 decap cells; SIGNOFF PASS (29 groups); frozen: 68 added 0 removed 0 resized 0 moved 15 nets rerouted; IR VDD 0.228% VSS 0.245%; clock slew 27.2 ps TT; power 21.026 mW TT; release run at 3e1fe4d SIGNOFF PASS (30 groups)
+meq_slice,signoff-9,323f1e3,sign-off,0.0,,11.5,,0,14561,107650,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on spares-4 with release-2 (release 1.1's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 798 added 0 removed 0 resized 0 moved 263 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.49% VSS 2.16%; clock slew 47.3 ps TT; port skew 16.3 ps SS; power 326.2 mW TT; flat timing setup -0.0 ps SS and hold +8.8 ps FF; boundary comparison within 1.72 ps; chain hop setup +143.9 ps SS and hold +50.2 ps FF; release run at 3e1fe4d SIGNOFF PASS (32 groups)
