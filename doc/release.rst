@@ -507,9 +507,11 @@ checks, in 189 minutes on 15 cores (signoff-8). The release runs are then made w
 timing on the ECO layout alone.
 
 Release 1.1 is rebuilt and signed off from its commits, 898c2d5 and, for the release runs'
-excerpts, 37f274b, whose sign-off configurations read release-2 and the tile of release 1.0. Later
-commits rebuild release-2 as the base of release 1.2, and ``make release-base`` checks its DEF
-digest against release 1.1's (eco/release-1.1.sha256).
+excerpts, 37f274b, whose sign-off configurations read release-2 and the tile of release 1.0. A clean
+build of commit 37f274b (``make synth views-tile gds-slice release-slice`` from an empty build
+folder) made the tile, eco-8 and release-2 again in 21 minutes, with the DEF digests of releases
+1.0 and 1.1. Later commits rebuild release-2 as the base of release 1.2, and ``make release-base``
+checks its DEF digest against release 1.1's (eco/release-1.1.sha256).
 
 3 Release 1.0
 =============
