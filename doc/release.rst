@@ -249,6 +249,8 @@ following.
 - The decap's capacitance is an estimate from its gate area, its leakage is not counted, and no
   dynamic drop analysis is run.
 - The SRAM columns of the hub and the channels between the tiles hold no spare group.
+- The goals hold the spare counts (cells_added) but not the decap count, since sign-off counts no
+  physical cell in any figure. The decap counts and areas are the stages' own figures.
 - No fix has been built from the spares, so the reach of 40 um rests on the load slope of the kit's
   x1 gates and its average wire, not on a routed trial.
 
