@@ -150,7 +150,8 @@ RTL, the slice's with release 1.1's patched RTL (`make spares-equiv`). Every ste
 failure, except the slice's layouts, which need the tile's views, and `make ci` fails at the end if
 any step did. A run from a clean checkout at commit 323f1e3 with an empty HOME took 30.0 minutes
 on 15 cores, beside a whole sign-off run of the slice, and made the layouts of release 1.2 with
-the figures of signoff-9 and its two DEFs with spares byte for byte.
+the figures of signoff-9 and its two DEFs with spares byte for byte. At commit 257f91e, which
+changes documents and run records only, it passed in 27.3 minutes with the machine to itself.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels of release 1.0
 up to date from synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of
