@@ -31,13 +31,12 @@ set core [$block getCoreArea]
 set core_box [list [to_microns [$core xMin]] [to_microns [$core yMin]] \
                    [to_microns [$core xMax]] [to_microns [$core yMax]]]
 set bins [occupied_bins $spare_bin]
-set spares {}
 set group_names {}
 set index 0
 foreach point [spare_grid $core_box $spare_reach] {
   set name g$index
   set centre [spare_centre $point $core_box $bins $spare_bin]
-  lappend spares {*}[spare_group $name $centre $spare_datapath_flops]
+  spare_group $name $centre $spare_datapath_flops
   lappend group_names $name
   puts [format "spares: group %s at %.1f %.1f" $name {*}$centre]
   incr index
