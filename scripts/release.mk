@@ -219,4 +219,36 @@ check-floorplan-spares-fault: $(SPARES_TILE_DEF)
 	@$(call spares_fault,open_input,spare tied)
 	@$(call spares_fault,missing_group,spare count)
 
-.PHONY: spares-equiv spares-checks check-floorplan-spares check-floorplan-spares-fault
+# ============================================================================
+# Release 1.2: the tile's views with and without decap
+# ============================================================================
+
+# The tile's timing views of release 1.2 differ from release 1.1's. A copy
+# of the tile with spares but without its decap gets views of its own, so
+# that the share of the tie nets and of the wires that the router moved is
+# told from the share of the decap. Every table is compared at each corner.
+SPARES_VIEWS_DIR := $(BUILD)/spares/views_without_decap
+
+spares-views-decap: $(BUILD)/tile/views/meq_tile.lef $(TILE_SPARE_VIEWS)/meq_tile.lef
+	@rm -rf $(SPARES_VIEWS_DIR)
+	@mkdir -p $(SPARES_VIEWS_DIR)
+	$(TILE_ENV) TILE_IN=$(BUILD)/tile/spares TILE_OUT=$(SPARES_VIEWS_DIR)/tile $(TILE_RUN) \
+	  flow/tile/without_decap.tcl > $(SPARES_VIEWS_DIR)/tile.log 2>&1 \
+	  || { tail -20 $(SPARES_VIEWS_DIR)/tile.log; exit 1; }
+	@grep -a "^without decap:" $(SPARES_VIEWS_DIR)/tile.log
+	for corner in $(TILE_CORNERS); do \
+	  $(TILE_ENV) SDC_VIEWS=1 TILE_CORNER=$$(echo $$corner | tr a-z A-Z) TILE_IN=$(SPARES_VIEWS_DIR)/tile \
+	    TILE_VIEWS=$(SPARES_VIEWS_DIR) $(TILE_RUN) flow/tile/views.tcl \
+	    > $(SPARES_VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(SPARES_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@status=0; for corner in $(TILE_CORNERS); do \
+	  python3 scripts/compare_liberty.py --label "$$corner, tie nets and rerouting" \
+	    $(BUILD)/tile/views/meq_tile_$$corner.lib $(SPARES_VIEWS_DIR)/meq_tile_$$corner.lib || status=1; \
+	  python3 scripts/compare_liberty.py --label "$$corner, decap" \
+	    $(SPARES_VIEWS_DIR)/meq_tile_$$corner.lib $(TILE_SPARE_VIEWS)/meq_tile_$$corner.lib || status=1; \
+	  python3 scripts/compare_liberty.py --label "$$corner, release 1.1 to 1.2" \
+	    $(BUILD)/tile/views/meq_tile_$$corner.lib $(TILE_SPARE_VIEWS)/meq_tile_$$corner.lib || status=1; \
+	done | tee $(SPARES_VIEWS_DIR)/compare.txt; exit $$status
+
+.PHONY: spares-equiv spares-checks check-floorplan-spares check-floorplan-spares-fault spares-views-decap
