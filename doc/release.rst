@@ -103,8 +103,12 @@ of signoff-9 give the sizes in the following table.
 The frozen tables keep ports, pins, pin_order, outline, placement, clock_tree and logic, and list
 spare_* under except. The clock_tree and logic items count each spare flop as a change that the
 except list allows. The LEFs of both levels are unchanged but for their header lines. The tile's
-timing views changed by the rerouting of 15 nets around the tie nets, which moved its port slacks
-by 0.12 ps at most, and they carry no power. The stages' runs and the figures before and after
+timing views differ from release 1.1's in 3,375 of their 3,480 tables, by at most 0.14 ps at SS,
+0.09 ps at TT and 0.15 ps at FF, and they carry no power. The decap is the cause. Its cells hold
+M1 shapes that the extraction counts beside the signal and clock wires, and views of a copy of the
+tile with spares but without decap differ from release 1.1's by at most 0.01 ps, the views' last
+printed digit (``make spares-views-decap``, run views-decap-1, ``runs/tile_views_decap_1.txt``).
+The stages' runs and the figures before and after
 them are recorded in the run record "Release 1.2 spare cells and decap".
 
 1.4 Sign-off
@@ -244,8 +248,9 @@ following.
 
 - The spare flops are on no clock tree and in no scan chain, so a fix that takes one also connects
   its clock pin to an ungated clk leaf, stitches it into a chain and writes the views again.
-- The tile's timing views changed by up to 0.12 ps of port slack through the rerouting of 15 nets
-  next to the tie nets, not by power alone, since the views carry no power.
+- The tile's timing views changed by up to 0.15 ps, not by power alone, because the extraction
+  counts the decap's M1 shapes beside the wires. Views unchanged but for power would need a tile
+  without decap. Timing of the slice from the tile's views must use those of release 1.2.
 - The decap's capacitance is an estimate from its gate area, its leakage is not counted, and no
   dynamic drop analysis is run.
 - The SRAM columns of the hub and the channels between the tiles hold no spare group.
@@ -261,7 +266,10 @@ following.
 copy and ECO layout and release 1.2's spare stages from a clean checkout, writes the views, runs
 sign-off at both levels and the project's checks, in 66 minutes on 15 cores (signoff-9). The
 release runs are then made with ``signoff run signoff/NAME.toml --release``. ``make spares-checks``
-runs the netlist checks and flat timing on release 1.2's layouts alone. Earlier releases'
+runs the netlist checks and flat timing on release 1.2's layouts alone, and ``make
+spares-views-decap`` writes the tile's views without decap and compares them with both releases'
+in about a minute. Commit c55c82a removes a list that nothing read from flow/tile/spares.tcl, and
+the stage then wrote signoff-9's tile DEF byte for byte. Earlier releases'
 sign-off configurations stay at their commits: release 1.1's at 898c2d5 and 37f274b, and release
 1.0's at 37e9ce9.
 

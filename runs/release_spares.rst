@@ -29,8 +29,8 @@ figures.
 | tile spares-1    | Spare flops on the nearest open ungated | 68      | +5.4     | +9.4    | port timing moved |
 |                  | clk leaf, at most two a leaf            |         |          |         | by up to 6.1 ps   |
 +------------------+-----------------------------------------+---------+----------+---------+-------------------+
-| tile spares-2    | Every spare input tied, the flops' CLK  | 68      | +4.9     | +9.4    | port slacks within|
-|                  | too                                     |         |          |         | 0.12 ps           |
+| tile spares-2    | Every spare input tied, the flops' CLK  | 68      | +4.9     | +9.4    | views within      |
+|                  | too                                     |         |          |         | 0.15 ps           |
 +------------------+-----------------------------------------+---------+----------+---------+-------------------+
 | slice spares-1   | Group names with two digits (c00)       | 798     | -0.0     | +12.0   | the floorplan     |
 |                  |                                         |         |          |         | check read no     |
@@ -53,9 +53,9 @@ by up to 6.1 ps (err[7] output slack 52.2 ps before, 46.0 ps after), and every L
 it. The port budgets are set against the register nearest the clock's mean arrival, and the new
 sinks moved the mean, so another register became the reference, with another clock path and
 another common path for pessimism removal. The spare flops were then tied low at their clock pins
-like every other input, and spares-2 changed no clock net. Its port slacks moved by 0.12 ps at
-most (sym[2]), because the router moved 12 neighbouring nets while it routed the four tie nets.
-The same choice was made for the slice, whose port budgets are referenced in the same way.
+like every other input, and spares-2 changed no clock net. Its views still differed from release
+1.1's by up to 0.15 ps, which section 4 traces to the decap. The same choice was made for the
+slice, whose port budgets are referenced in the same way.
 
 In slice spares-2 the flops of groups c0 and c3, in the dense accumulator area of the hub, were
 legalized 14.3 to 16.1 um from their group's centre, beyond the plan's 10 um. Starting the cells as
@@ -120,7 +120,37 @@ nodes, which read 0.1 mV of drop on the base. The layout changes no supply wire,
 with the decap cells' supply pins on every row, and its cause in the analysis was not found. The
 tile's drop did not move (VDD 0.228%, VSS 0.245%).
 
-4 Not checked
+4 Timing views of the tile
+==========================
+
+The tile's views of release 1.2 differ from release 1.1's in almost every table, by at most
+0.15 ps, although the stage changed no clock net and the router reworked only 11 nets beside the
+four tie nets. The earlier reading was that those 11 nets caused it. Run views-decap-1 (``make
+spares-views-decap`` at commit e6a992d, on a build whose tile DEFs equal signoff-9's byte for
+byte) wrote the three views of a copy of the tile with spares from which the 7,487 decap cells
+were removed (flow/tile/without_decap.tcl), and compared every table at the index points that both
+views share (scripts/compare_liberty.py). Its results are listed in the following table.
+
++-----------+----------------------------------+----------------------------------+-------------------------------+
+| Corner    | Release 1.1 to the copy without  | The copy without decap to        | Release 1.1 to release 1.2    |
+|           | decap (tie nets and rerouting)   | release 1.2 (decap)              |                               |
++===========+==================================+==================================+===============================+
+| SS        | 537 tables, at most 0.01 ps      | 3,375 tables, at most 0.14 ps    | 3,375 tables, at most 0.14 ps |
++-----------+----------------------------------+----------------------------------+-------------------------------+
+| TT        | 458 tables, at most 0.01 ps      | 3,353 tables, at most 0.09 ps    | 3,355 tables, at most 0.09 ps |
++-----------+----------------------------------+----------------------------------+-------------------------------+
+| FF        | 405 tables, at most 0.01 ps      | 3,349 tables, at most 0.15 ps    | 3,352 tables, at most 0.15 ps |
++-----------+----------------------------------+----------------------------------+-------------------------------+
+
+Each view has 3,480 tables, and 0.01 ps is the last digit that the views print. The decap cells
+hold M1 shapes, which the extraction counts as neighbours of the signal and clock wires, and the
+capacitance that they add to the clock tree's nets moves every arc. Filler has no such shapes, and removing it
+changed no extracted net. A view that changes only by power would need the tile without decap,
+which the release asks for at both levels, so the change stands and is listed as open in
+Narthex-MEQ Releases, section 1.6. The largest differences are at sym[2] (SS, TT) and err[8] (FF),
+clock-to-output arcs, and the output is ``runs/tile_views_decap_1.txt``.
+
+5 Not checked
 =============
 
 The spares are not simulated, since they drive nothing, and no test shows that a given fix can be

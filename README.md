@@ -118,8 +118,9 @@ Open:
 - The decap's capacitance is an estimate from its gate area, and no dynamic drop analysis is run.
   The slice's VDD drop rose from 2.36% to 2.49% with the decap, with no change of current, which
   leaves 0.09 mV of margin.
-- The tile's timing views changed by up to 0.12 ps of port slack, through the router's rework of
-  15 nets beside the tie nets, and not by power alone.
+- The tile's timing views changed by up to 0.15 ps, and not by power alone, because the
+  extraction counts the decap's M1 shapes beside the wires. Without decap they would differ from
+  release 1.1's by at most 0.01 ps (`make spares-views-decap`, run views-decap-1).
 - Placed instances are about 331,700 against the planned 310,000, because of the band repeater
   chains, hold buffers and spares.
 - The slice's power and drop at SS count each tile at its TT figure (21.03 mW), as the power check
