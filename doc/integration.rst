@@ -607,7 +607,8 @@ Both levels are signed off on the layouts of the hand-off, those of release 1.2 
 decap. The slice's setup at SS has no margin at the lock-up latches, which borrow from the next
 phase (in signoff-8 the worst path ran from u_feed.smp_q[187] to scan_lockup_11). Its VDD drop of
 2.49% leaves 0.09 mV to its limit, after a rise of 0.9 mV with the decap that came with no change
-of current. The tile's timing views of release 1.2 differ from release 1.1's by up to 0.15 ps,
+of current. The check reads 2.36% when the same sites hold filler and 2.55% when they are empty,
+so a change of fill in the hub can move the figure past the limit. The tile's timing views of release 1.2 differ from release 1.1's by up to 0.15 ps,
 because the extraction counts the decap's metal beside the wires, so timing of the slice from
 the tile's views must use those of release 1.2.
 

@@ -237,8 +237,10 @@ release 1.1's from signoff-8 beside them.
 | control                        |                      |                          |                          |
 +--------------------------------+----------------------+--------------------------+--------------------------+
 
-The slice's VDD drop rose by 0.9 mV with no change in the power given to each instance, and the
-run record "Release 1.2 spare cells and decap" describes what was compared.
+The slice's VDD drop rose by 0.9 mV with no change in the power given to each instance. With the
+decap replaced by filler the power and ir groups read 2.36% again, and with the decap sites left
+empty 2.55%, so the reading follows the kind of physical cell in the free sites, although none of
+them draws current (run record "Release 1.2 spare cells and decap", section 3).
 
 1.6 Open
 --------

@@ -752,8 +752,10 @@ power check.
 
 The static drop of the top was judged again in signoff-9 at the same power: VDD 2.49% (17.4 mV,
 between the SRAM columns) and VSS 2.16%, against 2.5%. The VDD figure was 2.36% without the spares
-and decap, and the rise came with no change of the power given to any instance (Run record:
-Release 1.2 spare cells and decap, section 3).
+and decap, and the rise came with no change of the power given to any instance. The same check
+read 2.36% with the decap replaced by filler and 2.55% with its sites left empty, so the reading
+follows the kind of physical cell in the free sites (Run record: Release 1.2 spare cells and
+decap, section 3).
 
 12.3 Areas
 ----------

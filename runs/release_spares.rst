@@ -113,12 +113,35 @@ and no dynamic drop analysis was run.
 The slice's static VDD drop rose from 2.36% (16.5 mV at the clock buffer of register file 3) to
 2.49% (17.4 mV at _128931_, at x 41.9 um and y 86.1 um between the SRAM columns), 0.09 mV under its
 limit, while the VSS drop stayed at 2.16%. The instance powers that the drop analysis was given
-are the same as before (326.23 mW in all, the 798 spares 0.1 uW of it). A run of the power and ir
-groups on the rebuilt base at commit 37f274b gave 2.36% again, and the two voltage maps differ by
-0.07 mV at the median instance, by 0.97 mV at _128931_, and by 11 to 13 mV at the tiles' own supply
-nodes, which read 0.1 mV of drop on the base. The layout changes no supply wire, so the rise comes
-with the decap cells' supply pins on every row, and its cause in the analysis was not found. The
-tile's drop did not move (VDD 0.228%, VSS 0.245%).
+are the same as before (326.23 mW in all, the 798 spares 0.1 uW of it), and the stage changes no
+supply wire. Two more runs of sign-off's power and ir groups (``signoff run --only power,ir``) were
+made at commit a049829 on copies of spares-4's DEF, from a build whose slice DEF equals signoff-9's
+byte for byte. In ir-filler-1 the decap cells were replaced by filler (filler_placement after
+removing them), and in ir-empty-1 they were removed and their sites left empty. The four readings
+are listed in the following table.
+
++--------------+------------------------------------+---------------------------------------------+
+| Run          | Free sites of the slice hold       | VDD drop                                    |
++==============+====================================+=============================================+
+| signoff-8    | filler (release-2, no spares)      | 2.36%, 16.5 mV at the clock buffer of       |
+|              |                                    | register file 3                             |
++--------------+------------------------------------+---------------------------------------------+
+| ir-filler-1  | filler (spares-4, decap replaced)  | 2.36%, 16.5 mV at the same buffer           |
++--------------+------------------------------------+---------------------------------------------+
+| signoff-9    | decap, filler in the rest          | 2.49%, 17.4 mV at _128931_                  |
+|              | (spares-4)                         |                                             |
++--------------+------------------------------------+---------------------------------------------+
+| ir-empty-1   | nothing (spares-4, decap removed)  | 2.55%, 17.8 mV at _128931_, over the limit  |
++--------------+------------------------------------+---------------------------------------------+
+
+Every run gave each instance the same power (326.23 mW in all) and read VSS 2.16%. The spares and
+their tie nets therefore leave the reading as it was, and the VDD reading follows the kind of
+physical cell in the free sites, although neither filler nor decap draws current in the analysis
+and both have the same M1 rail shapes. Its cause in the analysis was not found. An earlier run of
+the power and ir groups on the rebuilt base at commit 37f274b had found no record of the tile's own
+run and counted each tile at no power (158 mW in all), so the 11 to 13 mV by which its voltage map
+differed at the tiles' supply nodes came from that, not from the decap. The tile's drop did not
+move (VDD 0.228%, VSS 0.245%).
 
 4 Timing views of the tile
 ==========================

@@ -117,7 +117,9 @@ Open:
   its clock and chain and writes the views again.
 - The decap's capacitance is an estimate from its gate area, and no dynamic drop analysis is run.
   The slice's VDD drop rose from 2.36% to 2.49% with the decap, with no change of current, which
-  leaves 0.09 mV of margin.
+  leaves 0.09 mV of margin. The same check reads 2.36% with the decap replaced by filler and 2.55%
+  with its sites left empty (runs ir-filler-1 and ir-empty-1), so the reading follows the kind of
+  physical cell in the free sites, and its cause in the analysis is not known.
 - The tile's timing views changed by up to 0.15 ps, and not by power alone, because the
   extraction counts the decap's M1 shapes beside the wires. Without decap they would differ from
   release 1.1's by at most 0.01 ps (`make spares-views-decap`, run views-decap-1).
@@ -152,7 +154,10 @@ failure, except the slice's layouts, which need the tile's views, and `make ci` 
 any step did. A run from a clean checkout at commit 323f1e3 with an empty HOME took 30.0 minutes
 on 15 cores, beside a whole sign-off run of the slice, and made the layouts of release 1.2 with
 the figures of signoff-9 and its two DEFs with spares byte for byte. At commit 257f91e, which
-changes documents and run records only, it passed in 27.3 minutes with the machine to itself.
+changes documents and run records only, it passed in 27.3 minutes with the machine to itself. At
+commit a049829, whose tile spare stage differs by a list that nothing read, it passed in 28.3
+minutes beside runs of sign-off's power and ir groups, and made both DEFs with spares byte for
+byte as in signoff-9.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels of release 1.0
 up to date from synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of
