@@ -694,4 +694,6 @@ both levels and the project's checks, in about 160 minutes on 15 cores. A releas
 at each level with ``signoff run signoff/NAME.toml --release``, since the command takes
 ``--release`` and ``--record`` only in runs of their own. Later commits rebuild the same two
 layouts as the base of release 1.1, and ``make release-base`` checks their DEF digests against
-release 1.0's.
+release 1.0's. A clean build of commit 37e9ce9 (``make synth``, ``make views-tile`` and
+``make eco-slice`` from an empty build folder) made the tile and eco-8 again in 20 minutes, and
+both DEFs had the digests of eco/release-1.0.sha256.
