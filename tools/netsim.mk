@@ -26,10 +26,13 @@ NETSIM_LEVEL_meq_tile  := -G TILE=1
 NETSIM_LEVEL_meq_slice :=
 
 # Scan flops that the chains must hold, the tile copies included at the
-# top. Spare flops sit in no chain, so they are left out by name.
-NETSIM_FLOPS_meq_tile   = $$(grep -E '^ *SDFH' $(CHECK_NETLIST_meq_tile) | grep -cv ' spare_')
-NETSIM_FLOPS_meq_slice  = $$(( $$(grep -E '^ *SDFH' $(CHECK_NETLIST_meq_slice) | grep -cv ' spare_') \
-                          + 8 * $$(grep -E '^ *SDFH' $(CHECK_SIM_TILE) | grep -cv ' spare_') ))
+# top. A free spare flop sits in no chain and has its clock pin on its
+# group's tie net, which the netlist writes on the cell's first line, so
+# it is left out; a spare flop that an ECO took is counted.
+NETSIM_FREE_SPARE       := 'CLK(spare_[a-z0-9]*_low)'
+NETSIM_FLOPS_meq_tile   = $$(grep -E '^ *SDFH' $(CHECK_NETLIST_meq_tile) | grep -cv $(NETSIM_FREE_SPARE))
+NETSIM_FLOPS_meq_slice  = $$(( $$(grep -E '^ *SDFH' $(CHECK_NETLIST_meq_slice) | grep -cv $(NETSIM_FREE_SPARE)) \
+                          + 8 * $$(grep -E '^ *SDFH' $(CHECK_SIM_TILE) | grep -cv $(NETSIM_FREE_SPARE)) ))
 
 # ============================================================================
 # Runs

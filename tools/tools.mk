@@ -66,12 +66,18 @@ $(eval $(call synth_rule,meq_slice,design.json,constraints/meq_slice.sdc,meq_til
 RELEASE_SYNTH := $(BUILD)/release/synth/meq_slice
 $(eval $(call synth_rule,meq_slice,$(BUILD)/release/src/design.json,constraints/meq_slice.sdc,meq_tile,$(addprefix $(BUILD)/release/src/,$(SLICE_FILES)),$(RELEASE_SYNTH)))
 
+# Release 1.3: the copy with both patches, as the reference of the
+# metal-only ECO
+PAIR_SYNTH := $(BUILD)/pair/synth/meq_slice
+$(eval $(call synth_rule,meq_slice,$(BUILD)/pair/src/design.json,constraints/meq_slice.sdc,meq_tile,$(addprefix $(BUILD)/pair/src/,$(SLICE_FILES)),$(PAIR_SYNTH)))
+
 synth-tile: $(SYNTH_DIR)/meq_tile/synth.v
 synth-slice: $(SYNTH_DIR)/meq_slice/synth.v
 synth: synth-tile synth-slice
 synth-release: $(RELEASE_SYNTH)/synth.v
+synth-pair: $(PAIR_SYNTH)/synth.v
 
-.PHONY: synth synth-tile synth-slice synth-release synth-always
+.PHONY: synth synth-tile synth-slice synth-release synth-pair synth-always
 
 -include tools/sim.mk
 
