@@ -241,10 +241,10 @@ saturations and count_limits, and the model tests are those of the reference mod
 |      | two readings give 0x0101 and 0x0100.     |          | 0xFFFF, and the ratio of the two counts is | model test of the limits |                                |
 |      |                                          |          | stated to lose its meaning there.          |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| E3   | UPDATES read at c+101 gives 100 and      | medium   | None in the hardware: the host reads       | model test of a read at  | passed: model test; the order  |
-|      | SATURATIONS read 38 edges later gives    |          | SATURATIONS first, and the text states the | the edge where a count   | is a host rule and is not      |
-|      | 137, so a host sees more clipped updates |          | bound of the error. An exact pair would    | moves                    | tested                         |
-|      | than updates.                            |          | need a holding register.                   |                          |                                |
+| E3   | UPDATES read at c+101 gives 100 and      | medium   | Release 1.3: bits 31:16 of SATURATIONS     | pairs; model tests of    | closed in release 1.3: pairs   |
+|      | SATURATIONS read 38 edges later gives    |          | hold the update counter one edge late, so  | each case of the pair    | and the model tests pass on    |
+|      | 137, so a host sees more clipped updates |          | one read returns an exact pair (interface  | (section 5)              | the patched RTL                |
+|      | than updates.                            |          | specification, section 7.4).               |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | E4   | At RELOAD_COUNT 255 a reload between two | medium   | None: the saturating count is the change   | count_limits (255 held   | passed: count_limits           |
 |      | reads clears both counters and leaves    |          | that release 1.1 makes. The text states    | through further reloads) |                                |
@@ -275,3 +275,49 @@ saturations and count_limits, and the model tests are those of the reference mod
 |      | not name the new counter, so SATURATIONS |          | flags and the strobes.                     | release 1.1 RTL; the     | release 1.1 RTL                |
 |      | after a core reset is not stated there.  |          |                                            | four-state reset check   |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+
+5 Release 1.3
+=============
+
+The release 1.3 text of the interface specification (sections 7.3, 7.4 and 9) was reviewed once
+before the RTL changed, by a reviewer who was given only the requirements and the specification.
+The reviewer worked clipped and unclipped updates with reads at the two edges after them, each kind
+of clear with updates around its edge and reads up to three edges later, two clears close together,
+both counters at their limits, a core reset in each phase of an access, a cfg reset, the gap
+between two reads, and hosts written for release 1.2. Every case except those below gave the
+stated outcome. Findings P1 to P5 are listed in the following table, each with the text change
+that followed and the test that covers it. The bench run is pairs, and the model tests are those of
+the reference model's test file.
+
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
++======+==========================================+==========+============================================+==========================+================================+
+| P1   | MASTER is cleared by a write performed   | high     | The text states that the saturation        | model tests of MASTER    | passed: model tests and pairs  |
+|      | at edge w with a clipped update applied  |          | counter still counts a clipped update of   | cleared next to a        |                                |
+|      | and counted at w. The saturation counter |          | edge w at w+1 and still clears at w+1,     | clipped update, a plain  |                                |
+|      | counts it at w+1, but the text held both |          | and that both counters hold from w+2. A    | update and a reload; the |                                |
+|      | counters in a follower from w+1. With a  |          | reload performed at edge w gives 0 and 0.  | demotions of pairs       |                                |
+|      | reload at w the held pair would read 0   |          |                                            |                          |                                |
+|      | and 4.                                   |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| P2   | The reason given for the register layout | medium   | The reason is the read data's setup margin | run pair-2 (the new      | passed: run pair-2 missed      |
+|      | counted XOR gates alone. A new address   |          | at SS: 32 terms need groups up to 170 um   | address missed setup by  | setup by 441 ps                |
+|      | needs 32 read terms, and the AND-OR      |          | away, and a layout with a new address      | 441 ps)                  |                                |
+|      | spares can build them, so the stated     |          | missed setup by 441 ps. The text gives     |                          |                                |
+|      | limit does not hold.                     |          | that figure.                               |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| P3   | A host written for release 1.3 on a      | low      | The text gives the rule: bits 31:16 at 0   | none: a host rule        | not tested                     |
+|      | release 1.2 part reads 0x00000002 and    |          | with COUNT above 0 mark an earlier         |                          |                                |
+|      | takes it as 2 clipped of 0 updates.      |          | release, and the host falls back to two    |                          |                                |
+|      |                                          |          | reads.                                     |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| P4   | Section 9 still treated SATURATIONS as a | low      | The rows name the COUNT field and add the  | model test of a reset    | passed: model tests            |
+|      | 16-bit count, and its row on two reads   |          | core reset.                                | between the two reads    |                                |
+|      | left out a core reset between them.      |          |                                            |                          |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+| P5   | "One clk edge before COUNT" could be     | low      | Bits 31:16 are the update counter delayed  | model tests of reads at  | passed: model tests            |
+|      | read as the update counter itself, and   |          | by one edge, in step with COUNT, and both  | e+1 and e+2 after a      |                                |
+|      | "since the last clear" left an update at |          | fields count updates applied after the     | clipped update and after |                                |
+|      | the clear edge open.                     |          | last clear of the update counter.          | each clear               |                                |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
+

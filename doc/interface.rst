@@ -374,11 +374,95 @@ The fields of every register are listed in the following table.
 | SATURATIONS    | 15:0    | COUNT            | RO       | 0          | updates in which an accumulator part was clipped,    |
 |                |         |                  |          |            | saturating at 0xFFFF, one clk edge behind UPDATES    |
 |                |         |                  |          |            | and cleared one edge after it; held in a follower    |
+|                |         |                  |          |            | from the second edge after MASTER is cleared         |
++----------------+---------+------------------+----------+------------+------------------------------------------------------+
+| SATURATIONS    | 31:16   | UPDATES          | RO       | 0          | the update counter delayed by one clk edge, in step  |
+|                |         |                  |          |            | with COUNT (section 7.4); from release 1.3           |
 +----------------+---------+------------------+----------+------------+------------------------------------------------------+
 
 SING_WINDOW is changed only while SING_ENABLE is clear, and SNAP_PERIOD only while SNAP_ENABLE is
 clear, because the window count and the period counter are compared for equality and the outcome
 of a change while they run is not specified. Clearing the enable clears the count.
+
+7.4 Update and saturation pair
+------------------------------
+
+From release 1.3 one read of SATURATIONS returns a consistent pair of counts. For a read performed
+at edge p, COUNT (bits 15:0) holds the saturation counter before edge p, which counts the clipped
+updates applied after the last clear of the update counter and up to edge p-2. UPDATES (bits 31:16)
+holds the update counter after edge p-2, which counts the updates applied after that clear and up
+to edge p-2, and is the value that a read of the UPDATES register performed at edge p-1 would
+return. Every update counted in bits 31:16 that clipped an accumulator part is counted in bits
+15:0, and bits 15:0 count no other update, as long as bits 31:16 read below 0xFFFF. COUNT is then
+never above bits 31:16. The UPDATES register (0x0A) and bits 15:0 of SATURATIONS return the same
+values at the same edges as in release 1.2.
+
+When MASTER is cleared by a write performed at edge w, an update can still be applied and counted
+at edge w, and a pending reload can still be performed at edge w. The saturation counter, one edge
+behind, still counts a clipped update of edge w at edge w+1, and still clears at edge w+1 after a
+clear of the update counter at edge w. Both counters hold from edge w+2, so the held pair is exact.
+
+The pair in each case is listed in the following table. Edge p is the perform edge of the read.
+
++------------------------------------------+------------------------------------------------------------------+
+| Case                                     | Pair returned                                                    |
++==========================================+==================================================================+
+| No earlier read of UPDATES or            | The pair is complete in the one read. Earlier reads of any       |
+| SATURATIONS                              | register have no effect on it.                                   |
++------------------------------------------+------------------------------------------------------------------+
+| An update counted at edge p-1, the edge  | The update is in neither field. An update counted at edge p-2 is |
+| before the read                          | in bits 31:16, and in COUNT if it clipped.                       |
++------------------------------------------+------------------------------------------------------------------+
+| A clipped update counted at edge e       | Reads performed at edge e+2 or later count it in both fields.    |
+|                                          | A read at edge e+1 counts it in neither.                         |
++------------------------------------------+------------------------------------------------------------------+
+| The update counter cleared at edge c     | A read at edge c+1 returns the pair from before the clear        |
+| (MASTER rising, a reload or the start of | (updates up to edge c-1). Reads at edge c+2 or later count only  |
+| a restore)                               | updates after edge c, so a read at c+2 returns 0 and 0. An       |
+|                                          | update applied at edge c, clipped or not, is in neither field.   |
++------------------------------------------+------------------------------------------------------------------+
+| Bits 31:16 at 0xFFFF                     | The update counter stays at 0xFFFF while updates go on, and      |
+|                                          | COUNT also counts the clipped ones among them, so it then counts |
+|                                          | over 0xFFFF or more updates.                                     |
++------------------------------------------+------------------------------------------------------------------+
+| COUNT at 0xFFFF                          | COUNT stays 0xFFFF and is a lower bound. Bits 31:16 are then     |
+|                                          | 0xFFFF as well.                                                  |
++------------------------------------------+------------------------------------------------------------------+
+| MASTER cleared at edge w                 | Reads at edge w+2 or later return the held pair, which counts    |
+|                                          | the updates up to edge w. A reload at edge w gives 0 and 0.      |
++------------------------------------------+------------------------------------------------------------------+
+| A follower                               | Neither count moves, and the pair is the one held since the      |
+|                                          | slice was last a master, or 0 and 0 if it has not been a master  |
+|                                          | since the core reset.                                            |
++------------------------------------------+------------------------------------------------------------------+
+| A core reset                             | Both counters are 0 during the reset, and bits 31:16 follow the  |
+|                                          | update counter one edge later, so every read performed after the |
+|                                          | reset returns 0 and 0 until an update is counted. A read that    |
+|                                          | meets the reset follows section 8.2, and its pair comes from its |
+|                                          | one perform edge either way.                                     |
++------------------------------------------+------------------------------------------------------------------+
+| A cfg reset                              | The counters are in the clk domain and do not change. A read     |
+|                                          | that meets the reset follows section 8.3.                        |
++------------------------------------------+------------------------------------------------------------------+
+| UPDATES and SATURATIONS read in two      | As in release 1.2 for UPDATES and COUNT. A clear, or a reset of  |
+| accesses                                 | either domain, can fall between the reads, so only the two       |
+|                                          | fields of one SATURATIONS read form a pair.                      |
++------------------------------------------+------------------------------------------------------------------+
+
+A host written for release 1.2 reads UPDATES and the COUNT field of SATURATIONS correctly. Bits
+31:16 of SATURATIONS read 0 in releases 1.1 and 1.2 (section 7.1), so a host that took the whole
+word as the count, and not the field of section 7.3, must now mask bits 15:0. The ID register is
+the same in every release. A host that reads bits 31:16 at 0 with COUNT above 0 is on an earlier
+release, and falls back to reading SATURATIONS and then UPDATES.
+
+Two other layouts were rejected. A copy of SATURATIONS taken when UPDATES is read would give a
+release 1.2 host, which reads SATURATIONS first, the copy of an earlier read, and a host that never
+reads UPDATES a copy that never changes. Both counts at a new address would leave every earlier
+bit as it was, but need 32 read-data terms, and each term must sit within about 50 um of the read
+data flops, because most of those flops have only 100 to 330 ps of setup margin at SS. The control
+area's spare groups spread over the whole hub, and the four nearest hold 16 XOR2, XNOR2, AOI21 and
+AOI22 gates, one term each. The new address, built from all eight groups, missed setup by 441 ps
+(Narthex-MEQ Slice Layout, section 13).
 
 8 Resets at the ports
 =====================
@@ -541,19 +625,22 @@ section 7.
 |                                      | edge c and cleared at edge c+1.                                      |
 +--------------------------------------+----------------------------------------------------------------------+
 | A read of UPDATES or SATURATIONS at  | The read returns the value before the perform edge. SATURATIONS then |
-| the perform edge p where the count   | includes the clipped updates counted up to edge p-2, and UPDATES the |
-| moves                                | updates counted up to edge p-1.                                      |
+| the perform edge p where the count   | includes the clipped updates applied up to edge p-2, its bits 31:16  |
+| moves                                | the updates counted up to edge p-2, and UPDATES the updates counted  |
+|                                      | up to edge p-1.                                                      |
 +--------------------------------------+----------------------------------------------------------------------+
 | UPDATES and SATURATIONS read in two  | The reads are at least 38 clk edges apart and are not a consistent   |
-| accesses                             | pair. SATURATIONS is read first, and is then not above UPDATES       |
-|                                      | unless the update counter was cleared between the two reads.         |
+| accesses                             | pair. SATURATIONS is read first, and its COUNT field is then not     |
+|                                      | above UPDATES unless the update counter was cleared, or the core     |
+|                                      | reset, between the two reads. The two fields of one SATURATIONS read |
+|                                      | are a pair (section 7.4).                                            |
 +--------------------------------------+----------------------------------------------------------------------+
 | A reload with RELOAD_COUNT at 255    | The reload is performed and RELOAD_COUNT stays 255, so from then on  |
 |                                      | a reload is seen at the register port only as a clear of UPDATES and |
 |                                      | SATURATIONS.                                                         |
 +--------------------------------------+----------------------------------------------------------------------+
-| A clipped update with SATURATIONS at | The count stays 0xFFFF.                                              |
-| 0xFFFF                               |                                                                      |
+| A clipped update with COUNT of       | The count stays 0xFFFF.                                              |
+| SATURATIONS at 0xFFFF                |                                                                      |
 +--------------------------------------+----------------------------------------------------------------------+
 | A reload request and a save in       | The reload waits and is performed at the first edge with no save     |
 | progress                             | running.                                                             |
@@ -583,8 +670,9 @@ section 7.
 | MASTER cleared in traffic (write at  | Updates stop from edge w+1, and the correlator and any reload        |
 | edge w)                              | request clear at w+1. The spine holds the last master set until a    |
 |                                      | valid chain word arrives, and coef_out_valid follows coef_in_valid   |
-|                                      | three clocks later. A pending roll-back is refused. UPDATES and      |
-|                                      | SATURATIONS hold their values.                                       |
+|                                      | three clocks later. A pending roll-back is refused. UPDATES holds    |
+|                                      | its value from edge w+1, and SATURATIONS from edge w+2, after it has |
+|                                      | counted a clipped update of edge w (section 7.4).                    |
 +--------------------------------------+----------------------------------------------------------------------+
 | MASTER or SING_ENABLE cleared with a | The request clears at the next edge and no reload is performed.      |
 | reload pending                       |                                                                      |
