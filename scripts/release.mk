@@ -42,11 +42,13 @@ release-source: $(RELEASE_DIR)/design.json
 # Each ECO starts from the layouts of the releases before it, as the flow
 # rebuilds them from the frozen RTL and scripts. Their DEFs must equal
 # those that were signed off, byte for byte: eco/release-1.0.sha256 holds
-# the digests of the routed tile and of release 1.0's slice, and
+# the digests of the routed tile and of release 1.0's slice,
 # eco/release-1.1.sha256 that of release 1.1's slice, which release 1.2
-# starts from. The fault check alters one line of a copy of each slice DEF
-# in turn and must see the comparison fail both times.
-RELEASE_BASE_DIGESTS := eco/release-1.0.sha256 eco/release-1.1.sha256
+# starts from, and eco/release-1.2.sha256 those of both levels with
+# spares, which release 1.3 starts from. The fault check alters one line
+# of a copy of each slice DEF in turn and must see the comparison fail
+# every time.
+RELEASE_BASE_DIGESTS := eco/release-1.0.sha256 eco/release-1.1.sha256 eco/release-1.2.sha256
 RELEASE_BASE_ROOT    ?= $(BUILD)
 
 release-base:
@@ -54,19 +56,22 @@ release-base:
 	  sha256sum --check --strict $(CURDIR)/$$digests || status=1; \
 	done; \
 	if [ $$status = 0 ]; then \
-	  echo "release-base: the rebuilt base layouts equal those of releases 1.0 and 1.1"; \
+	  echo "release-base: the rebuilt base layouts equal those of releases 1.0, 1.1 and 1.2"; \
 	else \
 	  echo "release-base: the rebuilt base layouts differ from those signed off"; exit 1; \
 	fi
 
 release-base-fault:
-	@test -f $(BUILD)/slice/eco.def && test -f $(BUILD)/slice/release.def && test -f $(BUILD)/tile/final.def \
-	  || { echo "release-base-fault: no base layout"; exit 1; }
-	@for altered in eco release; do \
+	@for layout in slice/eco slice/release slice/spares tile/final tile/spares; do \
+	  test -f $(BUILD)/$$layout.def || { echo "release-base-fault: no $$layout.def"; exit 1; }; \
+	done
+	@for altered in eco release spares; do \
 	  rm -rf $(RELEASE_DIR)/base_fault; \
 	  mkdir -p $(RELEASE_DIR)/base_fault/tile $(RELEASE_DIR)/base_fault/slice; \
-	  ln -s $(abspath $(BUILD)/tile/final.def) $(RELEASE_DIR)/base_fault/tile/final.def; \
-	  for layout in eco release; do \
+	  for layout in final spares; do \
+	    ln -s $(abspath $(BUILD)/tile/$$layout.def) $(RELEASE_DIR)/base_fault/tile/$$layout.def; \
+	  done; \
+	  for layout in eco release spares; do \
 	    if [ $$layout = $$altered ]; then \
 	      sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/slice/$$layout.def \
 	        > $(RELEASE_DIR)/base_fault/slice/$$layout.def; \
@@ -252,3 +257,80 @@ spares-views-decap: $(BUILD)/tile/views/meq_tile.lef $(TILE_SPARE_VIEWS)/meq_til
 	done | tee $(SPARES_VIEWS_DIR)/compare.txt; exit $$status
 
 .PHONY: spares-equiv spares-checks check-floorplan-spares check-floorplan-spares-fault spares-views-decap
+
+# ============================================================================
+# Release 1.3: the paired counts in metal on release 1.2's slice
+# ============================================================================
+
+# The RTL and test changes of release 1.3 are a second patch, applied on
+# top of release 1.1's in a copy of its own, so that the copy of release
+# 1.1 still serves the checks of releases 1.1 and 1.2
+PAIR_DIR   := $(BUILD)/pair
+PAIR_SRC   := $(PAIR_DIR)/src
+PAIR_PATCH := eco/release-1.3.patch
+
+$(PAIR_SRC)/design.json: $(RELEASE_PATCH) $(PAIR_PATCH) $(shell git ls-files $(RELEASE_TREE) 2>/dev/null)
+	rm -rf $(PAIR_SRC)
+	mkdir -p $(PAIR_SRC)
+	cp -rp $(RELEASE_TREE) $(PAIR_SRC)/
+	patch -p1 -s -d $(PAIR_SRC) < $(RELEASE_PATCH)
+	patch -p1 -s -d $(PAIR_SRC) < $(PAIR_PATCH)
+	find $(PAIR_SRC) -type f -newer $(PAIR_PATCH) -exec touch -r $(PAIR_PATCH) {} +
+	@echo "pair: $(RELEASE_PATCH) and $(PAIR_PATCH) applied to $(PAIR_SRC)"
+
+$(addprefix $(PAIR_SRC)/,$(SLICE_FILES)): $(PAIR_SRC)/design.json
+	@test -f $@
+
+$(PAIR_DIR)/design.json: $(PAIR_SRC)/design.json scripts/release_design.py
+	python3 scripts/release_design.py --design $(PAIR_SRC)/design.json --out $@
+
+pair-source: $(PAIR_DIR)/design.json
+
+pair-bench: $(PAIR_SRC)/design.json
+	$(MAKE) -C $(PAIR_SRC) BUILD=build model-test bench
+
+# The ECO layout is proved equal to the patched copy's synthesized
+# netlist, and that netlist to the copy's RTL. The scan chains hold the
+# spare flops that the ECO took.
+PAIR_CHECK_VARS := CHECK_DIR=$(PAIR_DIR)/verif \
+                   CHECK_DEF_meq_tile=$(BUILD)/tile/spares.def \
+                   CHECK_DEF_meq_slice=$(BUILD)/slice/pair.def \
+                   CHECK_TILE_LEF=$(TILE_SPARE_VIEWS)/meq_tile.lef \
+                   CHECK_SYNTH_meq_slice=$(PAIR_DIR)/synth/meq_slice/synth.v \
+                   EQUIV_FILES_meq_slice="$(addprefix $(PAIR_SRC)/,$(SLICE_FILES))"
+
+pair-equiv: $(PAIR_SRC)/design.json
+	$(MAKE) -k $(PAIR_CHECK_VARS) equiv-meq_slice-synth equiv-meq_slice-layout-synth
+
+pair-checks: $(PAIR_SRC)/design.json
+	$(MAKE) -k $(PAIR_CHECK_VARS) equiv-meq_slice-synth equiv-meq_slice-layout-synth scan-shift-slice \
+	  reset-sim-slice flat-timing
+
+# Every spare that the ECO took, with the net on each of its pins, is
+# listed in eco/release-1.3.spares. The check writes the list from the
+# layout and fails if the committed one differs. The fault check drops
+# one line from a copy and must see the comparison fail.
+PAIR_SPARES     := eco/release-1.3.spares
+PAIR_SPARES_RUN := python3 scripts/taken_spares.py --def $(BUILD)/slice/pair.def --base $(BUILD)/slice/spares.def
+
+pair-spares:
+	$(PAIR_SPARES_RUN) --out $(PAIR_SPARES)
+
+pair-spares-check:
+	$(PAIR_SPARES_RUN) --out $(PAIR_SPARES) --check
+
+pair-spares-fault:
+	@rm -rf $(PAIR_DIR)/spares_fault
+	@mkdir -p $(PAIR_DIR)/spares_fault
+	@awk 'done || !/^spare_/ { print; next } { done = 1 }' $(PAIR_SPARES) \
+	  > $(PAIR_DIR)/spares_fault/release-1.3.spares
+	@if cmp -s $(PAIR_SPARES) $(PAIR_DIR)/spares_fault/release-1.3.spares; then \
+	  echo "pair-spares-fault: no line was dropped"; exit 1; fi
+	@if $(PAIR_SPARES_RUN) --out $(PAIR_DIR)/spares_fault/release-1.3.spares --check; then \
+	  echo "pair-spares-fault: the check passed on a list without a taken spare"; exit 1; \
+	else \
+	  echo "pair-spares-fault: the check failed as it must"; \
+	fi
+	@rm -rf $(PAIR_DIR)/spares_fault
+
+.PHONY: pair-source pair-bench pair-equiv pair-checks pair-spares pair-spares-check pair-spares-fault
