@@ -79,6 +79,13 @@ SLICE_SPARES_RUN       := $(SLICE_SPARES_ENV) $(LAYOUT_TOOL) -no_init -no_splash
 SLICE_SPARE_GDS_FILES  := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                           $(TILE_SPARE_VIEWS)/meq_tile.gds
 
+# Release 1.3: the metal-only ECO on release 1.2's slice, with the same
+# tile views
+SLICE_PAIR_INPUTS      := $(SLICE_BUILD)/spares.odb $(SLICE_BUILD)/spares.spef $(SLICE_SPARE_TILE_FILES) $(SLICE_SDC) \
+                          flow/slice/common.tcl flow/slice/corners.tcl flow/slice/reports.tcl \
+                          scripts/clock_report.tcl flow/slice/pair.tcl flow/slice/grid_patch.tcl \
+                          flow/common/spares.tcl flow/common/spare_plan.tcl
+
 # ============================================================================
 # Slice: content stamps
 # ============================================================================
@@ -100,6 +107,7 @@ $(eval $(call slice_stamp,route,$(SLICE_ROUTE_INPUTS),$(SLICE_LATE_ENV) SLICE_RO
 $(eval $(call slice_stamp,eco,$(SLICE_ECO_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,release,$(SLICE_RELEASE_INPUTS),$(SLICE_LATE_ENV) SLICE_ROUTE_THREADS=$(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,spares,$(SLICE_SPARES_INPUTS),$(SLICE_SPARES_ENV)))
+$(eval $(call slice_stamp,pair,$(SLICE_PAIR_INPUTS),$(SLICE_SPARES_ENV)))
 
 # ============================================================================
 # Slice: provisional tile views
@@ -191,6 +199,19 @@ $(SLICE_BUILD)/spares.odb: $(SLICE_BUILD)/spares.sum
 $(SLICE_BUILD)/spares.def: $(SLICE_BUILD)/spares.odb
 	@test -f $@
 
+$(SLICE_BUILD)/spares.spef: $(SLICE_BUILD)/spares.odb
+	@test -f $@
+
+# Release 1.3: the paired update count from spares, in metal only
+$(SLICE_BUILD)/pair.odb: $(SLICE_BUILD)/pair.sum
+	$(SLICE_SPARES_RUN) flow/slice/pair.tcl > $(SLICE_BUILD)/pair.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/pair.log; exit 1; }
+	@cat $(SLICE_BUILD)/reports/pair.figures $(SLICE_BUILD)/reports/pair_checks.txt \
+	  $(SLICE_BUILD)/reports/pair_paths.txt
+
+$(SLICE_BUILD)/pair.def: $(SLICE_BUILD)/pair.odb
+	@test -f $@
+
 # A file that its stage writes beside the database has a recipe of its own,
 # so that make looks at its date again once the stage has run
 
@@ -214,6 +235,14 @@ $(SLICE_BUILD)/release.gds: $(SLICE_BUILD)/release.def flow/slice/gds.py
 
 $(SLICE_BUILD)/spares.gds: $(SLICE_BUILD)/spares.def $(TILE_SPARE_VIEWS)/meq_tile.gds flow/slice/gds.py
 	python3 flow/slice/gds.py --def $(SLICE_BUILD)/spares.def \
+	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
+	  --gds $(SLICE_SPARE_GDS_FILES) \
+	  --empty '^(fakeram_256x64|fakeregfile_64x64)$$' \
+	  --out $@
+
+$(SLICE_BUILD)/pair.gds: $(SLICE_BUILD)/pair.def $(TILE_SPARE_VIEWS)/meq_tile.gds flow/slice/gds.py
+	python3 flow/slice/gds.py --def $(SLICE_BUILD)/pair.def \
 	  --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) \
 	  --gds $(SLICE_SPARE_GDS_FILES) \
@@ -262,13 +291,14 @@ eco-slice: $(SLICE_BUILD)/eco.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 release-slice: $(SLICE_BUILD)/release.gds
 spares-slice: $(SLICE_BUILD)/spares.gds
+pair-slice: $(SLICE_BUILD)/pair.gds
 figure-slice: doc/figures/slice_placement.png doc/figures/slice_route.png
 figure-release: doc/figures/slice_release.png
 figure-spares: doc/figures/slice_spares.png
 bumps-slice: signoff/meq_slice.bumps.toml
 
 .PHONY: slice-always floorplan-slice place-slice cts-slice groute-slice route-slice eco-slice gds-slice release-slice \
-        spares-slice \
+        spares-slice pair-slice \
         figure-release figure-spares \
         figure-slice bumps-slice
 
