@@ -520,6 +520,12 @@ are read in two accesses at least 38 clk edges apart and are not a consistent pa
 SATURATIONS first, so that it is not above UPDATES unless a clear came between the reads. Once
 RELOAD_COUNT reads 255, further reloads show only as clears of UPDATES and SATURATIONS.
 
+Release 1.3, which is not yet signed off, gives SATURATIONS bits 31:16 the update counter one clk
+edge late, so that one read of SATURATIONS returns an exact pair (Narthex-MEQ Slice Interface
+Specification, section 7.4). A host that takes the count from bits 15:0 reads it as before, and a
+host that took the whole word must mask it. Bits 31:16 read 0 with COUNT above 0 on an earlier
+release, and the host then reads SATURATIONS and UPDATES in two accesses as above.
+
 9 Scan
 ======
 
@@ -557,7 +563,7 @@ The runs on which these notes rest are listed in the following table. Run signof
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder, which
 rebuilt release 1.0's two levels from synthesis, made release 1.1's ECO layout release-2 on them,
 then release 1.2's spare stages on both levels, and recorded both sign-off runs. The release runs
-followed on the same build (Narthex-MEQ Releases, section 1.4).
+followed on the same build (Narthex-MEQ Releases, section 2.4).
 
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Run                                    | Level  | Layout               | Result                                                       |
@@ -606,9 +612,12 @@ estimate, and no dynamic drop analysis is run.
 Both levels are signed off on the layouts of the hand-off, those of release 1.2 with spares and
 decap. The slice's setup at SS has no margin at the lock-up latches, which borrow from the next
 phase (in signoff-8 the worst path ran from u_feed.smp_q[187] to scan_lockup_11). Its VDD drop of
-2.49% leaves 0.09 mV to its limit, after a rise of 0.9 mV with the decap that came with no change
-of current. The check reads 2.36% when the same sites hold filler and 2.55% when they are empty,
-so a change of fill in the hub can move the figure past the limit. The tile's timing views of release 1.2 differ from release 1.1's by up to 0.15 ps,
+2.49% leaves 0.09 mV to its limit, and the check reads 2.36% when the same sites hold filler and
+2.55% when they are empty, because it merges nearby nodes of the rails. A model of the worst rail
+with every via cut as a node gives 2.55%, at the end of a rail stub east of register file bank 4
+with no via stack for 3.85 um. Release 1.3's supply stacks remove those stubs, and a sign-off ir
+run on an earlier form of them read 2.25%; the drop of release 1.2 as handed off may be up to
+0.05% above its limit. The tile's timing views of release 1.2 differ from release 1.1's by up to 0.15 ps,
 because the extraction counts the decap's metal beside the wires, so timing of the slice from
 the tile's views must use those of release 1.2.
 

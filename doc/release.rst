@@ -4,11 +4,92 @@ Narthex-MEQ Releases
 
 This document describes the releases of the Narthex-MEQ slice as a hard macro, the newest first.
 Each release names the commit from which it is made and the sign-off runs on which it rests.
+Release 1.3 is in work and not yet signed off.
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Items
+---------
+
+Release 1.3 fixes finding E3 (Narthex-MEQ Design Review, section 4): UPDATES and SATURATIONS could
+be read only in two accesses at least 38 clk edges apart, so a host could see more clipped updates
+than updates. Bits 31:16 of SATURATIONS now hold the update counter one clk edge late, so that one
+read returns an exact pair (Narthex-MEQ Slice Interface Specification, section 7.4). The change is
+made in metal alone on release 1.2's slice, and the tile does not change. Release 1.3 is not signed
+off: its timing is not closed, and the hand-off views stay those of release 1.2. The items of the
+release as it stands are listed in the following table.
+
++------------------+----------------------------------------------------------------------------+
+| Item             | Value                                                                      |
++==================+============================================================================+
+| Release          | 1.3, not signed off                                                        |
++------------------+----------------------------------------------------------------------------+
+| Commit           | 8d67630 (stage and sources); layout run pair-17                            |
++------------------+----------------------------------------------------------------------------+
+| RTL              | the frozen RTL with eco/release-1.1.patch and eco/release-1.3.patch        |
++------------------+----------------------------------------------------------------------------+
+| Slice layout     | release 1.2's slice spares-4 with 62 spares rewired and supply stacks at   |
+|                  | 343 rail starts (flow/slice/pair.tcl)                                      |
++------------------+----------------------------------------------------------------------------+
+| Tile             | release 1.2's, unchanged                                                   |
++------------------+----------------------------------------------------------------------------+
+
+1.2 Change
+----------
+
+A host written for release 1.2 reads UPDATES and the COUNT field of SATURATIONS as before. Bits
+31:16 of SATURATIONS read 0 until release 1.3, so a host that took the whole word as the count must
+now mask bits 15:0. A new address for the pair would have left every earlier bit alone, but its 32
+read terms need spare groups up to 170 um from the read data flops, and that layout missed setup by
+441 ps (run pair-2). The RTL, model and bench change is eco/release-1.3.patch, and the review of
+the text is section 5 of the design review.
+
+1.3 ECO
+-------
+
+The stage takes 62 spare cells: 16 flops, which hold the update counter one edge late, and 46
+gates in groups c1, s0, c3 and c0, the four nearest the read data flops, listed with their nets in
+eco/release-1.3.spares. It adds no cell and moves none. It also adds supply stacks at the rail
+starts east of the register files, where release 1.2's worst static drop lay (Narthex-MEQ Slice
+Layout, section 13.4). The masks that change are M1 to M7 and V1 to V6: the spares' pins and tie
+wires on M1, the new nets on M2 to M7 and the stacks on M3, M4 and V2 to V4.
+
+1.4 Status
+----------
+
+The figures of the layout as it stands are listed in the following table (run record: Release 1.3
+paired counts).
+
++-------------------------------------------+--------------------------------------------------+
+| Figure                                    | Value                                            |
++===========================================+==================================================+
+| Setup at SS, flow's own extraction        | -67.7 ps (pair-17), counter bit 1 to the gear    |
+|                                           | comparison                                       |
++-------------------------------------------+--------------------------------------------------+
+| Setup at SS, sign-off timing groups       | -10.6 ps, 5 of 29,552 endpoints (pair-14, the    |
+|                                           | same stage)                                      |
++-------------------------------------------+--------------------------------------------------+
+| Hold at FF, flow                          | +12.0 ps                                         |
++-------------------------------------------+--------------------------------------------------+
+| Electrical, sign-off                      | pass                                             |
++-------------------------------------------+--------------------------------------------------+
+| Equivalence of the ECO layout             | equal to the patched RTL's synthesized netlist   |
++-------------------------------------------+--------------------------------------------------+
+| Scan shift, reset from X                  | pass; 32,576 flops in 17 chains, longest 2,155   |
++-------------------------------------------+--------------------------------------------------+
+| Nets changed                              | 129 routed by the stage, and parts of 474 others |
+|                                           | that the router moved                            |
++-------------------------------------------+--------------------------------------------------+
+
+The whole sign-off, the release run, power, IR drop with the stacks, DRC and LVS of the ECO layout,
+flat timing, clock slew, port skew and the hand-off views were not run. Release 1.2 remains the
+signed-off release.
+
+2 Release 1.2
+=============
+
+2.1 Items
 ---------
 
 Release 1.2 prepares the macro for tape-out. It adds spare cells, so that a logic fix found after
@@ -36,7 +117,7 @@ which move no placed cell. The items of the release are listed in the following 
 |                  | that names its rebuilt base as the start                                   |
 +------------------+----------------------------------------------------------------------------+
 
-1.2 Change
+2.2 Change
 ----------
 
 The free sites of both levels held filler alone. A fix after tape-out would have changed every
@@ -74,7 +155,7 @@ Integration Notes, section 11. The spares and decap are listed in the following 
 The decap's capacitance is an estimate from its gate area, since the kit's decap cells have no
 timing view, and their leakage is not counted by the power check. No dynamic drop analysis is run.
 
-1.3 ECO
+2.3 ECO
 -------
 
 The tile's stage starts from the tile of releases 1.0 and 1.1 and the slice's from release 1.1's
@@ -111,7 +192,7 @@ printed digit (``make spares-views-decap``, run views-decap-1, ``runs/tile_views
 The stages' runs and the figures before and after
 them are recorded in the run record "Release 1.2 spare cells and decap".
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 Release 1.2 rests on run signoff-9, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
@@ -193,7 +274,7 @@ in the next table.
 |                                              | dropped                                            |
 +----------------------------------------------+----------------------------------------------------+
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The main figures of signoff-9 are listed in the following table against the specification, with
@@ -242,10 +323,10 @@ decap replaced by filler the power and ir groups read 2.36% again, and with the 
 empty 2.55%, so the reading follows the kind of physical cell in the free sites, although none of
 them draws current (run record "Release 1.2 spare cells and decap", section 3).
 
-1.6 Open
+2.6 Open
 --------
 
-The limitations of releases 1.0 and 1.1 (sections 2.6 and 3.5) stand. Release 1.2 adds the
+The limitations of releases 1.0 and 1.1 (sections 3.6 and 4.5) stand. Release 1.2 adds the
 following.
 
 - The spare flops are on no clock tree and in no scan chain, so a fix that takes one also connects
@@ -261,7 +342,7 @@ following.
 - No fix has been built from the spares, so the reach of 40 um rests on the load slope of the kit's
   x1 gates and its average wire, not on a routed trial.
 
-1.7 Rebuilding
+2.7 Rebuilding
 --------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` rebuilds release 1.0's two levels, release 1.1's patched
@@ -275,10 +356,10 @@ the stage then wrote signoff-9's tile DEF byte for byte. Earlier releases'
 sign-off configurations stay at their commits: release 1.1's at 898c2d5 and 37f274b, and release
 1.0's at 37e9ce9.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Items
+3.1 Items
 ---------
 
 Release 1.1 changes the register map of the slice for the host firmware that tunes the equalizer.
@@ -303,7 +384,7 @@ following table.
 | Sign-off         | signoff/meq_slice.toml, with a frozen table that names eco-8 as its start  |
 +------------------+----------------------------------------------------------------------------+
 
-2.2 Change
+3.2 Change
 ----------
 
 Two changes serve the host firmware that tunes the step size (Narthex-MEQ Slice Specification,
@@ -329,7 +410,7 @@ bench runs on the copy, and ``make synth-release`` synthesizes it as the referen
 change and its runs are recorded in the run record "RTL changes after the first full layout pass",
 section 2.
 
-2.3 ECO
+3.3 ECO
 -------
 
 The base of the ECO is release 1.0's routed slice, which the build makes again from the committed
@@ -369,7 +450,7 @@ signoff-8, is listed in the following table.
 The timing, clock, IR drop and power figures of the base and of the ECO layout are compared side
 by side in the run record "Release 1.1 functional ECO on the routed slice", section 3.
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 Release 1.1 rests on run signoff-8, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
@@ -443,7 +524,7 @@ The excerpts are ``runs/signoff_meq_tile_8.txt``, ``runs/signoff_meq_slice_8.txt
 |                                              | equal                                              |
 +----------------------------------------------+----------------------------------------------------+
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The main figures of signoff-8 are listed in the following table against the specification, with
@@ -488,10 +569,10 @@ The slice's power counts its macros at 247.4 mW: the eight tiles at the tile's r
 specification's figure for each (4.0 mW for each register file, 6.0 mW for the snapshot SRAM), so
 the SRAM part is an estimate (Narthex-MEQ Design Review, finding G7).
 
-2.6 Open
+3.6 Open
 --------
 
-The limitations of release 1.0 (section 3.5) stand: the SRAMs' typical-only views, which make every
+The limitations of release 1.0 (section 4.5) stand: the SRAMs' typical-only views, which make every
 SRAM figure an estimate, the routing channels that the pin plan needs between slices, the chain hop
 timed from the views with a fixed skew, and the bump map that repeats with the slice. Release 1.1
 adds the following.
@@ -508,7 +589,7 @@ adds the following.
 - Placed instances are about 330,300 (8 x 26,433 in the tiles and 118,859 in the top with taps),
   over the planned 310,000.
 
-2.7 Rebuilding
+3.7 Rebuilding
 --------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` rebuilds release 1.0's two levels, the patched copy and the
@@ -525,10 +606,10 @@ folder) made the tile, eco-8 and release-2 again in 21 minutes, with the DEF dig
 1.0 and 1.1. Later commits rebuild release-2 as the base of release 1.2, and ``make release-base``
 checks its DEF digest against release 1.1's (eco/release-1.1.sha256).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Items
+4.1 Items
 ---------
 
 Release 1.0 is the first hand-off of the Narthex-MEQ slice as a hard macro for chip integration.
@@ -552,7 +633,7 @@ ECO layout eco-8.
 | Slice layout     | eco-8, 821.664 x 147.960 um                                                |
 +------------------+----------------------------------------------------------------------------+
 
-3.2 Contents
+4.2 Contents
 ------------
 
 ``make handoff`` builds the views of each level into ``build/handoff/LEVEL/`` from the database
@@ -585,7 +666,7 @@ without driving cells. Paths that meet an SRAM rest on the SRAMs' typical-only v
 figures in the slice's views are estimates. The Narthex-MEQ Slice Integration Notes say how to
 place, supply, clock, reset and test the slice.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release rests on run signoff-6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout,
@@ -630,7 +711,7 @@ The project's own checks in signoff-6 are listed in the next table, and all of t
 | Hand-off view checks                         | pass, view timing within 0.83 ps of static timing |
 +----------------------------------------------+---------------------------------------------------+
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The main figures of signoff-6 are listed in the following table against the specification.
@@ -667,7 +748,7 @@ The main figures of signoff-6 are listed in the following table against the spec
 The slice's power counts 247.4 mW in its macros, the eight tiles at 21.0 mW each and the seven
 SRAMs by their typical-only views and the specification's powers, so the SRAM part is an estimate.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The SRAMs have typical timing views alone, which the constraints derate by 10% at SS and FF, and
@@ -685,7 +766,7 @@ with the slice and not on a chip-wide grid. The package and the bumps themselves
 Placed instances are about 329,900 (8 x 26,433 in the tiles and 118,427 in the top with taps),
 over the planned 310,000, because of the band repeater chains and the hold buffers.
 
-3.6 Rebuilding
+4.6 Rebuilding
 --------------
 
 Release 1.0 is rebuilt from its commit: in a clean checkout of commit 37e9ce9,

@@ -782,3 +782,118 @@ The stage removes the filler, places the spares with every other cell locked, ro
 nets alone, fills, and writes build/slice/spares.{odb,def} and build/slice/spares.gds. make
 check-floorplan-spares holds the slice to every rule of section 4 and to the spare plan, as in
 the tile.
+
+13 Release 1.3 metal-only ECO
+=============================
+
+13.1 Change
+-----------
+
+Release 1.3 gives SATURATIONS a second field, the update counter one clk edge late, so that one
+read returns an exact pair of counts (Narthex-MEQ Slice Interface Specification, section 7.4). The
+change is made on release 1.2's slice with the spare cells alone, so that the base layers stay as
+they are. The stage flow/slice/pair.tcl (``make pair-slice``) starts from release 1.2's slice,
+which make release-base holds to its signed-off DEF digest (eco/release-1.2.sha256). It finds the
+counter, the read data flops, release 1.1's SATURATIONS select and the spare groups by query,
+rewires spares, adds the supply stacks of section 13.4, and routes only the nets whose pins
+changed. It adds, removes, moves and resizes no cell. The spares taken, with the net on every pin,
+are listed in eco/release-1.3.spares, which make pair-spares-check holds to the layout.
+
+13.2 Terms and groups
+---------------------
+
+Each of the 16 new bits of SATURATIONS reads 0 at that address before the change, so it takes a
+term that is 0 unless the read select is high, ORed into the read data flop's input by a gate that
+sees the old input. The old input of those bits arrives late, with 99 to 336 ps of setup margin at
+SS before the change, and goes out to the term's gate and back. Run pair-2 placed the terms of a
+new address, 32 of them, in all eight control groups, up to 170 um from the read data flops, and
+missed setup by 441 ps. So the 16 terms stand in the four spare groups nearest the read data flops:
+c1 (12 um), s0 of the south band (37 um), c3 (45 um) and c0 (53 um), and the bits with the least
+margin take the nearest group. The control area's other groups lie 96 um away and more, and with
+c2 as the fourth group run pair-3 missed setup by 240 ps. Each group holds one XOR2, one XNOR2, one
+AOI21 and one AOI22, and so serves four bits, in the forms of the following table.
+
++-------------+-------------------+----------------------------------------------------------------+
+| Slot        | Tap of the flop   | Term and combining gates                                       |
++=============+===================+================================================================+
+| XOR2        | true              | XOR2(old, NOR2(deselect, QN))                                  |
++-------------+-------------------+----------------------------------------------------------------+
+| XNOR2       | direct            | XNOR2(old, NAND2(select, QN))                                  |
++-------------+-------------------+----------------------------------------------------------------+
+| AOI21       | true or buffered  | AOI21(NOR2(deselect, QN) twice, old), or AOI21(select, QN,     |
+|             |                   | old), then the group's INVx2                                   |
++-------------+-------------------+----------------------------------------------------------------+
+| AOI22       | true or buffered  | as the AOI21, then a weaker inverter                           |
++-------------+-------------------+----------------------------------------------------------------+
+
+The select is release 1.1's read select of SATURATIONS, which drives a buffer in c3 for the NAND2
+terms and c1's INVx2 for the deselect of the NOR2 terms.
+
+13.3 Paired count flops
+-----------------------
+
+A paired bit is a spare flop that loads its counter bit at every clk edge. The counter's output
+keeps only 18 to 58 ps of setup margin, because it also starts the gear comparison, and a wire to
+a far flop took up to 57 ps of it (run pair-6). The taps therefore take the following forms.
+
++-------------+------------------------------------------------------------+-----------------------+
+| Tap         | Source of the flop's D                                     | QN                    |
++=============+============================================================+=======================+
+| true        | the inverter that the counter bit already drives, where    | inverted paired bit   |
+|             | that keeps 80 ps or more                                   |                       |
++-------------+------------------------------------------------------------+-----------------------+
+| direct      | the counter's output, into a free flop of c1 beside the    | paired bit            |
+|             | counter, one bit in each group                             |                       |
++-------------+------------------------------------------------------------+-----------------------+
+| buffered    | the counter's output through c1's BUFx4                    | paired bit            |
++-------------+------------------------------------------------------------+-----------------------+
+| isolated    | the counter's output through a spare inverter of c1        | inverted paired bit   |
++-------------+------------------------------------------------------------+-----------------------+
+
+The other flops are taken near the way from the counter to the term's group, and a flop more than
+60 um from the counter takes its tap through a free BUFx4 of a group within 50 um of it. Each new
+flop hangs on the nearest ungated clk leaf, at most three a leaf, takes the scan enable of the
+nearest scan flop on that leaf and enters that flop's chain just ahead of it. The 16 flops joined
+chains 2, 3, 4 and 8, and chain 8 grew from 2,144 to 2,155 flops.
+
+13.4 Supply stacks
+------------------
+
+The worst static VDD drop of release 1.2 lay at the west end of the rails east of the register
+file banks 3 to 5, at the end of a 3.85 um stretch of M1 and M2 rail with no via stack, whose
+first stack stood 3.4 um east of the worst node (Run record: Release 1.3 paired counts, section
+4). The stage adds a stack from the rail's start to the M5 stripe in the bank's halo at 343 of the
+529 rail starts that lie east of an SRAM, through V2 and V3 on free M3 tracks and one M4 piece to
+the grid's own M4 to M5 via (flow/slice/grid_patch.tcl). Of the others, 169 east of the snapshot
+SRAM have no stripe within reach and already read at most 9.7 mV, and 17 have no free track. The
+stacks add metal on M3, M4 and V2 to V4 and no cell.
+
+13.5 Layers
+-----------
+
+The masks that a metal-only revision would make again are those with a changed wire or via. In
+the layout of run pair-14, scripts/changed_layers.py finds changes on M1 to M7 and V1 to V6 in
+the signal nets, and on M3, M4 and V2 to V4 in the supply nets, as the following table gives.
+
++------------+--------------------------------------------------------------------------------+
+| Layers     | Why                                                                            |
++============+================================================================================+
+| M1, V1     | the spares' pins are on M1, and their tie wires go and their new wires start   |
+|            | there                                                                          |
++------------+--------------------------------------------------------------------------------+
+| M2 to M7,  | the new and changed nets, 129 of them, and parts of 474 neighbouring nets      |
+| V2 to V6   | that the router moved while it routed them                                     |
++------------+--------------------------------------------------------------------------------+
+| M3, M4,    | the supply stacks of section 13.4                                              |
+| V2 to V4   |                                                                                |
++------------+--------------------------------------------------------------------------------+
+
+13.6 Status
+-----------
+
+The ECO layout is proved equal to the patched RTL's synthesized netlist, and that netlist to the
+RTL, its scan chains shift and it leaves no output unknown after reset (Run record: Release 1.3
+paired counts). Its timing is not closed: run pair-14 reads -67.7 ps of setup at SS on the gear
+comparison, from counter bit 1, whose inverter drives the wire to its flop, and down to -25.1 ps on
+read data bits. Release 1.3 is therefore not signed off, and the hand-off views remain those of
+release 1.2.

@@ -80,3 +80,10 @@ meq_slice,spares-3,,ECO,-0.0,0.0,12.0,,0,14561,107650,cells started as a block o
 meq_slice,spares-4,a573b4a,ECO,-0.0,0.0,12.0,,0,14561,107650,group centres moved up to 6 um to the least occupied spot; 798 spares (46 groups) and 196141 decap cells (54029 um2; 1027 pF estimated); every cell within 6.0 um of its centre and every served point within 48.1 um of a group; 46 tie nets routed; 0 router markers
 meq_tile,signoff-9,323f1e3,sign-off,14.9,,3.9,,0,3611,26501,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder (66 minutes); the rebuilt base tile has release 1.0's DEF digest; spares-3 with 68 spares and 7487 decap cells; SIGNOFF PASS (29 groups); frozen: 68 added 0 removed 0 resized 0 moved 15 nets rerouted; IR VDD 0.228% VSS 0.245%; clock slew 27.2 ps TT; power 21.026 mW TT; release run at 3e1fe4d SIGNOFF PASS (30 groups)
 meq_slice,signoff-9,323f1e3,sign-off,0.0,,11.5,,0,14561,107650,whole run of make signoff SIGNOFF_FLAGS=--record from a clean checkout on spares-4 with release-2 (release 1.1's digest) as the frozen start; SIGNOFF PASS (31 groups); frozen: 798 added 0 removed 0 resized 0 moved 263 nets rerouted; setup 0.000 ns at the lock-up latches at SS; hold +11.5 ps at FF; IR VDD 2.49% VSS 2.16%; clock slew 47.3 ps TT; port skew 16.3 ps SS; power 326.2 mW TT; flat timing setup -0.0 ps SS and hold +8.8 ps FF; boundary comparison within 1.72 ps; chain hop setup +143.9 ps SS and hold +50.2 ps FF; release run at 3e1fe4d SIGNOFF PASS (32 groups)
+meq_slice,pair-1,,ECO,-717.9,,12.0,,0,14561,107650,release 1.3 as a new address 0x0C: 32 read terms in all eight control groups and the select decoded across four groups; 102 spares; the select's NOR2x1 drove eight groups with 905 ps of slew; working tree never committed
+meq_slice,pair-2,,ECO,-441.5,,12.0,,0,14561,107650,new address 0x0C with the select decoded in two groups and buffered; 100 spares; terms 100 to 170 um from the read data flops missed setup by 200 to 441 ps; working tree never committed
+meq_slice,pair-3,,ECO,-240.5,,12.0,,0,14561,107650,SATURATIONS bits 31:16 in groups c1 c3 c0 c2; 53 spares; read bits in c2 (96 um) missed; working tree never committed
+meq_slice,pair-4,,ECO,-71.0,,12.0,,0,14561,107650,south band group s0 in place of c2 and one-gate forms for the tightest bits; counter bit 2 to the gear comparison; working tree never committed
+meq_slice,pair-7,,ECO,-27.7,,12.0,,0,14561,107650,an inverter beside the counter for each XOR2 bit's flop and a BUFx4 on the weaker AOI's output; 60 spares; counter bit 15 and read bit 25 at -25.5; working tree never committed
+meq_slice,pair-14,,ECO,-67.7,,12.0,,0,14561,107650,flops load the counter's existing inverters where they keep 80 ps and one direct bit a group; deselect from c1's INVx2; a BUFx4 ahead of a flop more than 60 um from the counter; 62 spares; sign-off timing groups read -10.6 ps setup at SS on 5 endpoints (update_count_q[1] to u_gradient.shift_q) with electrical and hold passing
+meq_slice,pair-17,8d67630,ECO,-67.7,,12.0,,0,14561,107650,the stage of pair-14 as committed; 62 spares (46 gates in c1 s0 c3 c0 and 16 flops); supply stacks at 343 rail starts; 129 nets routed and parts of 474 neighbours moved by the router; equivalence with the patched RTL's netlist proved; scan shift and reset from X pass

@@ -24,8 +24,19 @@ as the start, whose DEF digests `make release-base` checks against the signed-of
 release 1.2's stages on them, and gave SIGNOFF PASS for `meq_tile` (29 groups) and `meq_slice`
 (31 groups), both frozen checks among them, and every check of the project's own passed. The
 release runs (`--release`) gave SIGNOFF PASS for the tile (30 groups) and the slice (32 groups).
-The releases are described in `doc/release.rst`: release 1.2 first, then release 1.1 (commit
-898c2d5) and release 1.0 (commit 37e9ce9).
+The releases are described in `doc/release.rst`: release 1.3 first, then release 1.2, release 1.1
+(commit 898c2d5) and release 1.0 (commit 37e9ce9).
+
+Release 1.3 is in work and not signed off. It fixes finding E3, which let a host see more clipped
+updates than updates, by giving SATURATIONS a second field, the update counter one clk edge late,
+so that one read returns an exact pair (Narthex-MEQ Slice Interface Specification, section 7.4).
+The change is made in metal alone on release 1.2's slice by `flow/slice/pair.tcl` (`make
+pair-slice`), which rewires 62 spare cells, adds supply stacks at 343 rail starts east of the
+register files, where release 1.2's worst static drop lay, and adds, moves and resizes no cell. Its
+layout is proved equal to the patched RTL, its chains shift and its reset leaves nothing unknown,
+but its setup at SS is not closed: -10.6 ps on 5 endpoints in sign-off's timing groups and -67.7 ps
+in the flow's own extraction (run pair-17, `runs/release_pair.rst`). Until it closes, the hand-off
+views and every figure below are release 1.2's.
 
 ## Targets and measured results
 
@@ -37,7 +48,7 @@ its figures are recorded in `runs/signoff.csv` (commit 3e1fe4d). The release run
 `runs/signoff_meq_tile_release_1_2.txt` and `runs/signoff_meq_slice_release_1_2.txt`, made at
 commit 3e1fe4d on the same build. The stages' runs are described in the run record "Release 1.2
 spare cells and decap" (`runs/release_spares.rst`). Release 1.1's figures, from signoff-8, and release 1.0's, from
-signoff-6, are in `doc/release.rst`, sections 2 and 3.
+signoff-6, are in `doc/release.rst`, sections 3 and 4, and release 1.3's state in section 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -110,16 +121,20 @@ Open:
   timed from the slice's views with 50 ps of skew either way, not from the two slices' netlists.
 - The SRAMs have typical timing views only, which the constraints derate, and their power rests
   on Liberty and the specification's figures, so SRAM figures are estimates.
-- UPDATES and SATURATIONS are read in two accesses at least 38 clk edges apart, so they are not a
-  consistent pair (Narthex-MEQ Design Review, section 4, finding E3). The spares of the slice's
-  control area are sized for its fix.
-- The spare flops are on no clock tree and in no scan chain, so a fix that takes one also wires
-  its clock and chain and writes the views again.
+- Release 1.3 (finding E3) is not signed off. Its metal-only ECO misses setup at SS, because the
+  read data of SATURATIONS' upper bits keeps 99 to 336 ps of margin and needs its terms within
+  about 50 um, while the update counter's outputs keep 18 to 58 ps and cannot drive a wire to a
+  far flop, and only one spare group lies within reach of both (`runs/release_pair.rst`,
+  section 3). Its whole sign-off, power and drop with the stacks, DRC, LVS, flat timing, clock
+  slew, port skew and hand-off views have not been run. A host written for release 1.2 that took
+  the whole SATURATIONS word as the count must mask bits 15:0 from release 1.3.
 - The decap's capacitance is an estimate from its gate area, and no dynamic drop analysis is run.
-  The slice's VDD drop rose from 2.36% to 2.49% with the decap, with no change of current, which
-  leaves 0.09 mV of margin. The same check reads 2.36% with the decap replaced by filler and 2.55%
-  with its sites left empty (runs ir-filler-1 and ir-empty-1), so the reading follows the kind of
-  physical cell in the free sites, and its cause in the analysis is not known.
+- Release 1.2's signed-off VDD drop of 2.49% is about 0.4 mV low. The analysis merges nodes within
+  about 0.18 um on each layer, so the cells in the free sites change how the rails are modelled,
+  which gives 2.36% with filler and 2.55% with empty sites at equal power; a model of the worst
+  rail with every via cut as a node gives 2.55%. The worst node sits at the end of a 3.85 um rail
+  stub with no via stack east of register file bank 4, which release 1.3's supply stacks remove
+  (`runs/release_pair.rst`, section 4).
 - The tile's timing views changed by up to 0.15 ps, and not by power alone, because the
   extraction counts the decap's M1 shapes beside the wires. Without decap they would differ from
   release 1.1's by at most 0.01 ps (`make spares-views-decap`, run views-decap-1).
@@ -134,13 +149,14 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes both levels and release 1.1's patched copy of the slice, and then runs two groups
-side by side. The first runs `signoff run ... --only lock,design,bench,coverage,mutants` on the
-tile, and on the slice after the model's tests and every bench run on the patched copy
-(`make release-bench`). The second lays out the tile through detailed routing, GDS and its hand-off
+It synthesizes both levels and the patched copies of the slice of releases 1.1 and 1.3, and then
+runs two groups side by side. The first runs `signoff run ... --only lock,design,bench,coverage,mutants`
+on the tile, and on the slice after the model's tests and every bench run on release 1.3's patched
+copy (`make pair-bench`). The second lays out the tile through detailed routing, GDS and its hand-off
 views, then the tile's spare stage (`make spares-tile`) beside the slice's base layouts (detailed
 routing, the ECO stage eco-8, GDS and release 1.1's ECO layout release-2, `make release-slice`),
-and then the slice's spare stage (`make spares-slice`). On the layouts it runs `signoff run --early`
+then the slice's spare stage (`make spares-slice`), and then release 1.3's ECO (`make pair-slice`).
+On the layouts it runs `signoff run --early`
 on each placed layout, the floorplan and scan target check (`scripts/check_floorplan.py`) on the
 placed and routed layouts, and with the spare rules and their seeded faults on both layouts with
 spares (`make check-floorplan-spares`, `make check-floorplan-spares-fault`), the router marker and
@@ -149,7 +165,10 @@ that `signoff/pending` lists), the equivalence of release 1.0's slice with its R
 digests against those of releases 1.0 and 1.1 (`make release-base`, with its seeded faults), the
 list of release 1.1's resized base cells (`make eco-changes-check`, with its seeded fault), and
 the equivalence of both layouts with spares with their synthesized netlists and of those with the
-RTL, the slice's with release 1.1's patched RTL (`make spares-equiv`). Every step runs even after a
+RTL, the slice's with release 1.1's patched RTL (`make spares-equiv`), and on release 1.3's ECO
+layout the floorplan check, the list of taken spares with its seeded fault (`make
+pair-spares-check`, `make pair-spares-fault`) and its equivalence with release 1.3's patched RTL
+(`make pair-equiv`). Every step runs even after a
 failure, except the slice's layouts, which need the tile's views, and `make ci` fails at the end if
 any step did. A run from a clean checkout at commit 323f1e3 with an empty HOME took 30.0 minutes
 on 15 cores, beside a whole sign-off run of the slice, and made the layouts of release 1.2 with
@@ -162,21 +181,23 @@ byte as in signoff-9.
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels of release 1.0
 up to date from synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of
 both), writes the slice's bump points, makes release 1.1's copy, synthesis, bench and ECO layout,
-then release 1.2's spare stages and picture, builds the hand-off views (`make handoff`), runs
+then release 1.2's spare stages and picture, release 1.3's copy, synthesis, bench and ECO layout,
+builds the hand-off views (`make handoff`), runs
 `signoff run` in full on both levels' layouts with spares (with `SIGNOFF_FLAGS=--record` to record
 their figures), and then runs the floorplan checks of both levels with the slice's seeded pin
 fault and the spare rules with their seeded faults, `scripts/check_routed.py` on every routed
 layout, `make chain-hop` with its seeded fault, the base digests and the list of resized base
 cells with their seeded faults, and `make spares-checks`: equivalence, scan shift, four-state
 reset and flat timing with the boundary comparison of the tile's views and its seeded fault, on
-release 1.2's layouts. The netlist checks of the bases are not run again, because their DEFs equal
+release 1.2's layouts, and the same with the taken spares on release 1.3's. The netlist checks of the bases are not run again, because their DEFs equal
 those that releases 1.0 and 1.1 were signed off on. It goes on after a failure and fails at the end
 if anything failed. From a clean checkout it takes about 66 minutes on 15 cores (signoff-9), about half of it the slice's sign-off. `--record` and `--release` cannot be given together, so a release
 run is made on its own (`signoff run signoff/NAME.toml --release`).
 
 `make handoff` writes the GDS, LEF, Liberty (SS and FF, and TT for the tile), netlists, SPEF, SDC
-and spare list of both levels into `build/handoff/`, from the layouts with spares, and checks each
-view against the routed layout. `make handoff-commit-views` copies the LEF and Liberty views and
+and spare list of both levels into `build/handoff/`, from the tile with spares and release 1.3's
+slice, and checks each view against the routed layout. The committed views stay release 1.2's
+until release 1.3 is signed off. `make handoff-commit-views` copies the LEF and Liberty views and
 the spare lists into `views/`.
 
 Other targets: `make cases` (bench vectors from the reference model), `make bench` and `make sim`
@@ -197,7 +218,7 @@ are also used.
 | Path | Contents |
 |---|---|
 | `rtl/`, `models/` | RTL of release 1.0, frozen (one module per file), and the SRAM and clock-gate simulation models |
-| `eco/` | the release 1.1 patch of the RTL, model, testbench and bench runs, the DEF digests of releases 1.0 and 1.1, and the list of base cells that release 1.1's ECO resized |
+| `eco/` | the release 1.1 and 1.3 patches of the RTL, model, testbench and bench runs, the DEF digests of releases 1.0, 1.1 and 1.2, the list of base cells that release 1.1's ECO resized, and the spares that release 1.3's ECO took |
 | `model/`, `tests/cases/` | reference model, channel and case generator, generated bench vectors |
 | `tb/` | slice testbench, tile testbench, scan shift and reset testbenches |
 | `constraints/` | SDC of both levels, modes func and scan_shift, and the slice's layout mode |
