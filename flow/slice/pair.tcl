@@ -264,7 +264,7 @@ puts "pair: groups $near, bits by margin $order"
 # edge. The counter's own output keeps only 18 to 58 ps of margin, because
 # it also starts the gear comparison, and a wire to a far flop took up to
 # 57 ps of it. So a flop loads the true value from the inverter that the
-# counter bit already drives, where that keeps 80 ps or more, and its QN
+# counter bit already drives, where that keeps 85 ps or more, and its QN
 # is then the inverted paired bit. A group has three NOR2 forms for the
 # terms of such bits, so one bit of each group loads the counter's output
 # directly into one of the free flops beside the counter, and its QN is
@@ -279,7 +279,7 @@ proc slack_through {pin} {
   set path [lindex [find_timing_paths -path_delay max -corner ss -through $pin -path_group clk] 0]
   return [sta::time_sta_ui [$path slack]]
 }
-set true_margin 80.0
+set true_margin 85.0
 set true_taps [dict create]
 set output_margin [dict create]
 foreach bit [dict keys $counter] {
@@ -303,14 +303,20 @@ if {[llength $near_flops] < 4} {
   error "pair: [llength $near_flops] free flops beside the counter"
 }
 
-# Taps: the second tightest bit of each group is direct, and a bit with
-# no such inverter elsewhere loads through a spare inverter
+# Taps: the bit of each group with the weakest inverter is direct, and
+# another bit with no inverter of 85 ps loads through a spare beside the
+# counter
 set taps [dict create]
 set bit_flops [dict create]
 foreach group $near first [list 0 4 8 12] {
   set bits [lrange $order $first [expr {$first + 3}]]
-  foreach bit $bits position {0 1 2 3} {
-    if {$position == 1} {
+  set ranked [lsort -real -index 1 [lmap bit $bits {
+    list $bit [expr {[dict exists $true_taps $bit] ? [lindex [dict get $true_taps $bit] 1]
+                     : [dict get $output_margin $bit] - 1e6}]
+  }]]
+  set chosen [lindex $ranked 0 0]
+  foreach bit $bits {
+    if {$bit == $chosen} {
       dict set taps $bit [list direct [pin_net [dict get $counter $bit] QN]]
       dict set bit_flops $bit [lindex $near_flops 0]
       set near_flops [lrange $near_flops 1 end]
@@ -331,24 +337,31 @@ foreach group $near first [list 0 4 8 12] {
 }
 
 # The select of release 1.1 drives a buffer in the third group for the
-# XNOR2 terms and the nearest group's INVx2 for the deselect, on which
-# every other term hangs, so that the deselect is one gate from the
-# select and not three
+# XNOR2 terms, and the INVx2 of the nearest and of the third group for
+# the deselects of the two nearer and the two farther groups, on which
+# every other term hangs, so that a deselect is one gate from the select
+# and each INVx2 drives half the terms
 set select [net_named pair_select]
 gate BUF [lindex $near 2] [list $select_1_1] $select
-set deselect [net_named pair_deselect]
-gate INV [lindex $near 0] [list $select_1_1] $deselect
+set deselect_near [net_named pair_deselect]
+gate INV [lindex $near 0] [list $select_1_1] $deselect_near
+set deselect_far [net_named pair_deselect_far]
+gate INV [lindex $near 2] [list $select_1_1] $deselect_far
 
 # Forms of the four slots, in order of the bits' margins:
 #   XOR2, true tap     XOR2(old, NOR2(deselect, QN))
 #   XNOR2, direct tap  XNOR2(old, NAND2(select, QN))
 #   AOI21, true tap    AOI21(term, term, old), term = NOR2(deselect, QN), then the INVx2
 #   AOI22, true tap    AOI22 as the AOI21, then a weaker inverter
+# In the two farther groups, whose four bits keep like margins, the
+# AOI22 bit takes the INVx2 instead, since its term comes through the
+# slower NOR3.
 #   AOI21 or AOI22, buffered tap   AOI(select, QN, old), then an inverter
 set new_flops {}
 set pair_bits {}
 foreach group $near first [list 0 4 8 12] {
   set bits [lrange $order $first [expr {$first + 3}]]
+  set deselect [expr {$first < 8 ? $deselect_near : $deselect_far}]
   set slots [dict create]
   set rest {}
   foreach bit $bits {
@@ -425,7 +438,7 @@ foreach group $near first [list 0 4 8 12] {
           gate NOR2 $group [list $deselect $paired] $term
           gate AOI21 $group [list $term $term $old] $sum
         }
-        set driver [gate INV $group [list $sum] $data]
+        set driver [gate [expr {$first < 8 ? "INV" : "INV_WEAK"}] $group [list $sum] $data]
       }
       AOI_WEAK {
         if {$kind eq "buffered"} {
@@ -434,7 +447,7 @@ foreach group $near first [list 0 4 8 12] {
           gate NOR2 $group [list $deselect $paired] $term
           gate AOI22 $group [list $term $term $old] $sum
         }
-        set driver [gate INV_WEAK $group [list $sum] $data]
+        set driver [gate [expr {$first < 8 ? "INV_WEAK" : "INV"}] $group [list $sum] $data]
       }
     }
     connect $target D $data
