@@ -92,26 +92,50 @@ FF stayed +12.0 ps in every run, and no run left a router marker.
 | pair-16 | Taps below 120 ps take the flop nearest the       | 62      | -69.7    | read bit 25, and 348 ps of slew  |
 |         | counter                                           |         |          | at a term gate in s0             |
 +---------+---------------------------------------------------+---------+----------+----------------------------------+
-| pair-17 | The stage of pair-14 again, as committed          | 62      | -67.7    | counter bit 1                    |
+| pair-17 | The stage of pair-14 again                        | 62      | -67.7    | counter bit 1                    |
++---------+---------------------------------------------------+---------+----------+----------------------------------+
+| pair-18 | Direct tap for each group's bit with the weakest  | 62      | -69.1    | read bit 18 in c0, the deselect  |
+|         | counter inverter, true taps from 85 ps            |         |          | INVx2 driving 11 terms (39 fF)   |
++---------+---------------------------------------------------+---------+----------+----------------------------------+
+| pair-19 | The farther groups invert the buffered select     | 64      | -138.8   | read bit 22, the select buffer   |
+|         | beside their terms                                |         |          | with more loads                  |
++---------+---------------------------------------------------+---------+----------+----------------------------------+
+| pair-20 | A second INVx2, in c3, for the farther groups'    | 63      | -63.4    | read bit 18, its term through    |
+|         | deselect                                          |         |          | the NOR3                         |
++---------+---------------------------------------------------+---------+----------+----------------------------------+
+| pair-21 | In the farther groups the AOI22 bit takes the     | 63      | -34.4    | read bit 19; sign-off's timing   |
+|         | INVx2                                             |         |          | groups read 0.000 ns             |
 +---------+---------------------------------------------------+---------+----------+----------------------------------+
 
 Two limits meet in the hub. The read data's late old input needs every term within about 50 um of
 the read data flops, and the update counter's outputs, with 18 to 58 ps of margin because they also
 start the gear comparison, cannot drive a wire to a flop farther than about 10 um. Only group c1
-lies within reach of both, and its 14 gates and 4 flops cannot serve all 16 bits. Each run moved the
-miss between the two limits. The sign-off timing groups read the layout of pair-14 better than the
-flow does: -10.6 ps of setup at SS, 5 of 29,552 endpoints, all on update_count_q[1] to
-u_gradient.shift_q, with electrical, parasitics and hold passing.
+lies within reach of both, and its 14 gates and 4 flops cannot serve all 16 bits. Runs pair-4 to
+pair-17 moved the miss between the two limits. The taps that load the counter's own inverters where
+those keep 85 ps, one direct tap a group into c1's flops beside the counter, and two deselect
+inverters that each drive half the terms removed both (pair-18 to pair-21).
 
-The following lines are from that run (build/signoff-cfg/pair-timing).
+Sign-off's timing groups read these layouts better than the flow's own extraction does, by about
+50 ps on these paths. They were run on three of them, as the following table shows.
+
++---------+----------------------------------------------------------+-------------------------------+
+| Layout  | Setup at SS, sign-off                                    | Hold, electrical, parasitics  |
++=========+==========================================================+===============================+
+| pair-14 | -10.6 ps, 5 of 29,552 endpoints, update_count_q[1] to    | +11.5 ps; pass; pass          |
+|         | u_gradient.shift_q                                       |                               |
++---------+----------------------------------------------------------+-------------------------------+
+| pair-20 | -6.9 ps, 1 endpoint, rst_local_q to core_rdata_q[18]     | +11.5 ps; pass; pass          |
++---------+----------------------------------------------------------+-------------------------------+
+| pair-21 | 0.000 ns (the lock-up latches, as in release 1.2)        | +11.5 ps; pass; pass          |
++---------+----------------------------------------------------------+-------------------------------+
+
+The following lines are from the run on pair-21 (build/signoff-cfg/pair21-timing).
 
 .. code-block:: text
 
-   PASS  parasitics   3 of 3 items passed, 316 s
-   PASS  electrical   13 of 13 items passed, 316 s
-   FAIL  slack        44 of 45 items passed, 317 s
-           fail setup/func/SS: -0.01061 ns (at least 0), u_accumulators.update_count_q[1]$_SDFFE_PP0P_/QN
-           to u_gradient.shift_q[1]$_SDFF_PP0_/D; 5 of 29552 endpoints miss, by 0.03271 ns in all
+   PASS  electrical   13 of 13 items passed, 303 s
+   PASS  parasitics   3 of 3 items passed, 305 s
+   figures: period_ns=0.727 setup_slack_ns=0 hold_slack_ns=0.011486
 
 Its frozen group read every routing layer M1 to M7 as changed, because the configuration then named
 those layers. The group compares the layers that it names and fails on any change there, so the

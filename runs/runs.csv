@@ -87,3 +87,6 @@ meq_slice,pair-4,,ECO,-71.0,,12.0,,0,14561,107650,south band group s0 in place o
 meq_slice,pair-7,,ECO,-27.7,,12.0,,0,14561,107650,an inverter beside the counter for each XOR2 bit's flop and a BUFx4 on the weaker AOI's output; 60 spares; counter bit 15 and read bit 25 at -25.5; working tree never committed
 meq_slice,pair-14,,ECO,-67.7,,12.0,,0,14561,107650,flops load the counter's existing inverters where they keep 80 ps and one direct bit a group; deselect from c1's INVx2; a BUFx4 ahead of a flop more than 60 um from the counter; 62 spares; sign-off timing groups read -10.6 ps setup at SS on 5 endpoints (update_count_q[1] to u_gradient.shift_q) with electrical and hold passing
 meq_slice,pair-17,8d67630,ECO,-67.7,,12.0,,0,14561,107650,the stage of pair-14 as committed; 62 spares (46 gates in c1 s0 c3 c0 and 16 flops); supply stacks at 343 rail starts; 129 nets routed and parts of 474 neighbours moved by the router; equivalence with the patched RTL's netlist proved; scan shift and reset from X pass
+meq_slice,pair-18,,ECO,-69.1,,12.0,,0,14561,107650,direct tap for each group's bit with the weakest counter inverter and true taps from 85 ps; counter paths met; read bit 18 through the deselect INVx2 with 11 terms; sign-off timing groups -6.3 ps on 1 endpoint
+meq_slice,pair-20,,ECO,-63.4,,12.0,,0,14561,107650,second INVx2 in c3 for the two farther groups' deselect; sign-off timing groups -6.9 ps on read data bit 18
+meq_slice,pair-21,3db2d60,ECO,-34.4,,12.0,,0,14561,107650,the farther groups' AOI22 bit takes the INVx2; 63 spares; sign-off timing groups setup 0.000 ns at SS and hold +11.5 ps with electrical and parasitics passing
