@@ -4,7 +4,6 @@ Narthex-MEQ Releases
 
 This document describes the releases of the Narthex-MEQ slice as a hard macro, the newest first.
 Each release names the commit from which it is made and the sign-off runs on which it rests.
-Release 1.3 is in work and not yet signed off.
 
 1 Release 1.3
 =============
@@ -16,23 +15,22 @@ Release 1.3 fixes finding E3 (Narthex-MEQ Design Review, section 4): UPDATES and
 be read only in two accesses at least 38 clk edges apart, so a host could see more clipped updates
 than updates. Bits 31:16 of SATURATIONS now hold the update counter one clk edge late, so that one
 read returns an exact pair (Narthex-MEQ Slice Interface Specification, section 7.4). The change is
-made in metal alone on release 1.2's slice, and the tile does not change. Release 1.3 is not signed
-off: its timing is not closed, and the hand-off views stay those of release 1.2. The items of the
-release as it stands are listed in the following table.
+made in metal alone on release 1.2's slice, and the tile does not change. The items of the release
+are listed in the following table.
 
 +------------------+----------------------------------------------------------------------------+
 | Item             | Value                                                                      |
 +==================+============================================================================+
-| Release          | 1.3, not signed off                                                        |
+| Release          | 1.3                                                                        |
 +------------------+----------------------------------------------------------------------------+
-| Commit           | 8d67630 (stage and sources); layout run pair-17                            |
+| Commit           | 28e60f7, built and signed off by run signoff-10 from that commit           |
 +------------------+----------------------------------------------------------------------------+
 | RTL              | the frozen RTL with eco/release-1.1.patch and eco/release-1.3.patch        |
 +------------------+----------------------------------------------------------------------------+
-| Slice layout     | release 1.2's slice spares-4 with 62 spares rewired and supply stacks at   |
-|                  | 343 rail starts (flow/slice/pair.tcl)                                      |
+| Slice layout     | release 1.2's slice spares-4 with 63 spares rewired and supply stacks at   |
+|                  | 343 rail starts (flow/slice/pair.tcl, layout pair-21)                      |
 +------------------+----------------------------------------------------------------------------+
-| Tile             | release 1.2's, unchanged                                                   |
+| Tile             | release 1.2's, unchanged, with its views                                   |
 +------------------+----------------------------------------------------------------------------+
 
 1.2 Change
@@ -42,49 +40,119 @@ A host written for release 1.2 reads UPDATES and the COUNT field of SATURATIONS 
 31:16 of SATURATIONS read 0 until release 1.3, so a host that took the whole word as the count must
 now mask bits 15:0. A new address for the pair would have left every earlier bit alone, but its 32
 read terms need spare groups up to 170 um from the read data flops, and that layout missed setup by
-441 ps (run pair-2). The RTL, model and bench change is eco/release-1.3.patch, and the review of
-the text is section 5 of the design review.
+441 ps (run pair-2). The RTL, model and bench change is eco/release-1.3.patch. The review of the
+text is section 5 of the design review, and it closes E3's row there.
 
 1.3 ECO
 -------
 
-The stage takes 62 spare cells: 16 flops, which hold the update counter one edge late, and 46
-gates in groups c1, s0, c3 and c0, the four nearest the read data flops, listed with their nets in
-eco/release-1.3.spares. It adds no cell and moves none. It also adds supply stacks at the rail
-starts east of the register files, where release 1.2's worst static drop lay (Narthex-MEQ Slice
-Layout, section 13.4). The masks that change are M1 to M7 and V1 to V6: the spares' pins and tie
-wires on M1, the new nets on M2 to M7 and the stacks on M3, M4 and V2 to V4.
+The stage takes 63 spare cells, listed with their nets in eco/release-1.3.spares: 16 SDFHx1 flops,
+which hold the update counter one edge late, 8 NAND2, 8 NOR2, 4 each of XOR2, XNOR2, AOI21, AOI22,
+INVx2 and BUFx4, 3 NOR3, 2 OAI21, and one each of NAND3 and OAI22. The gates stand in groups c1,
+s0, c3 and c0, the four nearest the read data flops, and the flops in those and in c2. Each flop
+hangs on the nearest ungated clk leaf and joins the scan chain of the nearest scan flop on it, and
+chain 8 grows from 2,144 to 2,155 flops. The stage adds no cell and moves none. It also adds supply
+stacks at the rail starts east of the register files, where release 1.2's worst static drop lay
+(Narthex-MEQ Slice Layout, section 13.4). The masks that change are M1 to M7 and V1 to V6: the
+spares' pins and tie wires on M1, the new nets on M2 to M7, and the stacks on M3, M4 and V2 to V4.
+V7, M8, V8 and M9 do not change, and the frozen check holds them.
 
-1.4 Status
-----------
+The free spares left are listed in views/meq_slice/meq_slice_spares.txt: 93 in the control area
+(18 flops), and the band and east groups untouched.
 
-The figures of the layout as it stands are listed in the following table (run record: Release 1.3
-paired counts).
+1.4 Sign-off
+------------
 
-+-------------------------------------------+--------------------------------------------------+
-| Figure                                    | Value                                            |
-+===========================================+==================================================+
-| Setup at SS, flow's own extraction        | -67.7 ps (pair-17), counter bit 1 to the gear    |
-|                                           | comparison                                       |
-+-------------------------------------------+--------------------------------------------------+
-| Setup at SS, sign-off timing groups       | -10.6 ps, 5 of 29,552 endpoints (pair-14, the    |
-|                                           | same stage)                                      |
-+-------------------------------------------+--------------------------------------------------+
-| Hold at FF, flow                          | +12.0 ps                                         |
-+-------------------------------------------+--------------------------------------------------+
-| Electrical, sign-off                      | pass                                             |
-+-------------------------------------------+--------------------------------------------------+
-| Equivalence of the ECO layout             | equal to the patched RTL's synthesized netlist   |
-+-------------------------------------------+--------------------------------------------------+
-| Scan shift, reset from X                  | pass; 32,576 flops in 17 chains, longest 2,155   |
-+-------------------------------------------+--------------------------------------------------+
-| Nets changed                              | 129 routed by the stage, and parts of 474 others |
-|                                           | that the router moved                            |
-+-------------------------------------------+--------------------------------------------------+
+Run signoff-10 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 28e60f7
+with an empty build folder. It rebuilt releases 1.0, 1.1 and 1.2 from synthesis, found their DEFs
+equal to the signed-off digests, made release 1.3's copy, bench and ECO layout, built the hand-off
+views and ran both sign-off runs, in 90 minutes on 15 cores beside a CI run. Its results are listed
+in the following table.
 
-The whole sign-off, the release run, power, IR drop with the stacks, DRC and LVS of the ECO layout,
-flat timing, clock slew, port skew and the hand-off views were not run. Release 1.2 remains the
-signed-off release.
++------------------------------+-------+------------------------------------------------------------+
+| Run                          | Level | Result                                                     |
++==============================+=======+============================================================+
+| Whole sign-off, signoff-10   | tile  | SIGNOFF PASS, 28 groups                                    |
++------------------------------+-------+------------------------------------------------------------+
+| Whole sign-off, signoff-10   | slice | SIGNOFF PASS, 30 groups; frozen: 0 cells added, removed,   |
+|                              |       | moved or resized, V7 to M9 unchanged, 16 new clock sinks,  |
+|                              |       | 619 nets rerouted                                          |
++------------------------------+-------+------------------------------------------------------------+
+| Whole sign-off on the        | slice | SIGNOFF PASS, 32 groups, lock and record among them        |
+| development build (pair-21)  |       |                                                            |
++------------------------------+-------+------------------------------------------------------------+
+| Release sign-off (--release) | both  | RELEASE_RUNS                                               |
++------------------------------+-------+------------------------------------------------------------+
+| Project checks of signoff-10 | both  | every check passed but one: the flat timing of release     |
+|                              |       | 1.3's layouts reads -34.4 ps of setup at SS on read data   |
+|                              |       | bit 19, the flow's own extraction, where sign-off reads    |
+|                              |       | the path met; it stands in signoff/pending                 |
++------------------------------+-------+------------------------------------------------------------+
+
+signoff-10 was made in a checkout outside the project's own folder, where the lock group found no
+locked limits to compare and was not applicable. The run on the development build, in the project's
+own checkout, passed lock. The record group is not applicable in a recording run. The excerpts are
+runs/signoff_meq_tile_10.txt, runs/signoff_meq_slice_10.txt and runs/checks_signoff_10.txt, and the
+figures are recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 416 s
+   PASS  slack        45 of 45 items passed, 504 s
+   PASS  ir           2 of 2 items passed, 1089 s
+   PASS  clocks       16 of 16 items passed, 2394 s
+   SIGNOFF PASS meq_slice: 30 passed; not applicable: lock, antenna, faults, record
+
+1.5 Figures
+-----------
+
+The figures of release 1.3 that differ from release 1.2's are listed in the following table. The
+others are those of section 2.5.
+
++-------------------------------------------+-----------------------+---------------------------+
+| Figure                                    | Release 1.2           | Release 1.3 (signoff-10)  |
++===========================================+=======================+===========================+
+| Slice setup at SS                         | 0.000 ns              | 0.000 ns                  |
++-------------------------------------------+-----------------------+---------------------------+
+| Slice hold at FF                          | +11.5 ps              | +11.5 ps                  |
++-------------------------------------------+-----------------------+---------------------------+
+| Slice static drop, VDD and VSS            | 2.49% and 2.16%       | 2.25% and 2.16%           |
++-------------------------------------------+-----------------------+---------------------------+
+| Slice clock-pin slew at TT                | 47.3 ps               | 50.7 ps                   |
++-------------------------------------------+-----------------------+---------------------------+
+| Slice port-register skew at SS            | 16.3 ps               | 16.4 ps                   |
++-------------------------------------------+-----------------------+---------------------------+
+| Slice power at TT and SS                  | 326.2 and 313.4 mW    | 326.3 and 313.4 mW        |
++-------------------------------------------+-----------------------+---------------------------+
+| Flat timing, setup SS and hold FF         | -0.0 and +8.8 ps      | -34.4 and +9.4 ps         |
++-------------------------------------------+-----------------------+---------------------------+
+| Chain hop, setup SS                       | +143.9 ps             | +143.9 ps                 |
++-------------------------------------------+-----------------------+---------------------------+
+| Scan chains, longest                      | 2,144                 | 2,155 (chain 8)           |
++-------------------------------------------+-----------------------+---------------------------+
+| Free spares of the slice                  | 752                   | 689                       |
++-------------------------------------------+-----------------------+---------------------------+
+
+The slice's timing views moved by up to 46.6 ps at SS, at the clk pin's minimum period, since the
+worst internal path changed, and by up to 3.7 ps at FF. The LEF equals release 1.2's but for its
+header. SS power was measured by make power-ss on the development build of the same layout.
+
+1.6 Open
+--------
+
+The limitations of release 1.2 (section 2.6) stand, except that the slice's static VDD drop now
+leaves 0.25% to its limit. The flow's own extraction and the project's flat timing read the slice's
+setup at SS at -34.4 ps, on read data bit 19, where sign-off reads it met, and both stand in
+signoff/pending. The stage moves parts of about 490 neighbouring nets besides the 130 that it routes.
+The control area keeps 18 free flops and 75 free gates, but the groups near the register port and
+the counter have few left, so a later fix there would need the band groups.
+
+1.7 Rebuilding
+--------------
+
+make signoff rebuilds release 1.2's slice, checks its DEF digest (eco/release-1.2.sha256) and makes
+the ECO layout on it. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits as their sections
+state.
 
 2 Release 1.2
 =============

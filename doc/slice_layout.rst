@@ -827,7 +827,10 @@ AOI21 and one AOI22, and so serves four bits, in the forms of the following tabl
 +-------------+-------------------+----------------------------------------------------------------+
 
 The select is release 1.1's read select of SATURATIONS, which drives a buffer in c3 for the NAND2
-terms and c1's INVx2 for the deselect of the NOR2 terms.
+terms, and the INVx2 of c1 and of c3 for the deselects of the NOR2 terms of the two nearer and the
+two farther groups, so that each inverter drives half of them. In the two farther groups, whose
+bits keep like margins, the AOI22 bit takes the group's INVx2, since its term comes through the
+slower NOR3.
 
 13.3 Paired count flops
 -----------------------
@@ -840,10 +843,11 @@ a far flop took up to 57 ps of it (run pair-6). The taps therefore take the foll
 | Tap         | Source of the flop's D                                     | QN                    |
 +=============+============================================================+=======================+
 | true        | the inverter that the counter bit already drives, where    | inverted paired bit   |
-|             | that keeps 80 ps or more                                   |                       |
+|             | that keeps 85 ps or more                                   |                       |
 +-------------+------------------------------------------------------------+-----------------------+
 | direct      | the counter's output, into a free flop of c1 beside the    | paired bit            |
-|             | counter, one bit in each group                             |                       |
+|             | counter, for the bit of each group with the weakest        |                       |
+|             | inverter                                                   |                       |
 +-------------+------------------------------------------------------------+-----------------------+
 | buffered    | the counter's output through c1's BUFx4                    | paired bit            |
 +-------------+------------------------------------------------------------+-----------------------+
@@ -866,13 +870,14 @@ first stack stood 3.4 um east of the worst node (Run record: Release 1.3 paired 
 529 rail starts that lie east of an SRAM, through V2 and V3 on free M3 tracks and one M4 piece to
 the grid's own M4 to M5 via (flow/slice/grid_patch.tcl). Of the others, 169 east of the snapshot
 SRAM have no stripe within reach and already read at most 9.7 mV, and 17 have no free track. The
-stacks add metal on M3, M4 and V2 to V4 and no cell.
+stacks add metal on M3, M4 and V2 to V4 and no cell. With them sign-off reads 2.25% of VDD drop
+(15.8 mV), now at the bank 1 SRAM, against 2.49% before.
 
 13.5 Layers
 -----------
 
 The masks that a metal-only revision would make again are those with a changed wire or via. In
-the layout of run pair-14, scripts/changed_layers.py finds changes on M1 to M7 and V1 to V6 in
+the layout of run pair-21, scripts/changed_layers.py finds changes on M1 to M7 and V1 to V6 in
 the signal nets, and on M3, M4 and V2 to V4 in the supply nets, as the following table gives.
 
 +------------+--------------------------------------------------------------------------------+
@@ -881,19 +886,19 @@ the signal nets, and on M3, M4 and V2 to V4 in the supply nets, as the following
 | M1, V1     | the spares' pins are on M1, and their tie wires go and their new wires start   |
 |            | there                                                                          |
 +------------+--------------------------------------------------------------------------------+
-| M2 to M7,  | the new and changed nets, 129 of them, and parts of 474 neighbouring nets      |
-| V2 to V6   | that the router moved while it routed them                                     |
+| M2 to M7,  | the new and changed nets, and parts of neighbouring nets that the router moved |
+| V2 to V6   | while it routed them (619 nets in all in the frozen check)                     |
 +------------+--------------------------------------------------------------------------------+
 | M3, M4,    | the supply stacks of section 13.4                                              |
 | V2 to V4   |                                                                                |
 +------------+--------------------------------------------------------------------------------+
 
-13.6 Status
------------
+13.6 Sign-off
+-------------
 
-The ECO layout is proved equal to the patched RTL's synthesized netlist, and that netlist to the
-RTL, its scan chains shift and it leaves no output unknown after reset (Run record: Release 1.3
-paired counts). Its timing is not closed: run pair-14 reads -67.7 ps of setup at SS on the gear
-comparison, from counter bit 1, whose inverter drives the wire to its flop, and down to -25.1 ps on
-read data bits. Release 1.3 is therefore not signed off, and the hand-off views remain those of
-release 1.2.
+The ECO layout of run pair-21 is signed off (Narthex-MEQ Releases, section 1.4). Sign-off reads
+setup 0.000 ns at SS at the lock-up latches, as in release 1.2, hold +11.5 ps, a static drop of
+2.25% on VDD and 2.16% on VSS, and 50.7 ps of clock-pin slew at TT. The flow's own extraction reads
+the same layout's setup 34.4 ps lower, on read data bit 19. The frozen check finds no cell added,
+removed, moved or resized, no change on V7 to M9, and the 16 taken flops as the only new clock
+sinks.

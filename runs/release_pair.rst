@@ -166,15 +166,53 @@ via stack, whose only way up is the stack at x 45.32, 3.39 um from the worst nod
 at x 41.0 in the bank's halo stops 0.41 um short of the rail's start. The bank's clock buffer at the
 end of that stretch draws 64 of the 70 uA there, and the stretch alone gives about 7 mV of the 17.4
 mV. Release 1.3 therefore adds a stack from each such rail start to the halo's stripe (Narthex-MEQ
-Slice Layout, section 13.4). A sign-off ir run on an earlier form of the stacks, which extended
-the M2 rails instead, read VDD 2.25% (15.8 mV, now at the bank 1 SRAM) and VSS 2.16%, with
-_128931_ at 12.66 mV. The committed stacks leave M2 as it was, and the same rail model gives about
-12.3 mV at _128931_ with them; the ir group has not been run on the committed form.
+Slice Layout, section 13.4). With them the whole sign-off of pair-21 read VDD 2.25% (15.8 mV, now
+at the bank 1 SRAM, which the stacks do not touch) and VSS 2.16%, at the same 326.3 mW.
 
-5 Checks
+.. code-block:: text
+
+   drop/VDD: 2.2519 % (at most 2.5), 15.8 mV at u_window_store.u_bank1.u_sram (12.82, 74.4)
+   drop/VSS: 2.1579 % (at most 2.5), 15.1 mV at u_window_store.u_bank1.u_sram (12.82, 74.4)
+
+5 Sign-off
+==========
+
+A whole sign-off run of the slice on the development build, on the layout of pair-21 with the
+views rebuilt from it, gave SIGNOFF PASS (32 groups, antenna and faults not applicable). Its
+figures before and after the change are listed in the following table; the clean rebuild by make
+signoff is recorded in the release notes (Narthex-MEQ Releases, section 1.4).
+
++-----------------------------------+-------------------------------+-------------------------------+
+| Figure                            | Release 1.2 (signoff-9)       | Release 1.3 (pair-21)         |
++===================================+===============================+===============================+
+| Setup at SS                       | 0.000 ns, lock-up latches     | 0.000 ns, lock-up latches     |
++-----------------------------------+-------------------------------+-------------------------------+
+| Setup at SS, flow's extraction    | -0.0 ps                       | -34.4 ps, read data bit 19    |
++-----------------------------------+-------------------------------+-------------------------------+
+| Hold at FF                        | +11.5 ps                      | +11.5 ps                      |
++-----------------------------------+-------------------------------+-------------------------------+
+| Static drop, VDD and VSS          | 2.49% and 2.16%               | 2.25% and 2.16%               |
++-----------------------------------+-------------------------------+-------------------------------+
+| Clock-pin slew at TT              | 47.3 ps                       | 50.7 ps                       |
++-----------------------------------+-------------------------------+-------------------------------+
+| Port-register skew at SS          | 16.3 ps                       | 16.4 ps                       |
++-----------------------------------+-------------------------------+-------------------------------+
+| Power at TT                       | 326.2 mW                      | 326.3 mW                      |
++-----------------------------------+-------------------------------+-------------------------------+
+| Cells added, removed, moved,      | 798, 0, 0, 0                  | 0, 0, 0, 0                    |
+| resized                           |                               |                               |
++-----------------------------------+-------------------------------+-------------------------------+
+| Nets rerouted                     | 263                           | 619, of which 130 the stage's |
++-----------------------------------+-------------------------------+-------------------------------+
+| Spares taken and left             | none taken, 752 free          | 63 taken, 689 free (93 in the |
+|                                   |                               | control area)                 |
++-----------------------------------+-------------------------------+-------------------------------+
+
+6 Checks
 ========
 
-The checks on the layout of pair-14 and on the patched copy are listed in the following table.
+The project's own checks on the layout of pair-21 and on the patched copy are listed in the
+following table.
 
 +-----------------------------------------+------------------------------------------------------------+
 | Check                                   | Result                                                     |
@@ -182,29 +220,26 @@ The checks on the layout of pair-14 and on the patched copy are listed in the fo
 | Model tests and bench on the copy       | 73 model tests and 12 bench runs pass                      |
 | (make pair-bench)                       |                                                            |
 +-----------------------------------------+------------------------------------------------------------+
-| Sign-off function groups on the copy    | lock, bench (17 items), coverage and mutants pass; design  |
-|                                         | failed on 13 bench runs against at most 12 until the pair  |
-|                                         | runs were folded into the saturations run                  |
+| Sign-off function groups on the copy    | design failed on 13 bench runs against at most 12 until    |
+|                                         | the pair runs were folded into the saturations run; then   |
+|                                         | every group passed                                         |
 +-----------------------------------------+------------------------------------------------------------+
-| Equivalence (make pair-equiv)           | the copy's synthesized netlist equals its RTL (23 s), and  |
-|                                         | the ECO layout equals that netlist (101 s)                 |
+| Equivalence (make pair-equiv)           | the copy's synthesized netlist equals its RTL, and the ECO |
+|                                         | layout equals that netlist                                 |
 +-----------------------------------------+------------------------------------------------------------+
-| Scan shift and reset from X             | pass: 17 chains, 32,576 flops in chains (32,560 before),   |
-|                                         | longest 2,155 (chain 8, 2,144 before); no output unknown   |
-|                                         | over 64 clocks                                             |
+| Scan shift and reset from X             | pass, every chain and no output unknown over 64 clocks     |
 +-----------------------------------------+------------------------------------------------------------+
-| Taken spares (make pair-spares-check)   | eco/release-1.3.spares matches the layout, 62 spares; the  |
+| Taken spares (make pair-spares-check)   | eco/release-1.3.spares matches the layout, 63 spares; the  |
 |                                         | fault check fails on a list with a line dropped            |
 +-----------------------------------------+------------------------------------------------------------+
 | Floorplan rules (make                   | 19 of 19 pass                                              |
 | check-floorplan-pair)                   |                                                            |
 +-----------------------------------------+------------------------------------------------------------+
 
-6 Not checked
+7 Not checked
 =============
 
-The whole sign-off of the slice, flat timing across the levels, clock slew and port skew after the
-change, power and IR drop with the committed stacks, DRC and LVS of the ECO layout, the hand-off
-views of release 1.3 and a clean rebuild by make signoff were not run, because the timing is not
-closed. The stage changes parts of 474 neighbouring nets besides the 129 that it routes, because the
-router moves them while it routes the new wires.
+No dynamic drop analysis is run, and the flow's own extraction reads the read data path of bit 19
+34.4 ps short at SS where sign-off reads it met, so the flow's routed check lets it through by a row
+of signoff/pending. The router moved parts of about 490 neighbouring nets while it routed the
+stage's 130, which the masks count but no check judges beyond the sign-off groups above.

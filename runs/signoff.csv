@@ -10,12 +10,12 @@ meq_slice,exceptions,13
 meq_slice,hold_slack_ns,0.011486
 meq_slice,max_delays_ns,22.435
 meq_slice,period_ns,0.727
-meq_slice,power_mw,326.229
+meq_slice,power_mw,326.285
 meq_slice,setup_slack_ns,0
 meq_slice,strip_aspect,5.55328
-meq_slice,synth_cells,74477
-meq_slice,timed_endpoints,72364
-meq_slice,wire_length_um,2.00431e+06
+meq_slice,synth_cells,73812
+meq_slice,timed_endpoints,72444
+meq_slice,wire_length_um,2.00738e+06
 meq_tile,cell_area_um2,3610.75
 meq_tile,core_area_um2,4957.2
 meq_tile,die_area_um2,5266.3
