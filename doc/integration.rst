@@ -274,6 +274,11 @@ and 2.5% in the top, and the drops of the two levels add (Narthex-MEQ Slice Spec
 +--------------------+------------------------------------+------------------+------------------+----------+
 | Both levels added  | signoff-9                          | at most 2.72%    | at most 2.41%    | 3%       |
 +--------------------+------------------------------------+------------------+------------------+----------+
+| Slice top          | sign-off signoff-10, pair-21,      | 2.25%, 15.8 mV   | 2.16%, 15.1 mV   | 2.5%     |
+|                    | 0.326 W                            |                  |                  |          |
++--------------------+------------------------------------+------------------+------------------+----------+
+| Both levels added  | signoff-10                         | at most 2.48%    | at most 2.41%    | 3%       |
++--------------------+------------------------------------+------------------+------------------+----------+
 
 The tile's documents give one figure, 0.247%, for its drop, and the table shows it for both rails
 (Narthex-MEQ Tile Layout, section 5). In grid-2 the worst VDD drop is at an SRAM clock buffer east
@@ -294,7 +299,8 @@ The power of each level at TT and SS is listed in the following table.
 | Tile         | SS         | 17.5 mW            | power check at SS (make power-ss) on the same |
 |              |            |                    | layout                                        |
 +--------------+------------+--------------------+-----------------------------------------------+
-| Slice        | TT         | 326.2 mW           | sign-off signoff-9 on spares-4                |
+| Slice        | TT         | 326.3 mW           | sign-off signoff-10 on pair-21 (326.2 mW in   |
+|              |            |                    | signoff-9 on spares-4)                        |
 +--------------+------------+--------------------+-----------------------------------------------+
 | Slice        | SS         | 313.4 mW           | power check at SS (make power-ss) on the same |
 |              |            |                    | layout                                        |
@@ -520,7 +526,7 @@ are read in two accesses at least 38 clk edges apart and are not a consistent pa
 SATURATIONS first, so that it is not above UPDATES unless a clear came between the reads. Once
 RELOAD_COUNT reads 255, further reloads show only as clears of UPDATES and SATURATIONS.
 
-Release 1.3, which is not yet signed off, gives SATURATIONS bits 31:16 the update counter one clk
+Release 1.3 gives SATURATIONS bits 31:16 the update counter one clk
 edge late, so that one read of SATURATIONS returns an exact pair (Narthex-MEQ Slice Interface
 Specification, section 7.4). A host that takes the count from bits 15:0 reads it as before, and a
 host that took the whole word must mask it. Bits 31:16 read 0 with COUNT above 0 on an earlier
@@ -563,7 +569,10 @@ The runs on which these notes rest are listed in the following table. Run signof
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder, which
 rebuilt release 1.0's two levels from synthesis, made release 1.1's ECO layout release-2 on them,
 then release 1.2's spare stages on both levels, and recorded both sign-off runs. The release runs
-followed on the same build (Narthex-MEQ Releases, section 2.4).
+followed on the same build (Narthex-MEQ Releases, section 2.4). Run signoff-10 did the same from a
+clean checkout of commit 28e60f7 and added release 1.3's metal-only ECO layout pair-21 on the
+slice; its rows follow those of signoff-9 (Narthex-MEQ Releases, section 1.4). The views in views/
+are those of release 1.3.
 
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Run                                    | Level  | Layout               | Result                                                       |
@@ -594,6 +603,19 @@ followed on the same build (Narthex-MEQ Releases, section 2.4).
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 | Power at SS (make power-ss)            | both   | spares-3 and         | tile 17.5 mW, slice 313.4 mW, on the development build of    |
 |                                        |        | spares-4             | the same layouts                                             |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Whole sign-off, signoff-10             | tile   | tile spares-3        | SIGNOFF PASS, 28 groups (lock not applicable outside the     |
+|                                        |        |                      | project's folder)                                            |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Whole sign-off, signoff-10             | slice  | pair-21              | SIGNOFF PASS, 30 groups: setup 0.000 ns at SS, hold +11.5 ps |
+|                                        |        |                      | at FF, VDD drop 2.25%, the frozen layout against spares-4    |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Netlist checks, signoff-10             | slice  | pair-21              | equivalence, scan shift and four-state reset pass            |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Flat timing, signoff-10                | both   | spares-3 and pair-21 | setup -34.4 ps at SS on read data bit 19, hold +9.4 ps at FF;|
+|                                        |        |                      | listed in signoff/pending                                    |
++----------------------------------------+--------+----------------------+--------------------------------------------------------------+
+| Chain hop, signoff-10                  | slice  | pair-21 views        | setup +143.9 ps at SS and hold +50.1 ps at FF                |
 +----------------------------------------+--------+----------------------+--------------------------------------------------------------+
 
 10.2 Not run
