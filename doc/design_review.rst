@@ -241,9 +241,9 @@ saturations and count_limits, and the model tests are those of the reference mod
 |      | two readings give 0x0101 and 0x0100.     |          | 0xFFFF, and the ratio of the two counts is | model test of the limits |                                |
 |      |                                          |          | stated to lose its meaning there.          |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
-| E3   | UPDATES read at c+101 gives 100 and      | medium   | Release 1.3: bits 31:16 of SATURATIONS     | pairs; model tests of    | closed in release 1.3: pairs   |
-|      | SATURATIONS read 38 edges later gives    |          | hold the update counter one edge late, so  | each case of the pair    | and the model tests pass on    |
-|      | 137, so a host sees more clipped updates |          | one read returns an exact pair (interface  | (section 5)              | the patched RTL                |
+| E3   | UPDATES read at c+101 gives 100 and      | medium   | Release 1.3: bits 31:16 of SATURATIONS     | saturations; model tests | closed in release 1.3: the     |
+|      | SATURATIONS read 38 edges later gives    |          | hold the update counter one edge late, so  | of each case of the pair | saturations run and the model  |
+|      | 137, so a host sees more clipped updates |          | one read returns an exact pair (interface  | (section 5)              | tests pass on the patched RTL  |
 |      | than updates.                            |          | specification, section 7.4).               |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | E4   | At RELOAD_COUNT 255 a reload between two | medium   | None: the saturating count is the change   | count_limits (255 held   | passed: count_limits           |
@@ -286,17 +286,17 @@ of clear with updates around its edge and reads up to three edges later, two cle
 both counters at their limits, a core reset in each phase of an access, a cfg reset, the gap
 between two reads, and hosts written for release 1.2. Every case except those below gave the
 stated outcome. Findings P1 to P5 are listed in the following table, each with the text change
-that followed and the test that covers it. The bench run is pairs, and the model tests are those of
-the reference model's test file.
+that followed and the test that covers it. The bench run is saturations, whose second part checks
+the pair in traffic, and the model tests are those of the reference model's test file.
 
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix or reason for none                     | Covered by               | Status                         |
 +======+==========================================+==========+============================================+==========================+================================+
-| P1   | MASTER is cleared by a write performed   | high     | The text states that the saturation        | model tests of MASTER    | passed: model tests and pairs  |
+| P1   | MASTER is cleared by a write performed   | high     | The text states that the saturation        | model tests of MASTER    | passed: model tests and        |
 |      | at edge w with a clipped update applied  |          | counter still counts a clipped update of   | cleared next to a        |                                |
 |      | and counted at w. The saturation counter |          | edge w at w+1 and still clears at w+1,     | clipped update, a plain  |                                |
 |      | counts it at w+1, but the text held both |          | and that both counters hold from w+2. A    | update and a reload; the |                                |
-|      | counters in a follower from w+1. With a  |          | reload performed at edge w gives 0 and 0.  | demotions of pairs       |                                |
+|      | counters in a follower from w+1. With a  |          | reload performed at edge w gives 0 and 0.  | demotions of saturations | saturations                    |
 |      | reload at w the held pair would read 0   |          |                                            |                          |                                |
 |      | and 4.                                   |          |                                            |                          |                                |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------+--------------------------------+
