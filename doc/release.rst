@@ -81,7 +81,9 @@ in the following table.
 | Whole sign-off on the        | slice | SIGNOFF PASS, 32 groups, lock and record among them        |
 | development build (pair-21)  |       |                                                            |
 +------------------------------+-------+------------------------------------------------------------+
-| Release sign-off (--release) | both  | RELEASE_RUNS                                               |
+| Release sign-off (--release) | both  | SIGNOFF PASS: tile 30 groups, slice 32 groups, on the      |
+|                              |       | development build of the same layouts, in the project's    |
+|                              |       | own checkout                                               |
 +------------------------------+-------+------------------------------------------------------------+
 | Project checks of signoff-10 | both  | every check passed but one: the flat timing of release     |
 |                              |       | 1.3's layouts reads -34.4 ps of setup at SS on read data   |
@@ -93,7 +95,8 @@ signoff-10 was made in a checkout outside the project's own folder, where the lo
 locked limits to compare and was not applicable. The run on the development build, in the project's
 own checkout, passed lock. The record group is not applicable in a recording run. The excerpts are
 runs/signoff_meq_tile_10.txt, runs/signoff_meq_slice_10.txt and runs/checks_signoff_10.txt, and the
-figures are recorded in runs/signoff.csv.
+figures are recorded in runs/signoff.csv. The release runs are runs/signoff_meq_tile_release_1_3.txt
+and runs/signoff_meq_slice_release_1_3.txt.
 
 .. code-block:: text
 

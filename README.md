@@ -65,7 +65,7 @@ signoff-8, and release 1.0's, from signoff-6, are in `doc/release.rst`, sections
 | Tile starting utilization | 68% | 68% at floorplan, 73.1% routed (73.3% with spares) | tile route-3, signoff-9 |
 | Tile SLVT share | at most 28% | 6.8% | tile route-3 |
 | Tile spares, decap | | 4 groups, 68 cells; 7,487 decap cells, 1,138 um2, 19.6 pF estimated | spares-3 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups; lock not applicable outside the project's folder), and with --release TILE_RELEASE | signoff-10; release run |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups; lock not applicable outside the project's folder), and with --release (30 groups) | signoff-10; release run |
 | Slice setup slack, SS, extracted | at least 0 | 0.000 ns at the lock-up latches | signoff-10 |
 | Slice hold slack, FF, extracted | at least 0 | +11.5 ps in func and scan_shift | signoff-10 |
 | Slice static IR drop | at most 2.5% | VDD 2.25% (15.8 mV), VSS 2.16% (15.1 mV) | signoff-10 |
@@ -79,7 +79,7 @@ signoff-8, and release 1.0's, from signoff-6, are in `doc/release.rst`, sections
 | Slice spares, decap | | 46 groups, 798 cells; 196,141 decap cells, 54,029 um2, 1,027 pF estimated | spares-4 |
 | Slice power, TT |  | 326.3 mW (tiles at 21.03 mW each; SRAMs estimated) | signoff-10 |
 | Slice power, SS |  | 313.4 mW (tiles counted at their TT figure) | make power-ss on the development build of pair-21 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (30 groups; lock not applicable outside the project's folder, 32 groups with lock on the development build), and with --release SLICE_RELEASE | signoff-10; release run |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (30 groups; lock not applicable outside the project's folder, 32 groups with lock on the development build), and with --release (32 groups) | signoff-10; release run |
 | Release 1.2: cells moved, removed | 0 and 0 | 0 and 0 at both levels; 68 and 798 added, none resized | signoff-9, frozen groups |
 | Release 1.3: cells added, moved, removed, resized | 0 | 0, 0, 0, 0; V7 to M9 unchanged; 63 spares taken, 16 new clock sinks | signoff-10, frozen group |
 | Flat timing across both levels | no negative slack | setup -34.4 ps at SS on read data bit 19 (sign-off reads it met), hold +9.4 ps at FF; release 1.2's: -0.0 and +8.8 ps | signoff-10, pair-21 |
