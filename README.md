@@ -182,7 +182,8 @@ the figures of signoff-9 and its two DEFs with spares byte for byte. At commit 2
 changes documents and run records only, it passed in 27.3 minutes with the machine to itself. At
 commit a049829, whose tile spare stage differs by a list that nothing read, it passed in 28.3
 minutes beside runs of sign-off's power and ir groups, and made both DEFs with spares byte for
-byte as in signoff-9.
+byte as in signoff-9. At commit b974dcd, with release 1.3's stage, it passed in 35 minutes beside the slice's
+release run, and made release 1.3's layout with the DEF of signoff-10 byte for byte.
 
 `make signoff` makes the full sign-off and is not run in CI. It brings both levels of release 1.0
 up to date from synthesis to GDS (the tile to its views, the slice to its GDS, and the pictures of
